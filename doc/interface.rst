@@ -1,0 +1,493 @@
+Pollucite-MXU interface
+=======================
+
+Pollucite-MXU computes C += A x B for one four-core cluster. A is signed
+INT8 and 2:4 sparse along the reduction dimension, B is dense signed INT8,
+and C is an 8 x ``COLUMNS`` block of 32-bit accumulators that wrap modulo
+2^32. This note specifies what is seen at the ports and registers of
+``mxu_top`` and of the hardened tile ``mxu_tile``. It is complete enough to
+verify against. ``COLUMNS`` is 16.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Compute clock, 1.0 GHz. Every port but the register port is
+       sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Compute-domain reset, active low, asynchronous to ``clk``.
+   * - ``reg_clk``
+     - in
+     - Register clock, 250 MHz, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-domain reset, active low, asynchronous to ``reg_clk``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - Test mode. 0 in functional operation. When 1, ``rst_n`` and
+       ``reg_rst_n`` act on the logic directly, without synchronizers.
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in, out
+     - Scan chains. Chains 0 to 3 are on ``clk``, chain 4 on ``reg_clk``.
+       ``scan_out`` is 0 in functional operation.
+
+Both resets are sampled by two-stage synchronizers on their own clock. A
+domain enters reset at the second rising edge of its clock at which the
+reset pin is low, and leaves it at the second rising edge at which the pin
+is high. Entry and exit both happen on a clock edge, so every output of the
+domain changes only after a rising edge of its clock.
+
+Minimum reset lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+
+What each reset clears:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``rst_n``
+     - ``reg_rst_n``
+   * - Command queue, both engines, pipeline, drain buffer
+     - cleared
+     - kept
+   * - Accumulators
+     - set to 0
+     - kept
+   * - A and B banks
+     - kept, undefined after the reset
+     - kept
+   * - ``ERROR``, ``GROUPS``, ``COMMANDS``
+     - cleared
+     - kept
+   * - ``SCRATCH``
+     - kept
+     - cleared
+   * - Register bridge
+     - cleared
+     - cleared
+   * - Fill bus stages
+     - kept
+     - kept
+
+While the compute domain is in reset, ``cmd_ready`` and ``ld_ready`` and
+``dr_valid`` are 0, so no command, load or drain transfer completes. A
+transfer that completed before the domain entered reset is discarded by the
+reset. While the register domain is in reset, ``reg_ack`` is 0.
+
+The register bridge has one end in each domain, and each end is reset when
+either reset pin is low, through a synchronizer on its own clock. A register
+access that has not been acknowledged when either domain enters reset is
+not acknowledged during the reset. If ``reg_req`` is still high once both
+domains have left reset, the access is carried out from the start and
+acknowledged exactly once. A write to a compute-domain register is carried
+out at most once before that restart and once after it. A reset of one
+domain never acknowledges an access twice and never writes a register that
+no access addressed.
+
+The fill bus passes through both resets unchanged.
+
+Command port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cmd_valid``
+     - in
+     - A command is offered.
+   * - ``cmd_ready``
+     - out
+     - The command queue has room.
+   * - ``cmd_data[63:0]``
+     - in
+     - The command, encoded as below.
+
+A command transfers in a ``clk`` cycle in which ``cmd_valid`` and
+``cmd_ready`` are both 1. The queue holds four commands. ``cmd_ready``
+depends only on the queue and the reset, never on ``cmd_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[63:60]``
+     - Command
+     - Fields
+   * - 1
+     - ``LOAD_A``
+     - bank ``[48]``, count minus one ``[15:8]``, base group ``[7:0]``
+   * - 2
+     - ``LOAD_B``
+     - count minus one ``[15:8]``, base group ``[7:0]``
+   * - 3
+     - ``COMPUTE``
+     - A bank ``[48]``, B base ``[23:16]``, count minus one ``[15:8]``,
+       A base ``[7:0]``
+   * - 4
+     - ``DRAIN``
+     - none
+   * - 0, 5 to 15
+     - reserved
+     - none
+
+Bits that no field uses are ignored. A command of a reserved opcode is taken
+from the port like any other, then dropped: it does nothing, waits for
+nothing and sets ``ERROR.reserved``.
+
+A count field holds the count minus one, so every command moves 1 to 256
+groups. Group addresses wrap: group k of a command with base b is at bank
+address (b + k) mod 256.
+
+``LOAD_A`` takes ``count`` beats from the load port into A value bank and
+index bank ``bank``. ``LOAD_B`` takes ``count`` beats into the four B banks.
+``COMPUTE`` reads ``count`` groups, group k from A bank ``bank`` at
+(A base + k) mod 256 and the B rows of group k from the B banks at
+(B base + k) mod 256, and accumulates them into C. ``DRAIN`` streams C out of
+the drain port and leaves every accumulator at 0.
+
+Load port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ld_valid``
+     - in
+     - A beat is offered.
+   * - ``ld_ready``
+     - out
+     - The active load command takes a beat.
+   * - ``ld_data[511:0]``
+     - in
+     - The beat.
+
+A beat transfers in a cycle in which ``ld_valid`` and ``ld_ready`` are both
+1. It belongs to the oldest load command that has not taken all its beats.
+``ld_ready`` is 0 unless a load command is taking beats, and it does not
+depend on ``ld_valid``.
+
+An A beat carries one group for all eight output rows. Row m of A is the row
+of C computed by tile ``u_tile_m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - ``16m+7 : 16m``
+     - v0 of row m, signed
+   * - ``16m+15 : 16m+8``
+     - v1 of row m, signed
+   * - ``4m+129 : 4m+128``
+     - i0 of row m
+   * - ``4m+131 : 4m+130``
+     - i1 of row m
+   * - ``511 : 160``
+     - ignored
+
+A group of row m stands for the four elements A[m][4g] to A[m][4g+3]. The
+unit adds v0 x B[4g+i0][n] + v1 x B[4g+i1][n] to C[m][n] for every column n,
+whatever the indices hold. A group with one nonzero element has v1 = 0, and
+one with none has v0 = v1 = 0, so the padded slot adds nothing. i0 < i1 is
+the stored form, but any pair of indices, equal ones included, is computed
+as written.
+
+A B beat carries the four B rows of one group. Row 4g+r, column n is at bits
+``128r+8n+7 : 128r+8n`` and is signed.
+
+Drain port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dr_valid``
+     - out
+     - A beat is offered.
+   * - ``dr_ready``
+     - in
+     - The core takes the beat.
+   * - ``dr_data[127:0]``
+     - out
+     - The beat.
+
+A beat transfers in a cycle in which ``dr_valid`` and ``dr_ready`` are both
+1. While ``dr_valid`` is 1 and ``dr_ready`` is 0, ``dr_data`` and
+``dr_valid`` hold. A ``DRAIN`` gives 2 x ``COLUMNS`` beats (32). Beat 2j
+carries rows 0 to 3 and beat 2j+1 rows 4 to 7 of column ``COLUMNS``-1-j, so
+the eastmost column leaves first. Row r of C is at bits
+``32(r mod 4)+31 : 32(r mod 4)`` of its beat.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - An access is requested. Held with ``reg_we``, ``reg_addr`` and
+       ``reg_wdata`` until ``reg_ack``.
+   * - ``reg_we``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[5:0]``
+     - in
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - High for one ``reg_clk`` cycle when the access is done.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid in the cycle in which ``reg_ack`` is 1, and 0 in
+       every other cycle.
+
+All register port signals are on ``reg_clk``. An access completes in the
+cycle in which ``reg_ack`` is 1. If ``reg_req`` is still 1 in the next
+cycle, that is a new access. Accesses to ``ID`` and ``SCRATCH`` are
+acknowledged in the cycle after the request is first seen. Accesses to the
+other registers cross to the compute domain and take up to 14 ``reg_clk``
+cycles with ``clk`` running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Content
+   * - 0x00
+     - ``ID``
+     - read
+     - reg_clk
+     - 0x4D58_0000 + ``COLUMNS``
+   * - 0x01
+     - ``SCRATCH``
+     - read, write
+     - reg_clk
+     - 32 bits for software, 0 after ``reg_rst_n``
+   * - 0x02
+     - ``STATUS``
+     - read
+     - clk
+     - bit 0: the command queue holds a command; bit 1: the load engine
+       is busy; bit 2: the compute engine is busy; bit 3: the drain buffer
+       holds a beat; bits 6:4: commands in the queue
+   * - 0x03
+     - ``ERROR``
+     - read, write 1 to clear
+     - clk
+     - bit 0 (``reserved``): a command with a reserved opcode was dropped
+   * - 0x04
+     - ``GROUPS``
+     - read
+     - clk
+     - groups issued to the accumulators since reset, modulo 2^32
+   * - 0x05
+     - ``COMMANDS``
+     - read
+     - clk
+     - commands taken from the command port since reset, modulo 2^32,
+       reserved ones included
+   * - others
+     - none
+     - read, write
+     - reg_clk
+     - reads give 0 and writes are ignored; acknowledged like ``SCRATCH``
+
+Writes to read-only registers are acknowledged and ignored. If
+``ERROR.reserved`` is set by a dropped command in the same ``clk`` cycle in
+which a write of 1 clears it, it stays set. A compute-domain register is
+read in one ``clk`` cycle, so the bits of one read are consistent with each
+other.
+
+Fill bus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fill_in[287:0]``
+     - in
+     - Fill bus from the L2, on the south edge.
+   * - ``fill_out[287:0]``
+     - out
+     - Fill bus to the core, on the north edge, bit n above ``fill_in[n]``.
+
+``fill_out`` in the cycle after rising edge k equals ``fill_in`` as sampled
+at edge k-1: the latency is exactly two ``clk`` cycles. The bus has no
+valid signal, no reset and no flow control.
+
+Ordering and conflicts
+----------------------
+
+Commands are taken in order. The load engine runs ``LOAD_A`` and
+``LOAD_B`` and the compute engine runs ``COMPUTE`` and ``DRAIN``, each in
+command order. A command never waits for a command of the other engine
+except through the conflicts below, so a ``LOAD_A`` behind a ``DRAIN``
+loads while the drain runs.
+
+The compute engine issues one slot in each cycle at most. A slot is one
+group of a ``COMPUTE``, which reads the A banks in that cycle and the B
+banks two cycles later, or one shift of a ``DRAIN``. A ``DRAIN`` issues
+2 x ``COLUMNS`` shift slots. A load beat that transfers in cycle t is
+written to its banks in cycle t+1. A bank is read or written in a cycle,
+never both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Waits for
+     - Outcome
+   * - ``LOAD_A`` to bank p
+     - every earlier ``COMPUTE`` on bank p to read its last group
+     - its first write is in the cycle after that read, or later; the
+       earlier ``COMPUTE`` reads the old contents
+   * - ``COMPUTE`` on bank p
+     - every earlier ``LOAD_A`` to bank p to write its last beat
+     - its first read is in the cycle after that write, or later, and sees
+       the new contents
+   * - ``LOAD_B``
+     - every earlier ``COMPUTE`` to read its last B rows
+     - its first write is in the cycle after that read, or later
+   * - ``COMPUTE``
+     - every earlier ``LOAD_B`` to write its last beat
+     - its first B read is in the cycle after that write, or later
+   * - ``DRAIN``
+     - every earlier group to reach the accumulators
+     - every earlier group is in the drained C, and no later one
+   * - ``COMPUTE`` after a ``DRAIN``
+     - nothing beyond its own conflicts
+     - its groups go to the cleared accumulators
+
+``LOAD_A`` to bank p and ``COMPUTE`` on the other bank never conflict, nor
+do ``LOAD_A`` and ``DRAIN``, ``LOAD_B`` and ``DRAIN``, or two commands of one
+engine beyond their order. ``ld_ready`` rises in the cycle before the first
+write can happen, so a waiting load costs no cycle beyond the conflict.
+
+A ``DRAIN`` issues its shifts as long as the drain buffer has room for every
+beat of the shifts in flight. With ``dr_ready`` at 1 the buffer never
+fills, and the shifts follow each other and the next ``COMPUTE`` without a
+gap. Once a shift is issued, its beat is delivered whatever ``dr_ready``
+does later.
+
+With ``ld_valid`` and ``dr_ready`` held at 1 and the queue never empty, the
+compute engine's idle slots are exact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Idle slots
+   * - ``COMPUTE`` of 256 groups on one bank while a 256-beat ``LOAD_A``
+       fills the other, repeated with the banks exchanged
+     - 0
+   * - ``COMPUTE``, ``LOAD_B`` of 256 beats, ``COMPUTE``
+     - 256 between the two computes
+   * - ``COMPUTE``, ``DRAIN``, ``COMPUTE``
+     - 32 between the two computes, all of them shift slots
+
+At that rate the unit makes 2 x 8 x ``COLUMNS`` multiplies in every cycle,
+256 at ``COLUMNS`` = 16.
+
+Tile ports
+----------
+
+``mxu_tile`` is hardened once and placed eight times. Its ports are used
+only by ``mxu_top``. All are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Description
+   * - ``clk``
+     - west
+     - Compute clock.
+   * - ``rst_n``
+     - west
+     - Synchronous reset from the top's synchronizer, active low.
+   * - ``op_valid``
+     - west
+     - A group for this row, launched by the top at edge 1.
+   * - ``op_shift``
+     - west
+     - A drain shift, launched by the top at edge 1. Never 1 together
+       with ``op_valid``.
+   * - ``op_values[15:0]``
+     - west
+     - v1 at ``[15:8]``, v0 at ``[7:0]``.
+   * - ``op_indices[3:0]``
+     - west
+     - i1 at ``[3:2]``, i0 at ``[1:0]``.
+   * - ``b_in[4*COLUMNS*8-1:0]``
+     - north
+     - B rows of the group, launched by the top at edge 3. Row r, column
+       n at ``[COLUMNS*8*r + 8n +: 8]``.
+   * - ``b_out[4*COLUMNS*8-1:0]``
+     - south
+     - ``b_in`` passed through unregistered, each bit below its ``b_in``.
+   * - ``dr_word[15:0]``
+     - east
+     - The low half of the eastmost accumulator, straight from its
+       register.
+   * - ``scan_en``
+     - west
+     - Scan shift enable.
+   * - ``scan_in[3:0]``
+     - north
+     - Scan chains in.
+   * - ``scan_out[3:0]``
+     - south
+     - Scan chains out, below their ``scan_in``.
+
+Tile timing, counted from the edge at which the top reads the A banks
+(edge 0): a group launched at edge 1 is registered at the tile's west edge
+at edge 2 and updates the accumulators at edge 6. A shift launched at edge 1
+moves every accumulator by 16 bits at edge 6: the low half of each column
+takes the high half, the high half takes the low half of the column to its
+west, column 0's high half takes 0, and the low half of column
+``COLUMNS``-1 leaves on ``dr_word``, which the top samples at that edge. Two
+shifts move every accumulator one column east, and 2 x ``COLUMNS`` shifts
+empty the tile.

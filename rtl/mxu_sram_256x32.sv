@@ -1,0 +1,21 @@
+// Single-port 256 x 32 SRAM wrapper, disabled during scan shift.
+module mxu_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (enable & ~scan_en),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
