@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+reading of the plan later added cases D1 and D2. Every case below was fixed
+in the plan or in the specification before its RTL was written. The last
+column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A COMPUTE ends, the unit idles and ``rst_n`` is held low. The column
+       clock gates stay closed, so the accumulators keep the old C and the
+       next drain returns old C plus A x B.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - Bench runs on resets (reset while idle, then compute and drain
+       against the model). Gate-level runs of every bench run from random
+       starts and from all ones.
+   * - R2
+     - With scan flops as reset synchronizers, ``rst_n`` reaches the logic
+       only on later edges, so ports accept transfers while the reset pin
+       is low, and the two ends of the register bridge enter reset up to
+       9 ns apart.
+     - high
+     - Superseded by D1 and D2: both edges of each reset are taken on the
+       clock by a two-flop synchronizer, the domain is in reset from that
+       edge on, and the port handshakes are gated by the registered
+       synchronized reset. Each end of the bridge is reset by either reset
+       pin and acts on no toggle caused by the other end's reset.
+     - Bench runs on resets: each reset in every phase of a transfer on
+       each port, and in every cycle of a register access.
+   * - R3
+     - With the conflict released only after the last read, each A
+       ping-pong handover loses one or two issue slots (255 or 254
+       multiplies per cycle), and a B reload costs 257 or 258 slots.
+     - medium
+     - Conflicts are judged at the bank ports with look-ahead from the
+       counters. A load's first write lands in the cycle after the bank's
+       last read, and a read in the cycle after the last write.
+     - Bench workload run (rate of exactly 256 multiplies per cycle) and
+       the directed B reload run (256 idle slots).
+   * - R4
+     - With one in-order queue for both engines, a LOAD_A behind a DRAIN
+       waits for the drain, and a block of 256 groups takes about 514
+       cycles.
+     - medium
+     - Commands are dispatched in order within each engine. The listed
+       conflicts are the only links between the engines.
+     - Bench run with LOAD_A, COMPUTE, DRAIN blocks on alternating banks,
+       which measures the overlap.
+   * - R5
+     - A DRAIN between computes waits for the last group and the whole
+       shift, so it costs 38 slots instead of 32.
+     - low
+     - A drain shift is issued only when the drain buffer has room for its
+       beat, and the next COMPUTE follows the last shift slot directly.
+     - Bench run COMPUTE, DRAIN, COMPUTE counting 32 idle slots, and a run
+       that drops ``dr_ready`` in every cycle of the overlap.
+   * - R6
+     - Scan stitching by location can end the ``reg_clk`` chain on the
+       first stage of a synchronizer, which the crossing check fails.
+     - low
+     - Synchronizer stages are kept out of the scan swap, and the
+       stitching keeps each chain's ends on ordinary registers.
+     - The floorplan and scan check in CI, and the scan shift simulation.
+   * - R7
+     - A fill bit crosses about 406 um of minimum-width M7 with no
+       repeater: about 334 ps of transition against 320 ps, and 73 fF
+       against the flop's 46 fF.
+     - medium
+     - Double-width M7 for the bus, a strong buffer after stage 1, one
+       repeater per bit on reserved sites north of the stack, and 5 um
+       channels.
+     - Slew and capacitance of the 288 fill nets in the top's timing
+       reports and the sign-off electrical check.
+   * - R8
+     - With single feed points 50 um apart, the top's own drop is about
+       2.7%, which fails a 2% share of the 3% budget.
+     - medium
+     - 0.5% inside the tile and 2.5% in the top, each bump modelled as the
+       strap points under a 16 um pad.
+     - The sign-off ``ir`` check at each level.
+   * - R9
+     - The scan swap grows a tile sized at 58% to about 60%, and the top's
+       912 macro inputs need about 4,600 hold buffers that the cell
+       estimate left out.
+     - low
+     - Outlines are sized from the scan netlist, and the hold buffers are
+       carried in the top's cell budget.
+     - The floorplan check on the placed scan netlist of each level.
+   * - D1
+     - ``rst_n`` alone falls just before a ``reg_clk`` edge while an
+       acknowledge is due. An asynchronously asserted bridge reset can be
+       sampled by the acknowledge flop and the pending flop on different
+       sides of the edge, which gives a second acknowledge after the reset,
+       and ``reg_rst_n`` alone can start a spurious write into the compute
+       domain.
+     - high
+     - Both edges of every reset are taken on the clock of the end that
+       uses it. The register block keeps the access state and restarts an
+       access that the bridge dropped, and each bridge end ignores toggle
+       changes until both ends have been through reset.
+     - Bench run that asserts each reset in every cycle of a register
+       access and checks one acknowledge per access and no unrequested
+       write.
+   * - D2
+     - ``rst_n`` falls late in a ``clk`` cycle. A ready output gated by an
+       asynchronously asserted synchronizer falls in mid-cycle, inside the
+       core's 400 ps input budget, so the core and the unit can disagree on
+       a transfer.
+     - high
+     - The reset's assertion is synchronized as well as its release, and
+       the port outputs are gated by the registered result, so they change
+       only after a ``clk`` edge.
+     - Bench reset runs at every phase of a transfer. Sign-off timing of
+       the ready and valid outputs, which now start at registers.

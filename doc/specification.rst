@@ -1,0 +1,352 @@
+Pollucite-MXU specification
+===========================
+
+Pollucite-MXU is the outer-product unit of a server CPU's matrix extension.
+One unit serves a four-core cluster. It computes C += A x B, where A is
+signed INT8 and 2:4 sparse along the reduction dimension, B is dense signed
+INT8 and C is an 8 x ``COLUMNS`` block of 32-bit accumulators that wrap
+modulo 2^32. In every cycle it takes one compressed group of A for each of
+the eight output rows and multiplies it against four rows of B, which gives
+2 x 8 x ``COLUMNS`` multiplies a cycle (256 at ``COLUMNS`` = 16).
+
+The unit is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile,
+``mxu_tile``, under the top level ``mxu_top``. The top holds the buffers in
+eight SRAM macros, the feeders, the command and load control, the drain
+collection, the register block and the 288-bit fill bus that passes through
+from the L2 to the core.
+
+The ports, command encoding, beat formats, register map and ordering rules
+are given in the interface note (Pollucite-MXU interface). This note gives
+the structure, the pipeline, the clocks and resets, the floorplan and the
+budgets that the implementation follows.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``mxu_cmd``
+     - clk
+     - Command queue of four, decode, conflict checks, dispatch to the
+       two engines, compute-domain registers
+   * - ``mxu_load``
+     - clk
+     - Load engine: load port register stage, bank write addresses and
+       enables, ``ld_ready``
+   * - ``mxu_seq``
+     - clk
+     - Compute engine: issue slots, bank read addresses, pipeline valid
+       and shift flags, drain capture, ``GROUPS``
+   * - ``mxu_feed``
+     - clk
+     - Row launch registers (edge 1) and B feeder registers (edge 3)
+   * - ``mxu_drain``
+     - clk
+     - Collection of the eight 16-bit tile streams, beat assembly, skid
+       buffer, drain port
+   * - ``mxu_fill``
+     - clk
+     - One 288-bit register stage, placed twice (south and north)
+   * - ``mxu_regs``
+     - reg_clk
+     - Register port, ``ID`` and ``SCRATCH``
+   * - ``mxu_reg_bridge``
+     - both
+     - Request and acknowledge toggles between the register block and the
+       compute domain
+   * - ``mxu_tile`` (x 8)
+     - clk
+     - One output row: ``mxu_tile_row`` and ``COLUMNS`` x ``mxu_column``
+   * - ``mxu_sram_256x128``, ``mxu_sram_256x32``, ``mxu_clock_gate``,
+       ``mxu_sync``, ``mxu_reset_sync``
+     - any
+     - Wrappers of the SRAM macros, the integrated clock gate and the
+       synchronizers
+
+Buffers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+     - Use
+   * - ``u_sram_a_values_0``, ``_1``
+     - ``fakeram_256x128``
+     - 8 rows x (v1, v0), row m at ``[16m+15:16m]``
+     - A values, bank 0 and 1
+   * - ``u_sram_a_indices_0``, ``_1``
+     - ``fakeram7_256x32``
+     - 8 rows x (i1, i0), row m at ``[4m+3:4m]``
+     - A indices, paired with the value bank of the same number
+   * - ``u_sram_b_0`` to ``_3``
+     - ``fakeram_256x128``
+     - ``COLUMNS`` x 8 bits, column n at ``[8n+7:8n]``
+     - B row 4g+r in bank r, kept across commands
+
+The address of every bank is the group number. The macros are single port,
+so a bank is read or written in a cycle, never both. The compute engine
+reads one A bank pair while the load engine writes the other. A B reload
+stops computation for as many cycles as it has beats. Each macro sits
+behind a wrapper that holds its chip enable low while ``scan_en`` is 1.
+
+The kit gives these macros a typical Liberty view only (218 ps clock to
+output, 50 ps setup and hold), so every timing figure that rests on them is
+an estimate, and sign-off derates them by 10%.
+
+Pipeline
+--------
+
+Edges are counted from the rising edge at which the A banks are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - -1
+     - slot issued: A bank address and enable registered
+     - ``mxu_seq``
+   * - 0
+     - A value and index banks read
+     - macros
+   * - 1
+     - row operands and the slot's valid and shift flags registered
+     - ``mxu_feed``
+   * - 2
+     - row operands registered at the tile's west edge; B banks read
+     - tile, macros
+   * - 3
+     - one-hot index copies, values, flags and reset registered once per
+       group of four columns; B registered in the feeders
+     - tile, ``mxu_feed``
+   * - 4
+     - B crosses the stack, is selected by the copies and registered with
+       the A values as each column's operands
+     - tile
+   * - 5
+     - two products registered in every column
+     - tile
+   * - 6
+     - accumulator updated with both products, or shifted by 16 bits
+     - tile
+
+A bank read to accumulator update takes 6 cycles, inside the limit of 8.
+The feeder-to-operand path crosses all eight tiles in one cycle, because B
+is not registered inside the tiles. It is the path that the tile's
+feedthrough and the stack's height are planned around.
+
+A drain shift travels down the same pipeline as a group, so it reaches the
+accumulators after every earlier group and before every later one. The
+drain collection samples the eight ``dr_word`` streams at edge 6 of each
+shift. Two shifts give the eight accumulators of one column, which leave as
+two beats.
+
+Engines
+-------
+
+The command queue dispatches to the two engines in order within each
+engine. A command waits only for its engine and for earlier commands of the
+other engine that it conflicts with, as the interface note lists. Once a
+``COMPUTE`` has issued its first group, nothing stops it, so its last A and
+B reads are known from its counter. Conflicts are judged at the bank ports
+with this look-ahead:
+
+* ``ld_ready`` for a ``LOAD_A`` to bank p rises in the cycle of the last
+  read of bank p by an earlier ``COMPUTE``. The beat taken in that cycle is
+  written in the next one.
+* A ``COMPUTE`` on bank p issues its first group in the cycle after the
+  write of the last beat of an earlier ``LOAD_A`` to bank p.
+* B reads trail A reads by two cycles. ``ld_ready`` for a ``LOAD_B`` rises
+  in the cycle of the last B read of an earlier ``COMPUTE``, and a later
+  ``COMPUTE`` issues its first group two cycles before the cycle after the
+  last B write.
+
+A ``DRAIN`` issues a shift only when the drain buffer has room for the beat
+of every shift in flight, so a shift, once issued, is never stopped by
+``dr_ready``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 1.0 ns (10 ns in scan shift)
+     - the eight tiles, every top register, the eight macros
+   * - ``reg_clk``
+     - 4.0 ns (10 ns in scan shift), asynchronous to ``clk``
+     - ``mxu_regs``, the register end of the bridge
+
+The top's ``clk`` tree is balanced against each tile's insertion delay from
+its timing views. The macros hang on the register tree rather than a tree of
+their own. Clock gates (``ICGx1_ASAP7_75t_R`` behind ``mxu_clock_gate``, test
+enable on ``scan_en``) stop the operand, product and accumulator registers
+of each group of four columns when no group or shift is at that stage, and
+the feeders and the load register when they are idle. Every gate's enable
+includes its domain's reset, so each gated register takes its reset value.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are sampled by two-flop synchronizers on their
+own clock, which take both the assertion and the release on the clock. A
+domain is in reset from the second edge that samples its pin low to the
+second edge that samples it high. The port handshakes are gated by the
+registered synchronizer output, so ``cmd_ready``, ``ld_ready``, ``dr_valid``
+and ``reg_ack`` change only after a clock edge, and none of them is 1 while
+the logic behind it is in reset. With ``test_mode`` at 1 the pins act on
+the logic directly.
+
+All registers but the synchronizers have synchronous resets, because the
+kit's scan flops have no asynchronous clear. The compute reset reaches each
+tile through a register stage at the tile's west edge and a copy for each
+group of four columns.
+
+The register bridge has an end in each domain. Each end is in reset while
+either reset pin is low, through a synchronizer of its own pin and one of
+the other pin, both on its own clock. The ends therefore enter and leave
+reset at different times, and the end that is still running ignores every
+change of the other end's toggle until both have been through reset.
+``mxu_regs`` keeps the state of the access that it serves, and starts it
+again through the bridge once the bridge is out of reset, so every access
+is acknowledged exactly once.
+
+The minimum reset lengths are 32 ``clk`` cycles for ``rst_n`` and 8
+``reg_clk`` cycles for ``reg_rst_n``. Both are 32 ns. The longer of the two
+needs comes from the bridge: the other domain's synchronizer must sample
+the pin low on at least two edges after a possible metastable first one,
+which takes three ``reg_clk`` cycles (12 ns) for ``rst_n`` and three
+``clk`` cycles for ``reg_rst_n``. The compute domain needs two cycles for
+its synchronizer, two more for the reset stages of the tiles and one to
+clear the registers, well inside 32.
+
+Scan
+----
+
+Every register but the synchronizer stages is swapped to ``SDFHx1`` after
+the floorplan and stitched by location after the first global placement.
+The tile has four chains, on its north and south edges at matching
+positions. At the top, chains 0 to 3 run through the top's ``clk``
+registers and then through ``u_tile_0`` to ``u_tile_7`` in stack order.
+Chain 4 holds the ``reg_clk`` registers, so no chain mixes clocks.
+Synchronizer stages stay out of the chains, so no chain can end on a first
+stage. In scan shift both clocks run at 100 MHz, and ``scan_en`` and
+``test_mode`` are 1.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is wide and short, about 3:1, with its ``COLUMNS`` column slices
+ordered west to east. Its outline is sized so that its cells fill 58% of
+the tile core after the scan swap. The placement script fixes each column's
+operand, product and accumulator registers in bit-ordered slices, and the
+placer fits the remaining logic around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``b_in``
+     - north, over the column slice that reads them
+     - M5
+   * - ``b_out``, ``scan_out``
+     - south, at the x of their ``b_in`` or ``scan_in`` within one track
+     - M5
+   * - ``scan_in``
+     - north
+     - M5
+   * - ``clk``, ``rst_n``, ``op_*``, ``scan_en``
+     - west
+     - M4, M6
+   * - ``dr_word``
+     - east
+     - M4, M6
+
+The tile routes on M1 to M6 and has its supply pins on M6.
+
+Top
+~~~
+
+North to south, the top holds a north band with fill stage 2, the command
+unit and the register block; the macro row; the feeder band with the B
+feeders over the tile columns and the row launch registers; the stack of
+eight tiles with a west column for the row operands and an east column for
+the drain streams; and a south strip with fill stage 1. The core ports are
+on the west edge, ``fill_in`` on the south edge and ``fill_out`` on the
+north edge at the same x.
+
+The macros stand in one row with their pin edges facing each other in
+pairs across shared channels. The two index banks are stacked to the height
+of one 256x128 bank. Each macro input has room for a few hold buffers.
+
+The fill bus runs north over the stack and the macros on M7, which the
+tiles and macros leave free. Stage 1 stands just inside the south edge, so
+the 550 ps input budget leaves room, and stage 2 in the north band, away
+from the feeders. A fill bit drives about 500 um from stage 1 to stage 2.
+On minimum-width M7 that breaks the library's 320 ps transition and the
+flop's capacitance limit, so the bus uses a double-width M7 rule, stage 1
+drives it through a strong buffer, and one repeater per bit stands on
+reserved sites just north of the stack.
+
+The top's utilization counts its own cells and the SRAM macros over the
+core outside the stack's bounding box. It starts at 52%. The channels
+between tiles are 5 um and carry no cells.
+
+The top routes signals on M1 to M7 and builds its supply mesh on M8 and
+M9, which reaches the tile and macro supply pins through via stacks.
+
+Timing budget
+-------------
+
+All figures are at SS, 0.63 V, 100 C, with 30 ps setup uncertainty and a
+5% derate. Hold is closed at SS and FF with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Plan
+   * - B feeder to the operand registers of ``u_tile_7``
+     - about 400 um through 16 port buffers of x6 strength or more, near
+       830 ps with setup, derate and uncertainty
+   * - Row launch to the tile's west edge
+     - about 430 um of west column with repeaters, near 400 ps
+   * - Index copy to 128 select bits
+     - one copy for each four columns, about 30 um of fanout
+   * - 8 x 8 signed multiply
+     - one stage, LVT and SLVT cells where needed
+   * - Accumulate (32 + 16 + 16 bits)
+     - one stage
+   * - Macro read to the feeders
+     - 240 ps clock to output plus up to 130 um
+   * - Fill stage 1 to stage 2
+     - about 500 um of double-width M7 with one repeater, in a full cycle
+
+SLVT cells stay at or below 28% of each level's cells.
+
+Power
+-----
+
+The static IR drop limit of 3% of the supply per rail is shared as 0.5%
+inside the tile and 2.5% in the top, since the drops add. The tile is fed
+over all its M6 pins, so its own drop is small. The top is fed as the
+chip's bumps would feed it: a bump every 50 um for each rail, each
+modelled as the M9 strap points under a 16 um pad. Macro power for the
+drop analysis is 3 mW for each 256x128 macro and 1 mW for each 256x32.
