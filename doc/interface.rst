@@ -96,10 +96,15 @@ transfer that completed before the domain entered reset is discarded by the
 reset. While the register domain is in reset, ``reg_ack`` is 0.
 
 The register bridge has one end in each domain, and each end is reset when
-either reset pin is low, through a synchronizer on its own clock. A register
-access that has not been acknowledged when either domain enters reset is
-not acknowledged during the reset. If ``reg_req`` is still high once both
-domains have left reset, the access is carried out from the start and
+either reset pin is low, through a synchronizer on its own clock. Accesses
+to ``ID``, ``SCRATCH`` and unused addresses never use the bridge and are
+served while the compute domain is in reset. An access to a compute-domain
+register that has not been acknowledged when the bridge's register end
+enters reset (the second ``reg_clk`` edge that samples either pin low) is
+not acknowledged during the reset. One that the compute end had finished
+before that edge can still be acknowledged, up to three ``reg_clk`` edges
+after ``rst_n`` falls. If ``reg_req`` is still high once both ends have left
+reset, an access that was not acknowledged is carried out from the start and
 acknowledged exactly once. A write to a compute-domain register is carried
 out at most once before that restart and once after it. A reset of one
 domain never acknowledges an access twice and never writes a register that
@@ -213,10 +218,10 @@ of C computed by tile ``u_tile_m``.
 
 A group of row m stands for the four elements A[m][4g] to A[m][4g+3]. The
 unit adds v0 x B[4g+i0][n] + v1 x B[4g+i1][n] to C[m][n] for every column n,
-whatever the indices hold. A group with one nonzero element has v1 = 0, and
-one with none has v0 = v1 = 0, so the padded slot adds nothing. i0 < i1 is
-the stored form, but any pair of indices, equal ones included, is computed
-as written.
+whatever the indices hold. The stored form has i0 < i1. A group with fewer
+than two nonzero elements fills the free slots with zero values at unused
+indices, so a padded slot adds nothing. Any pair of indices, equal ones
+included, is computed as written.
 
 A B beat carries the four B rows of one group. Row 4g+r, column n is at bits
 ``128r+8n+7 : 128r+8n`` and is signed.
@@ -274,8 +279,8 @@ Register port
      - High for one ``reg_clk`` cycle when the access is done.
    * - ``reg_rdata[31:0]``
      - out
-     - Read data, valid in the cycle in which ``reg_ack`` is 1, and 0 in
-       every other cycle.
+     - Read data, valid in the cycle in which ``reg_ack`` is 1 for a read,
+       and 0 in every other cycle and for a write.
 
 All register port signals are on ``reg_clk``. An access completes in the
 cycle in which ``reg_ack`` is 1. If ``reg_req`` is still 1 in the next

@@ -217,11 +217,23 @@ group of four columns.
 The register bridge has an end in each domain. Each end is in reset while
 either reset pin is low, through a synchronizer of its own pin and one of
 the other pin, both on its own clock. The ends therefore enter and leave
-reset at different times, and the end that is still running ignores every
-change of the other end's toggle until both have been through reset.
-``mxu_regs`` keeps the state of the access that it serves, and starts it
-again through the bridge once the bridge is out of reset, so every access
-is acknowledged exactly once.
+reset at different times. The only toggle change that a reset causes is
+the clearing of the resetting end's own toggle, which happens no earlier
+than the third edge of that end's clock after the pin falls. The other end
+sees the same pin through two stages of its own and the cleared toggle
+through two stages as well, so it is in reset no later than the edge after
+which the cleared toggle arrives. Each end acts on toggles only while it is
+out of reset, so a cleared toggle is never taken for a request or an
+acknowledge, and both ends leave reset with both toggles at 0. At 1 ns and
+4 ns the cleared toggle has crossed within 19 ns of the pin, with one extra
+edge allowed in each synchronizer for metastability, which is inside the
+32 ns minimum of either reset. The done strobe is also gated by the reset,
+which adds one ``reg_clk`` edge of margin.
+
+``mxu_regs`` keeps the state of the access that it serves. An access that
+the bridge dropped in a reset leaves ``mxu_regs`` waiting with the bridge
+idle and no done strobe, so it starts the access again from the held
+``reg_req`` and acknowledges it exactly once.
 
 The minimum reset lengths are 32 ``clk`` cycles for ``rst_n`` and 8
 ``reg_clk`` cycles for ``reg_rst_n``. Both are 32 ns. The longer of the two
