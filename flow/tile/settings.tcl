@@ -1,0 +1,35 @@
+# DESIGN
+set design mxu_tile
+set columns 16
+set sdc(func) constraints/mxu_tile_func.sdc
+set sdc(shift) constraints/mxu_tile_shift.sdc
+
+# FLOORPLAN
+# Utilization is the scan netlist's cell area over the core. The outline is
+# three times as wide as it is tall, and the core is a whole number of column
+# slices wide. M1 carries only rails and cell pins.
+set core_utilization 58
+set outline_aspect 3
+set core_margin 1.08
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set min_routing_layer M2
+set max_routing_layer M6
+
+# SCAN
+# Four chains on the compute clock, walked in bands of eight rows.
+set scan_chain_clocks {clk clk clk clk}
+set scan_enable scan_en
+set scan_band 2.16
+
+# POWER GRID
+set tap_distance 25
+set strap_pitch_m6 5.4
+
+# PLACEMENT
+# Register bands of each column slice, as the share of the core height from
+# the north edge at which the band's first row lies.
+set slice_band(operand) 0.06
+set slice_band(product) 0.56
+set slice_band(accumulator) 0.80
+set place_density 0.65
