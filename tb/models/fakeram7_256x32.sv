@@ -1,4 +1,6 @@
 // Behavioural model of the 256 x 32 SRAM macro with plain writes.
+`timescale 1ns / 1ps
+
 module fakeram7_256x32 (
   output logic [31:0]  rd_out,
   input  logic [7:0]   addr_in,

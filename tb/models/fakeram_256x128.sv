@@ -1,4 +1,6 @@
 // Behavioural model of the 256 x 128 SRAM macro with plain writes.
+`timescale 1ns / 1ps
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
