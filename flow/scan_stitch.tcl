@@ -1,9 +1,3 @@
-# Stitches the scan flops of the loaded, placed design into the chains that
-# scan_chain_clocks lists, chain k from port scan_in[k] to port scan_out[k] on
-# its clock. Each clock's flops are shared out by x, so that each chain takes
-# a strip of nearly equal count, and each strip is walked in bands from the
-# north edge to the south edge.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set enable_net [$block findNet $scan_enable]
@@ -73,6 +67,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
+# Chain k runs from scan_in[k] to scan_out[k] on the clock that
+# scan_chain_clocks gives it. A clock's flops are shared out among its chains
+# by x, so each chain takes a strip of nearly equal count.
 set chains {}
 dict for {clock clock_units} $units {
     set indices [lsearch -all -exact $scan_chain_clocks $clock]
