@@ -1,6 +1,4 @@
 #!/bin/bash
-# Proves a netlist of the layout equal to the RTL, with scan shift off.
-# Exits 0 only on a proof.
 set -eu
 top=$1
 rtl=$2
@@ -55,6 +53,7 @@ budget_wall_s: 900
 report_json: 'report.json'
 JOB
 
+# Only exit 0 is a proof
 cd "$out"
 eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
 tail -5 eqcheck.log

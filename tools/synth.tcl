@@ -4,8 +4,8 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# Slow corner only. RVT comes first, so that it sets the units and is the
-# default flavour; LVT and SLVT are taken where timing needs them.
+# Slow corner only. RVT comes first, so it sets the units and is the default
+# flavour, and LVT and SLVT are taken where timing needs them.
 foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
@@ -18,6 +18,7 @@ foreach vt {R L SL} {
 }
 flow_source $platform/setRC.tcl
 
+# CELLS
 # Flops that have no scan twin stay out, since every flop is swapped after the
 # floorplan. Scan flops come in with the swap. The smallest drive strengths are
 # barred for pin access, as in the kit's own flow.
@@ -34,6 +35,7 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# BUILD
 # The layout adds wire, the scan flops' longer setup and clock-to-output, and
 # the clock tree, so synthesis aims 5% inside the period. A lower price on
 # leakage lets it reach for SLVT on the multipliers, within the 28% share.
