@@ -6,6 +6,9 @@ export PLATFORM_DIR THREADS
 .PHONY: all FORCE
 all: tile
 
+# A step that fails leaves no target behind, so the next run repeats it.
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 -include tools/sim.mk
 include flow/tile.mk
