@@ -253,7 +253,7 @@ module mxu_cmd (
     if (!rst_n) begin
       valid_q <= '0;
       count_q <= '0;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;   // the empty queue has room as soon as the reset ends
     end else begin
       valid_q <= (valid_q & ~removed) | (insert ? slot : '0);
       count_q <= insert ? count_left + 1'b1 : count_left;
