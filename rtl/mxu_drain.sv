@@ -13,10 +13,9 @@ module mxu_drain (
   output logic            busy
 );
 
-  // Eleven beats are in flight from a shift decision to the return of its
-  // credit with dr_ready high, so eleven credits keep the shifts back to
-  // back. The store holds all of them: the output register, five pairs and
-  // the low halves of an unfinished pair.
+  // With dr_ready high a shift's credit returns eleven cycles after the shift
+  // was decided, so eleven credits keep the shifts back to back. The buffer
+  // holds as many beats, in the output register and five pair entries.
   localparam int PAIRS = 5;
   localparam int BEATS = 2 * PAIRS;
   localparam logic [3:0] CREDITS = 4'(BEATS + 1);
