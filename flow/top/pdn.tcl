@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/3_scan.odb
+
+# TAPS
+# The tap rule allows 30 um from any cell to a tap along both of its wells.
+# Taps also close every row piece at both ends, beside blocks and channels.
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $block_halo -halo_width_y $block_halo
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SUPPLY COLUMNS
+# The gaps of the fill bus, found from its pins, and one more at each end.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set xs {}
+for {set bit 0} {$bit < $fill_bits} {incr bit} {
+    lappend xs [[[lindex [[$block findBTerm fill_in\[$bit\]] getBPins] 0] getBBox] xCenter]
+}
+set xs [lsort -integer $xs]
+set steps [lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] {expr {$b - $a}}]
+set gap [tcl::mathfunc::max {*}$steps]
+set columns [list [expr {[lindex $xs 0] - $gap / 2}]]
+foreach a [lrange $xs 0 end-1] step $steps {
+    if {$step == $gap} {
+        lappend columns [expr {$a + $gap / 2}]
+    }
+}
+lappend columns [expr {[lindex $xs end] + $gap / 2}]
+set column_pitch [expr {double([lindex $columns 1] - [lindex $columns 0]) / $dbu}]
+set core_x0 [[$block getCoreArea] xMin]
+
+# The westmost column that the core holds. Each pattern starts there and runs
+# on through the side columns.
+set first [expr {fmod(double([lindex $columns 0] - $core_x0) / $dbu, $column_pitch)}]
+
+# CORE GRID
+# M1 and M2 follow the rails, M5 straps feed them from every column, and the
+# M8 and M9 mesh above feeds the M5 straps, the tiles and the SRAM macros.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
+    -pitch $column_pitch -offset [expr {$first - $strap_width(M5) - $strap_spacing(M5) / 2}]
+add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
+    -spacing [expr {$strap_pitch(M8) / 2 - $strap_width(M8)}] -pitch $strap_pitch(M8) \
+    -offset [expr {$strap_pitch(M8) / 4}]
+add_pdn_stripe -grid top -layer M9 -width $strap_width(M9) \
+    -spacing [expr {$column_pitch - $strap_width(M9)}] -pitch [expr {2 * $column_pitch}] \
+    -offset [expr {$first - $strap_width(M9) / 2}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# Closer cuts between M8 and M9 break the kit's wide-metal rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# Each tile's M6 supply pins meet the M9 straps through via stacks, which
+# stand in the fill bus gaps like the straps.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M9}
+
+# SRAM MACROS
+# The M5 straps that cross a macro meet its M4 supply pins.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8}
+
+pdngen
+
+write_db $build/4_pdn.odb

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/4_pdn.odb
+read_sdc $sdc(func)
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BANDS
+# The scan swap rebuilt every flop, so each band takes its units again.
+foreach band {south feeder north east} {
+    fill_band $band
+}
+
+# FILL BUS DRIVERS
+# Each bit runs from its stage 1 flop through an inverter to its stage 2 flop.
+# The inverter becomes the strong driver of the long run and joins the south
+# strip.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+set fill_loads [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_fill_north\.fill_q\\\[(\d+)\\\]} [$inst getName] -> bit]} continue
+    set load [$inst findITerm D]
+    set driver [driver_of [$load getNet]]
+    set source [driver_of [[$driver findITerm A] getNet]]
+    if {![string match INV* [[$driver getMaster] getName]]
+        || [string first "u_fill_south.fill_q\\\[$bit\\\]" [$source getName]] != 0} {
+        error "fill bit $bit does not run from stage 1 through one inverter to stage 2"
+    }
+    $driver swapMaster [$db findMaster $fill_driver]
+    [$block findGroup south] addInst $driver
+    dict set fill_loads $bit $load
+}
+if {[dict size $fill_loads] != $fill_bits} {
+    error "found [dict size $fill_loads] fill bits, not $fill_bits"
+}
+
+# FILL BUS REPEATERS
+# Alternate bits take alternate reserved rows, each repeater on the free sites
+# nearest its bit's track. Taps in these rows stay where they are.
+set fence [$block findGroup repeaters]
+set box [lindex [[$fence getRegion] getBoundaries] 0]
+set rows [dict create]
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend rows $y $row
+    }
+}
+set row_ys [lsort -integer [dict keys $rows]]
+
+set taken [dict create]
+foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst isFixed] && [$inst_box yMin] >= [$box yMin] && [$inst_box yMin] < [$box yMax]} {
+        dict lappend taken [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+    }
+}
+
+set repeater_master [$db findMaster $fill_repeater]
+set repeater_width [$repeater_master getWidth]
+set fill_nets {}
+foreach bit [lsort -integer [dict keys $fill_loads]] {
+    set load [dict get $fill_loads $bit]
+    set pin [lindex [[$block findBTerm fill_in\[$bit\]] getBPins] 0]
+    set track_x [[$pin getBBox] xCenter]
+    set row_y [lindex $row_ys [expr {$bit % [llength $row_ys]}]]
+    foreach row [dict get $rows $row_y] {
+        set row_box [$row getBBox]
+        if {$track_x >= [$row_box xMin] && $track_x < [$row_box xMax]} break
+    }
+    set row_x [lindex [$row getOrigin] 0]
+    set site_width [[$row getSite] getWidth]
+    set site [expr {round(double($track_x - $repeater_width / 2 - $row_x) / $site_width)}]
+    set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+        set x [expr {$row_x + ($site + $step) * $site_width}]
+        set free 1
+        foreach span $row_taken {
+            if {$x < [lindex $span 1] && $x + $repeater_width > [lindex $span 0]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        error "no free reserved sites for the repeater of fill bit $bit"
+    }
+    set repeater [insert_buffer -buffer_cell $fill_repeater -load_pins [sta::find_pin [[$load getInst] getName]/D] \
+        -buffer_name fill_repeater_$bit -net_name fill_far_$bit]
+    set repeater [$block findInst [get_full_name $repeater]]
+    $repeater setOrient [$row getOrient]
+    $repeater setLocation $x $row_y
+    $repeater setPlacementStatus FIRM
+    $fence addInst $repeater
+    dict lappend taken $row_y [list $x [expr {$x + $repeater_width}]]
+    lappend fill_nets [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]
+}
+
+# FILL BUS ROUTES
+create_ndr -name fill_bus -width [list M1:M6 *1 $fill_layer $fill_width M8:M9 *1] \
+    -spacing [list M1:M6 *1 $fill_layer $fill_spacing M8:M9 *1]
+set fill_net_names {}
+foreach net $fill_nets {
+    assign_ndr -ndr fill_bus -net [$net getName]
+    lappend fill_net_names [$net getName]
+}
+set_net_routing -layers $fill_layer $fill_net_names
+
+# GLOBAL PLACEMENT
+# Timing-driven placement is left off. Its repairs run while the cells are
+# still bunched up, and at this top they left some 11,000 buffers behind.
+global_placement -density $place_density
+
+# SCAN CHAINS
+# The shared stitching ends chain k on port scan_out[k]. Chains 0 to 3 go on
+# through the stack, so for the stitching each of their ports stands in for
+# u_tile_0's scan input, and takes its own tile output back afterwards. Chain
+# 4 ends on its port, which synthesis tied low.
+set stack_in [$block findInst u_tile_0]
+set held {}
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    set port [$block findBTerm scan_out\[$chain\]]
+    set own [$port getNet]
+    $port disconnect
+    $port connect [odb::dbNet_create $block scan_end_$chain]
+    set input [$block findBTerm scan_in\[$chain\]]
+    if {[$input getNet] eq "NULL"} {
+        $input connect [odb::dbNet_create $block scan_in_$chain]
+    }
+    set tile_input [$stack_in findITerm scan_in\[$chain\]]
+    if {$tile_input ne "NULL" && [$tile_input getNet] eq [$input getNet]} {
+        $tile_input disconnect
+        lappend held $chain $own
+    }
+}
+
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+foreach {chain own} $held {
+    set port [$block findBTerm scan_out\[$chain\]]
+    set end [$port getNet]
+    [$stack_in findITerm scan_in\[$chain\]] connect $end
+    $port disconnect
+    $port connect $own
+}
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    set spare [$block findNet scan_end_$chain]
+    if {$spare ne "NULL" && [llength [$spare getITerms]] == 0 && [llength [$spare getBTerms]] == 0} {
+        odb::dbNet_destroy $spare
+    }
+}
+
+# REPAIR
+# scan_en is held by case analysis in every mode, and repair leaves such a net
+# with all its loads. The case is lifted here, so the enable gets a buffer tree.
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports $scan_enable]
+
+# Setup is repaired on legal places. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v
+estimate_parasitics -placement -spef_file $build/5_place.spef

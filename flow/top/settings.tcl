@@ -1,0 +1,101 @@
+# DESIGN
+set design mxu_top
+set sdc(func) constraints/mxu_top_func.sdc
+set sdc(shift) constraints/mxu_top_shift.sdc
+set tile_master mxu_tile
+set tile_count 8
+set views $::env(TILE_VIEWS)
+
+# Flops of the synchronizers keep their plain cells and stay out of the chains.
+set synchronizer_stages {*sync_stage1* *sync_stage2*}
+
+# FLOORPLAN
+# Utilization counts the top's own cells and the SRAM macros over the core
+# outside the stack's bounding box, with every flop counted as its scan twin.
+set core_utilization 52
+set core_margin 1.08
+set tile_channel 5.0
+set block_halo 0.54
+set side_column_min 5.0
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Bands are sized for their cells at this density, planned buffers included.
+set band_density 0.60
+
+# Units in each band, by instance name. Other top-level cells are free.
+set band_units(south) {u_fill_south.*}
+set band_units(feeder) {u_feed.*}
+set band_units(north) {u_fill_north.* u_cmd.* u_regs.* u_reg_bridge.* u_load.* u_seq.* u_rst_sync.* u_reg_rst_sync.*}
+set band_units(east) {u_drain.*}
+
+# MACRO ROW
+# West to east, each column with its macros from north to south and their
+# orientation. A macro's pins lie on its west edge in R0 and on its east edge
+# in MY, so each pair faces a shared channel. Each A value bank pairs with its
+# index bank, and the B banks stand over the tile columns that they feed.
+set macro_columns {
+    {u_sram_a_values_0 MY}
+    {u_sram_a_indices_0 R0 u_sram_a_indices_1 MY}
+    {u_sram_a_values_1 R0}
+    {u_sram_b_0 MY}
+    {u_sram_b_1 R0}
+    {u_sram_b_2 MY}
+    {u_sram_b_3 R0}
+}
+set macro_halo 1.08
+
+# About five hold buffers stand before each SRAM input, in the channel at its
+# pin edge, beside an access margin for the vias of each pin edge.
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_R
+set macro_pin_access 0.54
+
+# FILL BUS
+# The bus runs in bit order over the stack on M7 at 0.16 um, the technology's
+# next legal width above the minimum. Stage 1 drives it through the inverter
+# that synthesis put behind each flop, sized up, and one repeater per bit
+# stands on reserved rows just north of the stack. Bits sit four M7 tracks
+# apart in groups, and the gaps between groups hold the supply straps and their
+# via stacks, so that no bit has to leave its track.
+set fill_bits 288
+set fill_layer M7
+set fill_width 0.16
+set fill_spacing 0.072
+set fill_group 32
+set fill_pitch_tracks 4
+set fill_gap_tracks 32
+set fill_driver INVx8_ASAP7_75t_R
+set fill_repeater BUFx4f_ASAP7_75t_R
+set fill_repeater_rows 2
+
+# PINS
+# Core ports by the band of the units that take them.
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M5
+set pin_groups {
+    north {cmd_* ld_valid ld_ready reg_*}
+    macro {ld_data*}
+    drain {dr_*}
+}
+
+# SCAN
+# Chains 0 to 3 on clk continue into u_tile_0 and run through the stack, chain
+# 4 holds the reg_clk flops alone.
+set scan_chain_clocks {clk clk clk clk reg_clk}
+set scan_enable scan_en
+set scan_band 2.16
+
+# POWER GRID
+# Vertical straps stand in the fill bus gaps: an M5 pair in every gap, and M9
+# straps of each net in every other gap, narrower than the gap, so that their
+# via stacks down to the tiles' M6 pins keep clear of the bus too.
+set tap_distance 25
+set strap_width(M5) 0.12
+set strap_spacing(M5) 0.216
+set strap_width(M8) 1.0
+set strap_pitch(M8) 21.6
+set strap_width(M9) 1.6
+
+# PLACEMENT
+set place_density 0.60
