@@ -336,9 +336,9 @@ module mxu_top #(
   assign b_chain[0]    = b_feed;
   assign scan_chain[0] = scan_in[3:0];
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_0 (
+  // The tile is hardened at its own default COLUMNS, which must equal this
+  // level's, so its copies take no parameter override.
+  mxu_tile u_tile_0 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[0]),
     .op_valid   (op_valid[0]),
@@ -353,9 +353,7 @@ module mxu_top #(
     .scan_out   (scan_chain[1])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_1 (
+  mxu_tile u_tile_1 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[1]),
     .op_valid   (op_valid[1]),
@@ -370,9 +368,7 @@ module mxu_top #(
     .scan_out   (scan_chain[2])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_2 (
+  mxu_tile u_tile_2 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[2]),
     .op_valid   (op_valid[2]),
@@ -387,9 +383,7 @@ module mxu_top #(
     .scan_out   (scan_chain[3])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_3 (
+  mxu_tile u_tile_3 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[3]),
     .op_valid   (op_valid[3]),
@@ -404,9 +398,7 @@ module mxu_top #(
     .scan_out   (scan_chain[4])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_4 (
+  mxu_tile u_tile_4 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[4]),
     .op_valid   (op_valid[4]),
@@ -421,9 +413,7 @@ module mxu_top #(
     .scan_out   (scan_chain[5])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_5 (
+  mxu_tile u_tile_5 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[5]),
     .op_valid   (op_valid[5]),
@@ -438,9 +428,7 @@ module mxu_top #(
     .scan_out   (scan_chain[6])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_6 (
+  mxu_tile u_tile_6 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[6]),
     .op_valid   (op_valid[6]),
@@ -455,9 +443,7 @@ module mxu_top #(
     .scan_out   (scan_chain[7])
   );
 
-  mxu_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile_7 (
+  mxu_tile u_tile_7 (
     .clk        (clk),
     .rst_n      (tile_rst_n_q[7]),
     .op_valid   (op_valid[7]),
