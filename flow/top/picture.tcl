@@ -10,9 +10,9 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $views/mxu_tile.lef
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-save_image -width 900 $::env(IMAGE)
+# Cells and blocks only, without the wires and the supply grid.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 700 {*}$hidden $::env(IMAGE)

@@ -28,6 +28,7 @@ proc driver_of {net} {
 }
 
 set fill_loads [dict create]
+set fill_cells {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_fill_north\.fill_q\\\[(\d+)\\\]} [$inst getName] -> bit]} continue
     set load [$inst findITerm D]
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     $driver swapMaster [$db findMaster $fill_driver]
     [$block findGroup south] addInst $driver
     dict set fill_loads $bit $load
+    lappend fill_cells [$driver getName]
 }
 if {[dict size $fill_loads] != $fill_bits} {
     error "found [dict size $fill_loads] fill bits, not $fill_bits"
@@ -101,17 +103,22 @@ foreach bit [lsort -integer [dict keys $fill_loads]] {
         error "no free reserved sites for the repeater of fill bit $bit"
     }
     set repeater [insert_buffer -buffer_cell $fill_repeater -load_pins [sta::find_pin [[$load getInst] getName]/D] \
-        -buffer_name fill_repeater_$bit -net_name fill_far_$bit]
+        -buffer_name fill_repeater -net_name fill_far]
     set repeater [$block findInst [get_full_name $repeater]]
+    $repeater rename fill_repeater_$bit
     $repeater setOrient [$row getOrient]
     $repeater setLocation $x $row_y
     $repeater setPlacementStatus FIRM
     $fence addInst $repeater
+    lappend fill_cells [$repeater getName]
     dict lappend taken $row_y [list $x [expr {$x + $repeater_width}]]
     lappend fill_nets [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]
 }
 
 # FILL BUS ROUTES
+# The long runs keep their drivers and repeaters as placed here. Repairs would
+# cut them by the estimate of a plain wire, which knows nothing of the wide M7
+# rule, and push the new buffers off the stack into the side columns.
 create_ndr -name fill_bus -width [list M1:M6 *1 $fill_layer $fill_width M8:M9 *1] \
     -spacing [list M1:M6 *1 $fill_layer $fill_spacing M8:M9 *1]
 set fill_net_names {}
@@ -120,6 +127,7 @@ foreach net $fill_nets {
     lappend fill_net_names [$net getName]
 }
 set_net_routing -layers $fill_layer $fill_net_names
+set_dont_touch [concat $fill_net_names $fill_cells]
 
 # GLOBAL PLACEMENT
 # Timing-driven placement is left off. Its repairs run while the cells are

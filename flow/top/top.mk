@@ -94,7 +94,7 @@ $(TOP)/reports/5_place_%.rpt: $(TOP)/5_place_reports.inputs
 
 # PICTURE
 $(TOP)/5_place.png: $(TOP)/5_place.def flow/top/picture.tcl
-	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl \
+	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl \
 	    > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 # FLAT TIMING
