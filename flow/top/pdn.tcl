@@ -76,3 +76,4 @@ add_pdn_connect -grid srams -layers {M5 M8}
 pdngen
 
 write_db $build/4_pdn.odb
+write_def $build/4_pdn.def

@@ -12,8 +12,10 @@ TILE_VIEWS = $(TOP)/tile_views
 TILE_VIEW_FILES = $(TILE_VIEWS)/mxu_tile_SS.lib $(TILE_VIEWS)/mxu_tile_TT.lib \
     $(TILE_VIEWS)/mxu_tile_FF.lib $(TILE_VIEWS)/mxu_tile.lef
 
-.PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-place top-timing top-flat top-picture
+.PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-place top-timing top-flat top-picture \
+    top-plan-check top-ci
 top: top-place top-timing top-flat
+top-ci: top-place top-timing top-plan-check
 top-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP)/1_synth/mxu_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -23,6 +25,7 @@ top-place: $(TOP)/5_place.def
 top-timing: $(TOP)/reports/5_place_func.rpt $(TOP)/reports/5_place_shift.rpt
 top-flat: $(TOP)/reports/5_place_flat.rpt
 top-picture: $(TOP)/5_place.png
+top-plan-check: $(TOP)/reports/plan_check.rpt
 
 $(TOP)/%: export BUILD = $(TOP)
 $(TOP)/%: export TILE_VIEWS := $(TILE_VIEWS)
@@ -73,7 +76,7 @@ $(TOP)/3_scan.odb: $(TOP)/3_scan.inputs
 $(TOP)/4_pdn.inputs: $(TOP)/3_scan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
 	$(hash_inputs)
 
-$(TOP)/4_pdn.odb: $(TOP)/4_pdn.inputs
+$(TOP)/4_pdn.odb $(TOP)/4_pdn.def &: $(TOP)/4_pdn.inputs
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/4_pdn.log)
 
 # PLACEMENT
@@ -110,3 +113,11 @@ $(TOP)/reports/5_place_flat.rpt: $(TOP)/5_place_flat.inputs
 	TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_VIEWS)/mxu_tile_SS.spef \
 	    $(call layout,flow/top/flat_timing.tcl,$(TOP)/logs/5_place_flat.log)
 	@cat $@
+
+# FLOORPLAN AND SCAN TARGETS
+$(TOP)/reports/plan_check.rpt: $(TOP)/4_pdn.def $(TOP)/5_place.def $(TILE_VIEWS)/mxu_tile.lef \
+        flow/top/check_plan.tcl flow/top/settings.tcl
+	@rm -f $@.new
+	START_DEF=$(TOP)/4_pdn.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check_start.log)
+	DEF=$(TOP)/5_place.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check.log)
+	@mv $@.new $@ && cat $@
