@@ -187,6 +187,14 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
 # LEGALIZATION
+# Buffers that repair put over the stack were moved off it, which leaves a few
+# long nets such as the chain tails up the west column to u_tile_0. A second
+# pass on legal places mends them.
+detailed_placement
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose
 
