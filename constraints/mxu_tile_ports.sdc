@@ -23,14 +23,19 @@ set b_feedthrough 75
 set_input_delay {*}$outside -max $b_arrival [get_ports {b_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {b_in[*]}]
 
-# The next tile's budget starts at b_out, so the unregistered path through the
-# tile gets a limit of its own. The limit counts from the input delay above.
-# Both ends are ports, so it ignores clock latency and uncertainty, which the
-# capture in the last tile of the stack already carries.
-set_output_delay {*}$outside -max 0 [get_ports {b_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {b_out[*]}]
-set_max_delay [expr {$b_arrival + $b_feedthrough}] -ignore_clock_latency \
-    -from [get_ports {b_in[*]}] -to [get_ports {b_out[*]}]
+# The next tile's budget starts at b_out, which must therefore leave within
+# b_arrival + b_feedthrough of the mean clock arrival, and not before it. The
+# output delays state this against the clock edges. A set_max_delay between
+# the ports would not do, because the timer adds the reference pin's clock
+# latency to the input delay and to nothing else. Checks between two ports
+# also charge the clock uncertainty, which the capture in the next tile
+# already carries, so the output delays give it back.
+set b_period [get_property [get_clocks clk] period]
+set b_setup_uncertainty 30
+set b_hold_uncertainty 8
+set_output_delay {*}$outside -max [expr {$b_period - $b_arrival - $b_feedthrough - $b_setup_uncertainty}] \
+    [get_ports {b_out[*]}]
+set_output_delay {*}$outside -min $b_hold_uncertainty [get_ports {b_out[*]}]
 
 # DRAIN
 # The drain collection at the north end of the east column samples dr_word at
