@@ -1,0 +1,13 @@
+# Extraction of the routed wires, the cuts included. The technology LEF gives
+# the cuts no resistance, so they get the platform's values, in ohms a cut.
+proc extract_routed_parasitics {spef} {
+    global platform
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
