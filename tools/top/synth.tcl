@@ -38,14 +38,16 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-# The tile is hardened apart. The cell of its timing view takes the place of
-# its RTL, so each copy stays an instance.
+# The tile is hardened apart. Its RTL is left out, and each copy is an
+# instance of the cell in the tile's timing view.
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Port delays count from the registers' mean clock arrival, so the clock tree
-# gives paths from and to ports no extra time. The estimate counts no tree.
-set_layout_estimate -figures {latency 0}
+# gives paths from and to ports no extra time, and the estimate counts no
+# tree. It aims at 95% of the period. At the full period the control paths
+# met the estimate with nothing to spare and kept about 10 ps after placement.
+set_layout_estimate -figures {latency 0 aim 0.95}
 
 synthesize -effort high -stages $out/stages
 
