@@ -114,7 +114,7 @@ module mxu_tb;
   realtime    last_reserved;                 // negative when no reserved command since rst_n
   realtime    last_clear_start;
   realtime    last_clear_ack;
-  int         data_mode;                     // 0: random operands, 1: extreme values
+  int         data_mode;                     // 0: random, 1: extreme values, 2: -128 and -127 only
 
   // Generator's view of the banks, kept apart from the model because it runs ahead of the port
   bit         plan_a_known [2][256];
@@ -257,6 +257,7 @@ module mxu_tb;
   endfunction
 
   function automatic bit [7:0] operand();
+    if (data_mode == 2) return $urandom % 2 ? 8'h80 : 8'h81;
     if (data_mode == 1) begin
       case ($urandom % 6)
         0: return 8'h80;
@@ -335,7 +336,7 @@ module mxu_tb;
   // MODEL
   function automatic bit [511:0] new_a_beat();
     bit [511:0] beat = random512();
-    if (data_mode == 1) begin
+    if (data_mode != 0) begin
       for (int m = 0; m < ROWS; m++) begin
         beat[16*m +: 8] = operand();
         beat[16*m+8 +: 8] = operand();
@@ -346,7 +347,7 @@ module mxu_tb;
 
   function automatic bit [511:0] new_b_beat();
     bit [511:0] beat = random512();
-    if (data_mode == 1) begin
+    if (data_mode != 0) begin
       for (int i = 0; i < 64; i++) beat[8*i +: 8] = operand();
     end
     return beat;
@@ -904,11 +905,10 @@ module mxu_tb;
   endfunction
 
   task automatic wait_idle();
-    longint start = cycle;
     while (cmd_queue.size() != 0 || ld_queue.size() != 0 || expected_beats.size() != 0) begin
       @(negedge clk);
-      if (cycle - start > 20000)
-        fail($sformatf("no progress: %0d commands, %0d load beats and %0d drain beats outstanding",
+      if ($realtime - last_activity > 5000 * period_ns && !dr_hold && !ld_hold)
+        fail($sformatf("no transfer for 5000 cycles: %0d commands, %0d load beats and %0d drain beats outstanding",
                        cmd_queue.size(), ld_queue.size(), expected_beats.size()));
     end
     cycles(SETTLE_CYCLES);
@@ -1204,6 +1204,22 @@ module mxu_tb;
     check_first_command(first_id);
     block_check();
     check_registers();
+  endtask
+
+  // ERROR must stay set across a reset that no access to it overlaps. One or two earlier writes of 1
+  // leave the bridge's toggles and write data in either state, which a stray replay would reuse.
+  task automatic stray_write_check(int kind, int writes);
+    int first_id;
+    for (int i = 0; i < writes; i++) reg_write(ADDR_ERROR, 32'd1);
+    void'(send(reserved_command(random_reserved_opcode())));
+    wait_idle();
+    pulse_reset(kind, 0, 0, reserved_command(random_reserved_opcode()), first_id);
+    wait_out_of_reset();
+    cycles(30 * 4);
+    check_first_command(first_id);
+    expect_reg(ADDR_ERROR, 32'd1);
+    expect_reg(ADDR_COMMANDS, model_commands);
+    reg_write(ADDR_ERROR, 32'd1);
   endtask
 
   // RUNS
@@ -1528,6 +1544,32 @@ module mxu_tb;
     wait_idle();
     expect_reg(ADDR_COMMANDS, model_commands);
     expect_reg(ADDR_GROUPS, model_groups);
+
+    // Loads behind many short COMPUTEs of their banks, with the compute engine held by a full drain path
+    for (int pass = 0; pass < 2; pass++) begin
+      dr_hold = pass == 1;
+      void'(send(compute_command(0, random_group(), random_group(), 40)));
+      void'(send(drain_command()));
+      for (int i = 0; i < 12; i++) void'(send(compute_command(i % 2, random_group(), random_group(), 1 + i % 3)));
+      void'(send(load_b_command(random_group(), 6)));
+      void'(send(load_a_command(0, random_group(), 9)));
+      void'(send(load_a_command(1, random_group(), 9)));
+      for (int i = 0; i < 10; i++) void'(send(compute_command(i % 2, random_group(), random_group(), 2)));
+      void'(send(drain_command()));
+      cycles(150);
+      dr_hold = 1'b0;
+      wait_idle();
+    end
+
+    // Accumulators wrap modulo 2^32: products of at least 16129 over 67,072 groups pass 2^31
+    data_mode = 2;
+    void'(send(load_a_command(0, 0, 256)));
+    void'(send(load_b_command(0, 256)));
+    data_mode = 0;
+    for (int i = 0; i < 262; i++) void'(send(compute_command(0, i, 255 - i, 256)));
+    void'(send(drain_command()));
+    wait_idle();
+    expect_reg(ADDR_GROUPS, model_groups);
   endtask
 
   task automatic run_registers();
@@ -1643,6 +1685,9 @@ module mxu_tb;
     prepare_state();
     cycles(64);
     pulse_reset(RESET_COMPUTE, 0, 0, drain_command(), first_id);
+
+    // A compute-domain read raised in the first reg_clk cycle after the bridge leaves reset
+    while (bridge_reg_reset || rst_n !== 1'b1) @(negedge clk);
     void'(reg_start(1'b0, ADDR_GROUPS, $urandom()));
     wait_out_of_reset();
     wait_idle();
@@ -1658,6 +1703,10 @@ module mxu_tb;
     void'(send(drain_command()));
     wait_idle();
     check_first_command(first_id);
+
+    // No stray write after the reset
+    stray_write_check(RESET_COMPUTE, 1);
+    stray_write_check(RESET_COMPUTE, 2);
 
     // In mid-traffic
     for (int offset = 3; offset < 200; offset += 29) reset_in_traffic(RESET_COMPUTE, offset);
@@ -1706,6 +1755,10 @@ module mxu_tb;
     reg_wait(id, value);
     block_check();
 
+    // No stray write after the reset
+    stray_write_check(RESET_REGISTER, 1);
+    stray_write_check(RESET_REGISTER, 2);
+
     // In mid-traffic: compute results must not change
     for (int offset = 3; offset < 200; offset += 29) reset_in_traffic(RESET_REGISTER, offset);
 
@@ -1726,6 +1779,9 @@ module mxu_tb;
     expect_reg(ADDR_SCRATCH, 32'd0);
     block_check();
     check_registers();
+
+    stray_write_check(RESET_BOTH, 1);
+    stray_write_check(RESET_BOTH, 2);
 
     for (int offset = 5; offset < 200; offset += 38) reset_in_traffic(RESET_BOTH, offset);
     for (int offset = 11; offset < 200; offset += 38) reset_in_traffic(RESET_STAGGERED, offset);
