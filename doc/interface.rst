@@ -40,7 +40,8 @@ Clocks and resets
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
      - Scan chains. Chains 0 to 3 are on ``clk``, chain 4 on ``reg_clk``.
-       ``scan_out`` is 0 in functional operation.
+       ``scan_out`` has no meaning in functional operation and must be
+       ignored.
 
 Both resets are sampled by two-stage synchronizers on their own clock. A
 domain enters reset at the second rising edge of its clock at which the
