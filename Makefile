@@ -42,12 +42,12 @@ ci-model:
 	/usr/bin/python3 -m pytest -q model
 
 # The bench, its stand-in checks and the mutants on the RTL
-ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI)/bench_$*
+ci-bench-mxu_tile ci-bench-mxu_top:
+	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,mutants --out $(CI)/$@
 
 # Constraints and taps of each placed level
 ci-early-mxu_tile: $(TILE)/5_place.def
-	signoff run signoff/mxu_tile.toml --early $< --out $(CI)/early_mxu_tile
+	signoff run signoff/mxu_tile.toml --early $< --out $(CI)/$@
 
 ci-early-mxu_top: $(TOP)/5_place.def
-	signoff run signoff/mxu_top.toml --early $< --out $(CI)/early_mxu_top
+	signoff run signoff/mxu_top.toml --early $< --out $(CI)/$@
