@@ -3,8 +3,17 @@ TILE_RTL = rtl/mxu_clock_gate.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_t
 TILE_SDC = constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc constraints/mxu_tile_ports.sdc
 TILE_COMMON = flow/common.tcl flow/tile/settings.tcl $(TILE_SDC)
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-eqcheck tile-plan-check tile-ci
-tile: tile-place
+TILE_LAYOUT = flow/tile/corners.tcl flow/tile/stage_report.tcl flow/tile/settings.tcl $(TILE_SDC)
+TILE_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_VIEW_SDC = constraints/mxu_top_tile_view.sdc
+TILE_VIEWS = $(TILE)/views/mxu_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/mxu_tile_$(corner).lib)
+
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-eqcheck tile-plan-check tile-ci \
+    tile-cts tile-route tile-final tile-gds tile-picture tile-views tile-handoff tile-slice-check \
+    tile-pin-check tile-checks tile-signoff
+tile: tile-handoff tile-checks
 tile-ci: tile-place tile-eqcheck tile-plan-check
 tile-synth: $(TILE)/1_synth/mxu_tile.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -13,6 +22,17 @@ tile-pdn: $(TILE)/4_pdn.odb
 tile-place: $(TILE)/reports/5_place_func.rpt $(TILE)/reports/5_place_shift.rpt
 tile-eqcheck: $(TILE)/eqcheck/proved
 tile-plan-check: $(TILE)/reports/plan_check.rpt
+tile-cts: $(TILE)/6_cts.odb
+tile-route: $(TILE)/7_route.odb
+tile-final: $(TILE)/8_final.def
+tile-gds: $(TILE)/8_final.gds
+tile-picture: $(TILE)/8_final.png
+tile-views: $(TILE_VIEWS)
+tile-handoff: $(TILE)/8_final.gds $(TILE)/8_final.v $(TILE)/8_final.spef $(TILE)/8_final.sdc $(TILE_VIEWS) \
+    $(TILE)/8_final.png
+tile-slice-check: $(TILE)/reports/slice_check.rpt
+tile-pin-check: $(TILE)/reports/pin_check.rpt
+tile-checks: tile-slice-check tile-pin-check
 
 $(TILE)/%: export BUILD = $(TILE)
 
@@ -79,3 +99,63 @@ $(TILE)/eqcheck/proved: $(TILE)/eqcheck.inputs
 $(TILE)/reports/plan_check.rpt: $(TILE)/5_place.def flow/tile/check_plan.tcl flow/tile/settings.tcl
 	DEF=$(TILE)/5_place.def REPORT=$@.new $(call layout,flow/tile/check_plan.tcl,$(TILE)/logs/plan_check.log)
 	@mv $@.new $@ && cat $@
+
+# CLOCK TREE
+$(TILE)/6_cts.inputs: $(TILE)/5_place.odb flow/tile/cts.tcl $(TILE_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TILE)/6_cts.odb: $(TILE)/6_cts.inputs
+	$(call layout,flow/tile/cts.tcl,$(TILE)/logs/6_cts.log)
+	@cat $(TILE)/reports/6_cts.rpt
+
+# ROUTING
+$(TILE)/7_route.inputs: $(TILE)/6_cts.odb flow/tile/route.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TILE)/7_route.odb: $(TILE)/7_route.inputs
+	$(call layout,flow/tile/route.tcl,$(TILE)/logs/7_route.log)
+	@cat $(TILE)/reports/7_route.rpt
+
+# FINISH
+$(TILE)/8_final.inputs: $(TILE)/7_route.odb flow/tile/finish.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TILE)/8_final.odb $(TILE)/8_final.def $(TILE)/8_final.v $(TILE)/8_final.spef $(TILE)/8_final.sdc &: \
+        $(TILE)/8_final.inputs
+	$(call layout,flow/tile/finish.tcl,$(TILE)/logs/8_final.log)
+
+$(TILE)/8_final.gds: $(TILE)/8_final.def flow/tile/stream.py
+	klayout -zz -r flow/tile/stream.py -rd design=mxu_tile -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_CELL_LEF)" \
+	    -rd cell_gds="$(TILE_CELL_GDS)" > $(TILE)/logs/8_gds.log 2>&1 || { tail -20 $(TILE)/logs/8_gds.log; exit 1; }
+
+$(TILE)/8_final.png: $(TILE)/8_final.def flow/tile/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/tile/picture.tcl > $(TILE)/logs/8_picture.log 2>&1 \
+	    || { tail -20 $(TILE)/logs/8_picture.log; exit 1; }
+
+# TIMING VIEWS AND ABSTRACT
+# One session a corner, so that no view takes another corner's delays.
+$(TILE)/views.inputs: $(TILE)/8_final.odb $(TILE)/8_final.spef flow/tile/views.tcl $(TILE_VIEW_SDC) \
+        $(TILE_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TILE_VIEWS) &: $(TILE)/views.inputs
+	@mkdir -p $(TILE)/views
+	CORNER=SS VIEW_SDC=$(TILE_VIEW_SDC) $(call layout,flow/tile/views.tcl,$(TILE)/logs/views_SS.log)
+	CORNER=TT VIEW_SDC=$(TILE_VIEW_SDC) $(call layout,flow/tile/views.tcl,$(TILE)/logs/views_TT.log)
+	CORNER=FF VIEW_SDC=$(TILE_VIEW_SDC) $(call layout,flow/tile/views.tcl,$(TILE)/logs/views_FF.log)
+
+# SLICE AND PIN CHECKS
+$(TILE)/reports/slice_check.rpt: $(TILE)/8_final.def flow/tile/check_slices.tcl flow/tile/slices.tcl \
+        flow/tile/settings.tcl
+	DEF=$< REPORT=$@.new $(call layout,flow/tile/check_slices.tcl,$(TILE)/logs/slice_check.log)
+	@mv $@.new $@ && cat $@
+
+$(TILE)/reports/pin_check.rpt: $(TILE)/8_final.def $(TILE)/views/mxu_tile.lef flow/tile/check_pins.tcl \
+        flow/tile/settings.tcl
+	DEF=$< LEF=$(TILE)/views/mxu_tile.lef REPORT=$@.new $(call layout,flow/tile/check_pins.tcl,$(TILE)/logs/pin_check.log)
+	@mv $@.new $@ && cat $@
+
+# SIGN-OFF
+tile-signoff: tile-handoff
+	signoff run signoff/mxu_tile.toml --out $(TILE)/signoff
