@@ -1,0 +1,99 @@
+if {$argc != 3 && $argc != 5} {
+    error "usage: chain_plan.tcl OUTPUT_FOLDER TILE_REPORT TILE_NETLIST ?TOP_REPORT TOP_NETLIST?"
+}
+lassign $argv folder tile_report tile_netlist top_report top_netlist
+set tiles 8
+
+proc read_report {path} {
+    set chains [dict create]
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain\s+(\d+)\s+(\d+)\s+flops\s+first\s+(\S+)\s+last\s+(\S+)} $line -> index length first last]} {
+            dict set chains $index [list $length [string map {\\ {}} $first] [string map {\\ {}} $last]]
+        }
+    }
+    close $file
+    if {[dict size $chains] == 0} {
+        error "$path lists no chains"
+    }
+    return $chains
+}
+
+# Every scan flop must be on a chain, or shifting would never reach it
+proc check_count {report chains netlist} {
+    set total 0
+    dict for {chain entry} $chains {
+        incr total [lindex $entry 0]
+    }
+    set file [open $netlist]
+    set flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_\w+ } [read $file]]
+    close $file
+    if {$flops != $total} {
+        error "the chains of $report hold $total flops, and $netlist has $flops scan flops"
+    }
+}
+
+# A report's instance name as a Verilog path below the bench's dut
+proc flop_path {prefix name} {
+    return "dut.${prefix}\\$name .QN"
+}
+
+proc check_line {chain position path name} {
+    return "always @(negedge g_chain\[$chain\].u_check.clock) g_chain\[$chain\].u_check.check_flop($position, $path, \"$name\");"
+}
+
+set tile [read_report $tile_report]
+check_count $tile_report $tile $tile_netlist
+set lengths [dict create]
+set checks {}
+
+# TILE ALONE
+if {$top_report eq ""} {
+    dict for {chain entry} $tile {
+        lassign $entry length first last
+        dict set lengths $chain $length
+        lappend checks [check_line $chain 1 [flop_path "" $first] $first]
+        lappend checks [check_line $chain $length [flop_path "" $last] $last]
+    }
+}
+
+# TOP WITH ITS TILES
+# Chains 0 to 3 run through the top's own flops and then through u_tile_0 to
+# u_tile_7, each adding its own chain of the same number.
+if {$top_report ne ""} {
+    set top [read_report $top_report]
+    check_count $top_report $top $top_netlist
+    dict for {chain entry} $top {
+        lassign $entry length first last
+        lappend checks [check_line $chain 1 [flop_path "" $first] $first]
+        lappend checks [check_line $chain $length [flop_path "" $last] $last]
+        if {[dict exists $tile $chain]} {
+            lassign [dict get $tile $chain] tile_length tile_first tile_last
+            for {set index 0} {$index < $tiles} {incr index} {
+                set start [expr {$length + $index * $tile_length}]
+                lappend checks [check_line $chain [expr {$start + 1}] [flop_path "u_tile_$index." $tile_first] \
+                    "u_tile_$index.$tile_first"]
+                lappend checks [check_line $chain [expr {$start + $tile_length}] [flop_path "u_tile_$index." $tile_last] \
+                    "u_tile_$index.$tile_last"]
+            }
+            incr length [expr {$tiles * $tile_length}]
+        }
+        dict set lengths $chain $length
+    }
+}
+
+# LENGTHS AND FLOP CHECKS
+file mkdir $folder
+set file [open [file join $folder chains.args] w]
+foreach chain [lsort -integer [dict keys $lengths]] {
+    puts $file "+chain_${chain}_length=[dict get $lengths $chain]"
+}
+close $file
+
+set file [open [file join $folder scan_flops.svh] w]
+puts $file [join $checks \n]
+close $file
+
+dict for {chain length} $lengths {
+    puts "chain $chain  $length flops"
+}
