@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/tile.mk
 include flow/top/top.mk
+include tools/checks.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
 # only when that changes, so a stage runs again on new content but not on a
@@ -28,7 +29,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
-CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top tile-ci ci-early-mxu_tile top-ci ci-early-mxu_top
+CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top tile-ci ci-early-mxu_tile top-ci ci-early-mxu_top \
+    checks check-faults
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
