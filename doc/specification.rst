@@ -173,6 +173,40 @@ A ``DRAIN`` issues a shift only when the drain buffer has room for the beat
 of every shift in flight, so a shift, once issued, is never stopped by
 ``dr_ready``.
 
+Each command records, when it is taken, how many commands of the other
+engine it must wait for, and counts them down on release signals that are
+judged at the bank ports. The queue holds four commands besides the one
+that each engine runs.
+
+A ``COMPUTE`` behind a ``LOAD_B`` must issue its first group in the cycle in
+which the load takes its last beat, which cannot be known a cycle ahead
+because ``ld_valid`` can stall the load. The first group is therefore issued
+speculatively and cancelled if that beat does not arrive. A cancelled slot
+reads the A banks only. It reads no B row, launches no ``op_valid`` and is
+not counted in ``GROUPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - ``COMPUTE`` taken in cycle c with the compute engine idle
+     - first A read at the end of cycle c+4, or c+3 behind a finishing
+       command
+   * - Load command taken in cycle c with the load engine free
+     - ``ld_ready`` high in cycle c+2
+   * - Load beat taken in cycle t
+     - written in cycle t+1
+   * - Shift slot 2j, drain buffer empty
+     - ``dr_word`` sampled at edge 6, beat 2j on ``dr_data`` after edge 8,
+       beat 2j+1 one edge later
+
+The drain buffer holds 11 beats (an output register and five entries of two
+beats) with 11 credits, behind a 128-bit capture register and a 128-bit
+register for the low halves. Eleven credits cover the eight cycles from a
+shift's issue to its beat on ``dr_data``, so a drain with ``dr_ready`` held
+at 1 never waits for a credit.
+
 Clocks
 ------
 
@@ -352,6 +386,67 @@ All figures are at SS, 0.63 V, 100 C, with 30 ps setup uncertainty and a
      - about 500 um of double-width M7 with one repeater, in a full cycle
 
 SLVT cells stay at or below 28% of each level's cells.
+
+Sizing
+------
+
+The first synthesis at ``COLUMNS`` = 16 gave 10,359 cells for the tile
+(9,842 without buffers and ties, 1,683 registers) and 9,030 for the top's
+own logic (4,010 registers). The plan estimated 26,000 a tile and 12,000 at
+the top. ``COLUMNS`` is chosen within 12 to 16 to bring the tile nearest its
+estimate, and 16 is the nearest. Above 16 a B row no longer fits one
+256x128 bank, so the estimate is corrected instead of the column count: about
+10,400 cells a tile and 9,000 at the top, some 92,000 in all before the
+clock trees and the repairs. No logic is added to reach the planned size.
+
+The outlines follow from these netlists:
+
+* The tile's scan netlist has 1,572 um2 of cells. At 58% the tile core is
+  about 2,710 um2, which at 3:1 gives a core of 92.4 x 29.2 um and a die of
+  94.6 x 31.3 um with its margins.
+* The stack is eight tiles of 94.6 x 31.6 um with 5.08 um channels, 288.3 um
+  tall.
+* The macro row holds six 256x128 macros (16.72 x 84 um) and the stacked
+  index pair (8.36 x 84 um) with channels of 2.4 to 3.1 um at the paired pin
+  edges, 119.7 um wide, which sets the core width.
+* The top's own scan netlist has 1,856 um2 of cells and the macros 9,129 um2.
+  At 52% of the core outside the stack, with the bands that the floorplan
+  needs, the die is 121.9 x 406.9 um.
+
+Port budgets of the tile
+------------------------
+
+The tile's constraints take their port budgets from the top's floorplan and
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Derivation
+   * - ``op_*``, ``rst_n``, ``scan_en``
+     - 400 ps input delay
+     - row launch registers in the feeder band, up to 430 um of repeated
+       west column
+   * - ``b_in``
+     - 650 ps input delay
+     - feeder registers at edge 3, about 125 ps through the feeder band, and
+       seven feedthroughs of 75 ps above ``u_tile_7``
+   * - ``b_in`` to ``b_out``
+     - 75 ps
+     - one tile height of feedthrough with its port buffers
+   * - ``dr_word``
+     - 350 ps output delay
+     - up to 370 um of repeated east column to the drain collection, and its
+       setup
+   * - ``scan_in``, ``scan_out``
+     - 400 ps
+     - a hop between tiles across a channel
+
+With these budgets ``u_tile_7`` has 320 ps from ``b_in`` to its operand
+registers for the tap, the one-hot byte select and the setup, inside the
+cycle of 1,000 ps less 30 ps of uncertainty.
 
 Power
 -----
