@@ -1,5 +1,6 @@
-# Extraction of the routed wires, the cuts included. The technology LEF gives
-# the cuts no resistance, so they get the platform's values, in ohms a cut.
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so they get the platform's
+# values, in ohms a cut.
 proc extract_routed_parasitics {spef} {
     global platform
     set tech [ord::get_db_tech]

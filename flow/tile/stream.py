@@ -1,5 +1,3 @@
-# Run as: klayout -zz -r stream.py -rd design=NAME -rd def_file=DEF -rd gds_file=GDS
-#             -rd tech_file=LYT -rd lef_files="LEF ..." -rd cell_gds="GDS ..."
 import sys
 
 import pya
