@@ -1953,6 +1953,10 @@ module mxu_tb;
     reg_wdata = 32'd0;
     fill_in = 288'd0;
 
+    // The design's own assertions hold only once a reset has acted, and a
+    // gate-level or two-state run can start from any state.
+    $assertoff;
+
     fork
       run_clock();
       run_reg_clock();
@@ -1963,6 +1967,7 @@ module mxu_tb;
 
     // Start-up reset, long enough for both domains from any state
     cycles(40);
+    $asserton;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     wait_out_of_reset();
