@@ -30,7 +30,7 @@ FORCE:
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
 CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top tile-ci ci-early-mxu_tile top-ci ci-early-mxu_top \
-    checks check-faults
+    checks check-faults sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
