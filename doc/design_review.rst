@@ -23,9 +23,10 @@ column names the test or run that covers it.
        next drain returns old C plus A x B.
      - high
      - Every clock gate's enable includes its domain's reset.
-     - Bench runs on resets (reset while idle, then compute and drain
-       against the model). Gate-level runs of every bench run from random
-       starts and from all ones.
+     - Bench runs ``reset_compute`` and ``reset_both`` (reset while idle
+       with the gates closed, then compute and drain against the model).
+       The sign-off gate-level runs of every bench run from random starts
+       and from all ones.
    * - R2
      - With scan flops as reset synchronizers, ``rst_n`` reaches the logic
        only on later edges, so ports accept transfers while the reset pin
@@ -37,8 +38,11 @@ column names the test or run that covers it.
        edge on, and the port handshakes are gated by the registered
        synchronized reset. Each end of the bridge is reset by either reset
        pin and acts on no toggle caused by the other end's reset.
-     - Bench runs on resets: each reset in every phase of a transfer on
-       each port, and in every cycle of a register access.
+     - Bench runs ``reset_compute``, ``reset_register``, ``reset_both``
+       and ``random_reset``: each reset in mid-traffic and while idle, an
+       access on each port in the first cycle after it ends, and a sweep of
+       the reset over every cycle of a register access. The four-state
+       reset check of the gate-level top (``make check-reset-top``).
    * - R3
      - With the conflict released only after the last read, each A
        ping-pong handover loses one or two issue slots (255 or 254
@@ -47,8 +51,8 @@ column names the test or run that covers it.
      - Conflicts are judged at the bank ports with look-ahead from the
        counters. A load's first write lands in the cycle after the bank's
        last read, and a read in the cycle after the last write.
-     - Bench workload run (rate of exactly 256 multiplies per cycle) and
-       the directed B reload run (256 idle slots).
+     - Bench runs ``workload`` (rate of exactly 256 multiplies a cycle)
+       and ``slots`` (0 idle slots at each handover, 256 for a B reload).
    * - R4
      - With one in-order queue for both engines, a LOAD_A behind a DRAIN
        waits for the drain, and a block of 256 groups takes about 514
@@ -56,23 +60,25 @@ column names the test or run that covers it.
      - medium
      - Commands are dispatched in order within each engine. The listed
        conflicts are the only links between the engines.
-     - Bench run with LOAD_A, COMPUTE, DRAIN blocks on alternating banks,
-       which measures the overlap.
+     - Bench run ``drain_load``, with LOAD_A, COMPUTE, DRAIN blocks on
+       alternating banks, which measures the overlap.
    * - R5
      - A DRAIN between computes waits for the last group and the whole
        shift, so it costs 38 slots instead of 32.
      - low
      - A drain shift is issued only when the drain buffer has room for its
        beat, and the next COMPUTE follows the last shift slot directly.
-     - Bench run COMPUTE, DRAIN, COMPUTE counting 32 idle slots, and a run
-       that drops ``dr_ready`` in every cycle of the overlap.
+     - Bench run ``drain_stall``: COMPUTE, DRAIN, COMPUTE costs exactly 32
+       slots, and ``dr_ready`` is dropped in every cycle of the overlap.
    * - R6
      - Scan stitching by location can end the ``reg_clk`` chain on the
        first stage of a synchronizer, which the crossing check fails.
      - low
      - Synchronizer stages are kept out of the scan swap, and the
        stitching keeps each chain's ends on ordinary registers.
-     - The floorplan and scan check in CI, and the scan shift simulation.
+     - The plan checks in CI (``make tile-plan-check``, ``make
+       top-plan-check``) and the scan shift simulation through every chain
+       (``make check-scan-tile``, ``make check-scan-top``).
    * - R7
      - A fill bit crosses about 406 um of minimum-width M7 with no
        repeater: about 334 ps of transition against 320 ps, and 73 fF
@@ -97,7 +103,8 @@ column names the test or run that covers it.
      - low
      - Outlines are sized from the scan netlist, and the hold buffers are
        carried in the top's cell budget.
-     - The floorplan check on the placed scan netlist of each level.
+     - The plan checks on the placed scan netlist of each level, which
+       measure the starting utilization.
    * - D1
      - ``rst_n`` alone falls just before a ``reg_clk`` edge while an
        acknowledge is due. An asynchronously asserted bridge reset can be
@@ -110,9 +117,9 @@ column names the test or run that covers it.
        uses it. The register block keeps the access state and restarts an
        access that the bridge dropped, and each bridge end ignores toggle
        changes until both ends have been through reset.
-     - Bench run that asserts each reset in every cycle of a register
-       access and checks one acknowledge per access and no unrequested
-       write.
+     - Bench runs ``reset_compute``, ``reset_register`` and ``reset_both``,
+       which assert each reset in every cycle of a register access and check
+       one acknowledge per access and no unrequested write.
    * - D2
      - ``rst_n`` falls late in a ``clk`` cycle. A ready output gated by an
        asynchronously asserted synchronizer falls in mid-cycle, inside the
@@ -122,5 +129,6 @@ column names the test or run that covers it.
      - The reset's assertion is synchronized as well as its release, and
        the port outputs are gated by the registered result, so they change
        only after a ``clk`` edge.
-     - Bench reset runs at every phase of a transfer. Sign-off timing of
-       the ready and valid outputs, which now start at registers.
+     - Bench reset runs, which check that no transfer completes after a
+       domain has entered reset. Sign-off timing of the ready and valid
+       outputs, which start at registers.
