@@ -457,3 +457,63 @@ over all its M6 pins, so its own drop is small. The top is fed as the
 chip's bumps would feed it: a bump every 50 um for each rail, each
 modelled as the M9 strap points under a 16 um pad. Macro power for the
 drop analysis is 3 mW for each 256x128 macro and 1 mW for each 256x32.
+
+Verification
+------------
+
+The reference model (``model/``) computes the unit's result as if its
+commands ran one after another in command order, which the conflicts keep
+at the banks. Its slot-timing model derives the idle slots of the interface
+note from the rules. The top-level testbench (``tb/``) was written from the
+interface note, has its own model of the unit and checks every port
+against it. It runs under the sign-off command in Verilator and in the
+team's simulator, four-state and from random two-state starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - ping-pong streams of 4 and 12 computes with 256-beat loads, a B
+       reload and drains; prints the multiply rate from the difference of
+       the two streams, the column count and the measured fill latency
+   * - ``slots``
+     - idle slots at a bank exchange (0) and for a B reload (256)
+   * - ``drain_load``
+     - a LOAD_A behind a DRAIN overlapping the drain
+   * - ``drain_stall``
+     - a DRAIN between computes costs 32 slots; ``dr_ready`` dropped in
+       every cycle of the overlap
+   * - ``backpressure``
+     - random gaps on every port
+   * - ``commands``
+     - every reserved opcode, ``ERROR``, address wrap, counts of 1 and
+       256, queue depth, accumulator wrap past 2^31
+   * - ``registers``
+     - the register map, unused addresses, back-to-back accesses
+   * - ``reset_compute``, ``reset_register``, ``reset_both``
+     - each reset alone and both together at their minimum length, idle
+       and in mid-traffic, swept over every cycle of a register access,
+       with an access on each port in the first cycle after the reset
+   * - ``random``, ``random_reset``
+     - random command streams with back-pressure, without and with resets
+
+Mutant survivors of the draws so far, each without a test that can reach
+it:
+
+* ``u_load.ahead_q[3]`` and ``u_cmd.loads_open_now[3]`` stuck at 0: these
+  count commands of the other engine, and a queue of four plus the active
+  commands never takes them past 7.
+* ``product_shift_q`` of a tile's column group set during reset: it shifts
+  accumulators that the reset has just cleared, so no port sees it.
+* Mutants that hold ``scan_en`` or ``test_mode``: both are 0 in every
+  functional run and are exercised by the scan shift check of the netlists
+  instead.
+
+The bench does not cover scan capture or the ``test_mode`` reset bypass,
+reset pins that change at other points of a cycle than the falling ``clk``
+edge, resets shorter than the minimum, the 2^32 wrap of ``GROUPS`` and
+``COMMANDS``, or an ``ERROR`` set and cleared in one cycle. ``STATUS``,
+``GROUPS`` and ``COMMANDS`` are checked exactly only while the unit is idle,
+and within bounds during traffic.
