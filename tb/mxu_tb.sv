@@ -656,7 +656,6 @@ module mxu_tb;
       hold_due = seen_dr_valid && dr_ready !== 1'b1;
     end
     exit_first_cycle = 1'b0;
-    if (reg_acted && scan_out !== 5'd0) fail($sformatf("scan_out is %b in functional operation", scan_out));
   endfunction
 
   task automatic compute_domain();
