@@ -433,9 +433,13 @@ pipeline.
      - 650 ps input delay
      - feeder registers at edge 3, about 125 ps through the feeder band, and
        seven feedthroughs of 75 ps above ``u_tile_7``
-   * - ``b_in`` to ``b_out``
-     - 75 ps
-     - one tile height of feedthrough with its port buffers
+   * - ``b_out``
+     - 245 ps output delay, 8 ps minimum
+     - ``b_out`` must leave within 725 ps of the mean clock arrival, which
+       gives 75 ps for one tile height of feedthrough through one buffer,
+       with the clock uncertainty given back because the capture in the
+       next tile carries it once. The minimum keeps the feedthrough from
+       leaving before the edge at the fast corner.
    * - ``dr_word``
      - 350 ps output delay
      - up to 370 um of repeated east column to the drain collection, and its
