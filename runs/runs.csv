@@ -6,3 +6,4 @@ tile_3,mxu_tile,9b9b250,cts,3.2,0.0,6.3,,,1697.8,SLVT tree and one-buffer B feed
 tile_3,mxu_tile,9b9b250,global_route,4.4,0.0,5.1,0,,1698.1,global route estimate after repair
 tile_3,mxu_tile,9b9b250,route,8.4,0.0,3.6,0,0,1698.1,the flow's own extraction
 tile_3,mxu_tile,dd80519,signoff,29.0,0.0,10.2,0,0,1698.1,SIGNOFF FAIL on gatesim power ir (top bench and RTL); every layout timing and deck check passes
+tile_4,mxu_tile,be40450,signoff,29.0,0.0,10.2,0,0,1698.1,SIGNOFF PASS; IR drop 0.468% of 0.5%; power 6.97 mW

@@ -10,6 +10,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.010244
 mxu_tile,period_ns,1
+mxu_tile,power_mw,6.9731
 mxu_tile,setup_slack_ns,0.028989
 mxu_tile,synth_cells,10431
 mxu_tile,timed_endpoints,7820
