@@ -11,18 +11,20 @@ collection, the register block and a 288-bit pass-through fill bus.
 
 <img src="runs/mxu_top_place.png" alt="mxu_top after placement" height="420">
 
-The design is **not signed off yet**. Both levels are placed at full size
-on their floorplans, the tile is being taken through routing, and the open
+The design is **not signed off yet**. The tile passes its sign-off run
+(SIGNOFF PASS, `runs/tile_4_signoff_pass.rst`). The top is placed at full
+size on its floorplan and is being taken through routing, and its open
 items are listed in `signoff/pending` as they appear.
 
 ## Targets
 
-Figures come from commit 49219d8 unless a row says otherwise. Timing at
-placement uses ideal clocks and estimated parasitics.
+Figures of the tile come from its sign-off run at commit be40450, and
+figures of the top from its placement at commit 49219d8, with ideal clocks
+and estimated parasitics.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile -1.6 ps, top +48.6 ps worst setup slack at placement | `runs/tile_1_placement.rst`, `runs/top_1_placement.rst` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile +29.0 ps setup and +10.2 ps hold (FF) at sign-off; top +48.6 ps at placement | `runs/tile_4_signoff_pass.rst`, `runs/top_1_placement.rst` |
 | B broadcast across eight tiles | in one cycle | +248 ps at placement (tile views) | `runs/top_1_placement.rst` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | bench `test=workload` |
@@ -30,11 +32,11 @@ placement uses ideal clocks and estimated parasitics.
 | Starting utilization, tile | 58% | 57.79% (scan netlist) | `make tile-plan-check` |
 | Starting utilization, top | 52% | 51.87% (scan netlist) | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 3.9%, top 8.0% | placement reports |
-| Static IR drop | 0.5% tile, 2.5% top | not measured yet | |
-| Slice registers on their sites after routing | all | not measured yet | `make tile-slice-check` |
-| North and south tile pins | within one track | same x at placement | `make tile-plan-check` |
-| Sign-off | SIGNOFF PASS at both levels | not run yet in whole | `signoff/` |
+| SLVT cells | at most 28% per level | tile 13.3% routed, top 4.2% placed | `flow/check_vt.py` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.468%, top not measured yet | tile sign-off |
+| Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
+| North and south tile pins | within one track | 516 pairs 0.000 um apart in the routed DEF and the LEF | `make tile-pin-check` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top not run yet | `signoff/` |
 
 ## Layout of the repository
 
