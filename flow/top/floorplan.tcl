@@ -33,6 +33,51 @@ proc master_area {master} {
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
+# BAND MEMBERS
+# Units join their bands by instance name. Synthesis leaves some of their
+# logic without the unit's name, such as the inverter behind each scan flop's
+# QN and the multiplexers ahead of the feeders and the drain entries. Global
+# placement keeps such free cells out of every band, so they would pile up at
+# the bands' edges and in the side columns. A free cell therefore joins the
+# band of every unit cell that it shares a net with, where all of these lie
+# in one band, and chains of such cells join over a few passes. Nets of high
+# fanout, such as resets and enables, take no part.
+set band_of [dict create]
+foreach inst [$block getInsts] {
+    foreach band {south feeder north east} {
+        if {[matches [$inst getName] $band_units($band)]} {
+            dict set band_of [$inst getName] $band
+            break
+        }
+    }
+}
+set adopted [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $band_of $name] || [[$inst getMaster] isBlock]} continue
+        set bands {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $band_of $other_name]} {
+                    lappend bands [dict get $band_of $other_name]
+                }
+            }
+        }
+        set bands [lsort -unique $bands]
+        if {[llength $bands] == 1} {
+            dict set found $name [lindex $bands 0]
+        }
+    }
+    if {![dict size $found]} break
+    set band_of [dict merge $band_of $found]
+    set adopted [dict merge $adopted $found]
+}
+
 # AREA
 # Flops count as their scan twins, but for the synchronizer stages, which
 # keep their cells. Each band is sized for the units that stand in it.
@@ -61,20 +106,22 @@ foreach inst [$block getInsts] {
     }
     set area [master_area $master]
     set cell_area [expr {$cell_area + $area}]
-    foreach band {south feeder north east} {
-        if {[matches $name $band_units($band)]} {
-            set band_area($band) [expr {$band_area($band) + $area}]
-            break
-        }
+    if {[dict exists $band_of $name]} {
+        set band [dict get $band_of $name]
+        set band_area($band) [expr {$band_area($band) + $area}]
     }
 }
 if {[llength $tile_instances] != $tile_count} {
     error "found [llength $tile_instances] instances of $tile_master, not $tile_count"
 }
 
-# The strong drivers after fill stage 1 stand in the south strip.
+# The strong drivers after fill stage 1 stand in the south strip. So does the
+# hold delay ahead of every stage 1 flop, since each fill input needs about as
+# much as an SRAM input.
 set fill_driver_area [master_area [$db findMaster $fill_driver]]
-set band_area(south) [expr {$band_area(south) + $fill_bits * $fill_driver_area}]
+set hold_area [master_area [$db findMaster $hold_buffer]]
+set fill_hold_area [expr {$fill_bits * $hold_buffers_per_input * $hold_area}]
+set band_area(south) [expr {$band_area(south) + $fill_bits * $fill_driver_area + $fill_hold_area}]
 
 # GRID STEPS
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
@@ -107,7 +154,6 @@ set stack_height [expr {($tile_count - 1) * $tile_pitch + $tile_height}]
 # MACRO ROW
 # A channel holds the hold buffers of every macro whose pins face it, and an
 # access margin for each pin edge that faces it.
-set hold_area [master_area [$db findMaster $hold_buffer]]
 proc macro_inputs {master} {
     set count 0
     foreach mterm [$master getMTerms] {
@@ -118,17 +164,21 @@ proc macro_inputs {master} {
     return $count
 }
 
+# A macro's lowest pin lies 0.048 um above its edge, so stacked macros stand
+# a few M4 tracks apart, and the wire to that pin keeps its spacing to the
+# lower macro.
+set stack_gap [expr {6 * [microns $pitch_m4]}]
 set columns [llength $macro_columns]
 set macro_height 0.0
 for {set column 0} {$column < $columns} {incr column} {
     set width($column) 0.0
-    set height($column) 0.0
+    set height($column) [expr {-$stack_gap}]
     set faces($column,west) {}
     set faces($column,east) {}
     foreach {name orient} [lindex $macro_columns $column] {
         set master [[dict get $macros $name] getMaster]
         set width($column) [expr {max($width($column), [microns [$master getWidth]])}]
-        set height($column) [expr {$height($column) + [microns [$master getHeight]]}]
+        set height($column) [expr {$height($column) + [microns [$master getHeight]] + $stack_gap}]
         lappend faces($column,[expr {$orient eq "MY" ? "east" : "west"}]) $master
     }
     set macro_height [expr {max($macro_height, $height($column))}]
@@ -229,6 +279,7 @@ for {set column 0} {$column < $columns} {incr column} {
         set inst [dict get $macros $name]
         set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set y [expr {$y - $stack_gap}]
     }
     set x [expr {$x + $width($column) + $gap($column)}]
 }
@@ -297,6 +348,9 @@ if {$drain_height > $stack_height} {
 set drain_y0 [expr {$stack_y1 - $drain_height}]
 band_region east [list [expr {$stack_x1 + $block_halo}] $drain_y0 $core_x1 $stack_y1]
 band_region repeaters [list $core_x0 $repeater_y0 $core_x1 $feeder_y0] EXCLUSIVE
+dict for {name band} $adopted {
+    [$block findGroup $band] addInst [$block findInst $name]
+}
 foreach band {south feeder north east} {
     set members($band) [fill_band $band]
 }
@@ -350,7 +404,7 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
 set report [open $build/reports/2_floorplan.rpt w]
 puts $report [format "scan netlist cell area   %.1f um2 (south %.1f, feeder %.1f, north %.1f, east %.1f, others %.1f)" \
     $cell_area $band_area(south) $band_area(feeder) $band_area(north) $band_area(east) \
-    [expr {$cell_area + $fill_bits * $fill_driver_area - $band_area(south) - $band_area(feeder) - $band_area(north) - $band_area(east)}]]
+    [expr {$cell_area + $fill_bits * $fill_driver_area + $fill_hold_area - $band_area(south) - $band_area(feeder) - $band_area(north) - $band_area(east)}]]
 puts $report [format "SRAM macro area          %.1f um2" $macro_area]
 puts $report [format "die                      %.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                     %.3f x %.3f um" $core_width $core_height]
@@ -369,8 +423,8 @@ puts $report [format "west, east columns       %.3f, %.3f um, drain unit on %.3f
     [expr {$stack_x0 - $core_x0}] [expr {$core_x1 - $stack_x1}] $drain_height]
 puts $report [format "bands                    south %.2f, repeaters %.2f, feeder %.2f, north %.2f um" \
     $south_height $repeater_height $feeder_height $north_height]
-puts $report [format "band members             south %d, feeder %d, north %d, east %d" \
-    $members(south) $members(feeder) $members(north) $members(east)]
+puts $report [format "band members             south %d, feeder %d, north %d, east %d (%d joined by their nets)" \
+    $members(south) $members(feeder) $members(north) $members(east) [dict size $adopted]]
 puts $report [format "fill bus                 %d bits in groups of %d, %.3f um wide from x %.3f" \
     $fill_bits $fill_group [microns [expr {$fill_tracks * $pitch_fill}]] [microns $fill_x0]]
 puts $report [format "utilization              %.2f %% (target %d %%)" $utilization $core_utilization]

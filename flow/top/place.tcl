@@ -47,83 +47,115 @@ if {[dict size $fill_loads] != $fill_bits} {
     error "found [dict size $fill_loads] fill bits, not $fill_bits"
 }
 
-# FILL BUS REPEATERS
-# Alternate bits take alternate reserved rows, each repeater on the free sites
-# nearest its bit's track. Taps in these rows stay where they are.
-set fence [$block findGroup repeaters]
-set box [lindex [[$fence getRegion] getBoundaries] 0]
-set rows [dict create]
-foreach row [$block getRows] {
-    set y [lindex [$row getOrigin] 1]
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-        dict lappend rows $y $row
+# FILL BUS CELLS ON THEIR TRACKS
+# Each bit's driver and repeater stand on the free sites nearest the bit's
+# track, alternate bits in alternate rows, so that the long run between them
+# is one straight M7 wire on that track. Left to the placer, a driver can
+# stand under another bit's track, and its run then finds no free track over
+# the stack. Taps in these rows stay where they are.
+proc rows_in {box} {
+    set rows [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            dict lappend rows $y $row
+        }
     }
-}
-set row_ys [lsort -integer [dict keys $rows]]
-
-set taken [dict create]
-foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {[$inst isFixed] && [$inst_box yMin] >= [$box yMin] && [$inst_box yMin] < [$box yMax]} {
-        dict lappend taken [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
-    }
+    return $rows
 }
 
-set repeater_master [$db findMaster $fill_repeater]
-set repeater_width [$repeater_master getWidth]
-set fill_nets {}
-foreach bit [lsort -integer [dict keys $fill_loads]] {
-    set load [dict get $fill_loads $bit]
-    set pin [lindex [[$block findBTerm fill_in\[$bit\]] getBPins] 0]
-    set track_x [[$pin getBBox] xCenter]
+proc fixed_spans {box} {
+    set taken [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst isFixed] && [$inst_box yMin] >= [$box yMin] && [$inst_box yMin] < [$box yMax]} {
+            dict lappend taken [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+    return $taken
+}
+
+proc place_on_track {inst track_x rows spans_name bit} {
+    upvar $spans_name taken
+    set row_ys [lsort -integer [dict keys $rows]]
     set row_y [lindex $row_ys [expr {$bit % [llength $row_ys]}]]
     foreach row [dict get $rows $row_y] {
         set row_box [$row getBBox]
         if {$track_x >= [$row_box xMin] && $track_x < [$row_box xMax]} break
     }
+    set width [[$inst getMaster] getWidth]
     set row_x [lindex [$row getOrigin] 0]
     set site_width [[$row getSite] getWidth]
-    set site [expr {round(double($track_x - $repeater_width / 2 - $row_x) / $site_width)}]
+    set site [expr {round(double($track_x - $width / 2 - $row_x) / $site_width)}]
     set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-    set placed 0
     foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
         set x [expr {$row_x + ($site + $step) * $site_width}]
         set free 1
         foreach span $row_taken {
-            if {$x < [lindex $span 1] && $x + $repeater_width > [lindex $span 0]} {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
                 set free 0
             }
         }
         if {$free} {
-            set placed 1
-            break
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus FIRM
+            dict lappend taken $row_y [list $x [expr {$x + $width}]]
+            return
         }
     }
-    if {!$placed} {
-        error "no free reserved sites for the repeater of fill bit $bit"
-    }
+    error "no free sites near the track of fill bit $bit for [$inst getName]"
+}
+
+proc fill_track {bit} {
+    set pin [lindex [[[ord::get_db_block] findBTerm fill_in\[$bit\]] getBPins] 0]
+    [$pin getBBox] xCenter
+}
+
+# The drivers take the rows of the south strip next to the stack.
+set driver_rows 3
+set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set driver_box [odb::Rect [$strip xMin] [expr {[$strip yMax] - $driver_rows * $row_height}] \
+    [$strip xMax] [$strip yMax]]
+set rows [rows_in $driver_box]
+set spans [fixed_spans $driver_box]
+foreach bit [lsort -integer [dict keys $fill_loads]] {
+    set load [dict get $fill_loads $bit]
+    set driver [driver_of [$load getNet]]
+    place_on_track $driver [fill_track $bit] $rows spans $bit
+}
+
+# The repeaters take the reserved rows north of the stack.
+set fence [$block findGroup repeaters]
+set box [lindex [[$fence getRegion] getBoundaries] 0]
+set rows [rows_in $box]
+set spans [fixed_spans $box]
+set fill_nets {}
+foreach bit [lsort -integer [dict keys $fill_loads]] {
+    set load [dict get $fill_loads $bit]
     set repeater [insert_buffer -buffer_cell $fill_repeater -load_pins [sta::find_pin [[$load getInst] getName]/D] \
         -buffer_name fill_repeater -net_name fill_far]
     set repeater [$block findInst [get_full_name $repeater]]
     $repeater rename fill_repeater_$bit
-    $repeater setOrient [$row getOrient]
-    $repeater setLocation $x $row_y
-    $repeater setPlacementStatus FIRM
+    place_on_track $repeater [fill_track $bit] $rows spans $bit
     $fence addInst $repeater
     lappend fill_cells [$repeater getName]
-    dict lappend taken $row_y [list $x [expr {$x + $repeater_width}]]
     lappend fill_nets [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]
 }
 
 # FILL BUS ROUTES
-# The long runs keep their drivers and repeaters as placed here. Repairs would
-# cut them by the estimate of a plain wire, which knows nothing of the wide M7
-# rule, and push the new buffers off the stack into the side columns.
-create_ndr -name fill_bus -width [list M1:M6 *1 $fill_layer $fill_width M8:M9 *1] \
-    -spacing [list M1:M6 *1 $fill_layer $fill_spacing M8:M9 *1]
+# The long runs keep their drivers and repeaters as placed here, each on its
+# own M7 track. Repairs would cut them by a wire estimate and push the new
+# buffers off the stack into the side columns.
+#
+# The runs keep M7's least width. A wider rule makes the global router count
+# five tracks for each bit, more than the stack has, so that it gives up the
+# rule on some bits and sends them round the stack. With the repeater the
+# longest run is the 290 um from the south strip to the reserved rows, whose
+# slew stays well inside the library's limit at least width.
 set fill_net_names {}
 foreach net $fill_nets {
-    assign_ndr -ndr fill_bus -net [$net getName]
     lappend fill_net_names [$net getName]
 }
 set_net_routing -layers $fill_layer $fill_net_names
