@@ -55,6 +55,19 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
 add_pdn_stripe -grid top -layer M9 -width $strap_width(M9) \
     -spacing [expr {$column_pitch - $strap_width(M9)}] -pitch [expr {2 * $column_pitch}] \
     -offset [expr {$first - $strap_width(M9) / 2}]
+
+# The tiles cut the M5 straps of the south strip short of the M8 mesh, whose
+# first pair stands over the stack, so the strip gets an M8 pair of its own
+# across its middle. Otherwise the grid builder adds a pair there that breaks
+# M8's wide-metal spacing. Straps under 0.5 um wide need 0.04 um between them.
+set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
+set strip_width 0.4
+set strip_spacing 0.4
+set core_y0 [[$block getCoreArea] yMin]
+set strip_offset [expr {double([$strip yMin] + [$strip yMax] - 2 * $core_y0) / (2 * $dbu) \
+    - $strip_width - $strip_spacing / 2}]
+add_pdn_stripe -grid top -layer M8 -width $strip_width -spacing $strip_spacing \
+    -pitch [expr {double([[$block getCoreArea] dy]) / $dbu}] -offset $strip_offset -number_of_straps 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
