@@ -5,16 +5,30 @@ TOP_RTL = rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_reset_sync.sv rtl/mxu_sr
 TOP_SDC = constraints/mxu_top_func.sdc constraints/mxu_top_shift.sdc constraints/mxu_top_ports.sdc
 TOP_COMMON = flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC)
 
-# The tile's timing views and abstract come from its placed database, so they
-# are placement-stage estimates until the tile is routed.
-TILE_DATABASE ?= build/mxu_tile/5_place.odb
-TILE_VIEWS = $(TOP)/tile_views
-TILE_VIEW_FILES = $(TILE_VIEWS)/mxu_tile_SS.lib $(TILE_VIEWS)/mxu_tile_TT.lib \
-    $(TILE_VIEWS)/mxu_tile_FF.lib $(TILE_VIEWS)/mxu_tile.lef
+# The tile's timing views, abstract, netlist and parasitics are those of the
+# routed tile, which its own flow writes. With TILE_STAGE=placed they are
+# placement-stage estimates instead, written here from the placed tile, so
+# that the top can start before the tile is routed. The top is laid out and
+# signed off with one set of views, since sign-off holds the layout to the
+# abstract that it was made with.
+TILE_STAGE ?= routed
+ifeq ($(TILE_STAGE),placed)
+TILE_DATABASE ?= $(TILE)/5_place.odb
+TOP_TILE_VIEWS = $(TOP)/tile_views
+TILE_NETLIST ?= $(patsubst %.odb,%.v,$(TILE_DATABASE))
+TILE_SPEF = $(TOP_TILE_VIEWS)/mxu_tile_SS.spef
+else
+TOP_TILE_VIEWS = $(TILE)/views
+TILE_NETLIST = $(TILE)/8_final.v
+TILE_SPEF = $(TILE)/8_final.spef
+endif
+TILE_GDS = $(TILE)/8_final.gds
+TILE_VIEW_FILES = $(TOP_TILE_VIEWS)/mxu_tile_SS.lib $(TOP_TILE_VIEWS)/mxu_tile_TT.lib \
+    $(TOP_TILE_VIEWS)/mxu_tile_FF.lib $(TOP_TILE_VIEWS)/mxu_tile.lef
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-place top-timing top-flat top-picture \
-    top-plan-check top-ci
-top: top-place top-timing top-flat
+    top-plan-check top-ci top-cts top-route top-final top-gds top-final-timing top-handoff top-signoff
+top: top-handoff top-timing top-flat
 top-ci: top-place top-timing top-plan-check
 top-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP)/1_synth/mxu_top.v
@@ -28,26 +42,28 @@ top-picture: $(TOP)/5_place.png
 top-plan-check: $(TOP)/reports/plan_check.rpt
 
 $(TOP)/%: export BUILD = $(TOP)
-$(TOP)/%: export TILE_VIEWS := $(TILE_VIEWS)
+$(TOP)/%: export TILE_VIEWS := $(TOP_TILE_VIEWS)
 
 # TILE VIEWS
 # One session a corner, so that no view takes another corner's delays.
+ifeq ($(TILE_STAGE),placed)
 $(TOP)/tile_views.inputs: $(TILE_DATABASE) flow/top/tile_view.tcl constraints/mxu_top_tile_view.sdc FORCE
 	$(hash_inputs)
 
 $(TILE_VIEW_FILES) &: $(TOP)/tile_views.inputs
-	@mkdir -p $(TILE_VIEWS) $(TOP)/logs
-	CORNER=SS TILE_DB=$(TILE_DATABASE) VIEWS=$(TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_SS.log)
-	CORNER=TT TILE_DB=$(TILE_DATABASE) VIEWS=$(TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_TT.log)
-	CORNER=FF TILE_DB=$(TILE_DATABASE) VIEWS=$(TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_FF.log)
+	@mkdir -p $(TOP_TILE_VIEWS) $(TOP)/logs
+	CORNER=SS TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_SS.log)
+	CORNER=TT TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_TT.log)
+	CORNER=FF TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_FF.log)
+endif
 
 # SYNTHESIS
-$(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/top/synth.tcl $(TILE_VIEWS)/mxu_tile_SS.lib \
+$(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/top/synth.tcl $(TOP_TILE_VIEWS)/mxu_tile_SS.lib \
         tools/check_log.sh FORCE
 	$(hash_inputs)
 
-$(TOP)/1_synth/mxu_top.v: SYNTH_SCRIPT = tools/top/synth.tcl
-$(TOP)/1_synth/mxu_top.v: export TILE_LIB = $(TILE_VIEWS)/mxu_tile_SS.lib
+$(TOP)/1_synth/mxu_top.v: private SYNTH_SCRIPT = tools/top/synth.tcl
+$(TOP)/1_synth/mxu_top.v: private export TILE_LIB = $(TOP_TILE_VIEWS)/mxu_tile_SS.lib
 $(TOP)/1_synth/mxu_top.v: $(TOP)/1_synth.inputs
 	@mkdir -p $(@D) && rm -rf $(@D)/stages
 	$(call synthesis,mxu_top,$(TOP_RTL),constraints/mxu_top_func.sdc,$(@D))
@@ -103,21 +119,95 @@ $(TOP)/5_place.png: $(TOP)/5_place.def flow/top/picture.tcl
 # FLAT TIMING
 # Both netlists at once, with the tile's placement parasitics under each of
 # its instances.
-TILE_NETLIST ?= $(patsubst %.odb,%.v,$(TILE_DATABASE))
-
 $(TOP)/5_place_flat.inputs: $(TOP)/5_place.odb $(TILE_NETLIST) $(TILE_VIEW_FILES) flow/top/flat_timing.tcl \
         $(TOP_COMMON) FORCE
 	$(hash_inputs)
 
 $(TOP)/reports/5_place_flat.rpt: $(TOP)/5_place_flat.inputs
-	TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_VIEWS)/mxu_tile_SS.spef \
+	TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) \
 	    $(call layout,flow/top/flat_timing.tcl,$(TOP)/logs/5_place_flat.log)
 	@cat $@
 
 # FLOORPLAN AND SCAN TARGETS
-$(TOP)/reports/plan_check.rpt: $(TOP)/4_pdn.def $(TOP)/5_place.def $(TILE_VIEWS)/mxu_tile.lef \
+$(TOP)/reports/plan_check.rpt: $(TOP)/4_pdn.def $(TOP)/5_place.def $(TOP_TILE_VIEWS)/mxu_tile.lef \
         flow/top/check_plan.tcl flow/top/settings.tcl
 	@rm -f $@.new
 	START_DEF=$(TOP)/4_pdn.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check_start.log)
 	DEF=$(TOP)/5_place.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check.log)
 	@mv $@.new $@ && cat $@
+
+# LAYOUT FROM THE CLOCK TREE ON
+TOP_LAYOUT = flow/top/corners.tcl flow/top/stage_report.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE_VIEW_FILES)
+TOP_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-cts: $(TOP)/6_cts.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.def
+top-gds: $(TOP)/8_final.gds
+top-final-timing: $(TOP)/reports/8_final_func.rpt $(TOP)/reports/8_final_shift.rpt
+top-handoff: $(TOP)/8_final.gds $(TOP)/8_final.v $(TOP)/8_final.spef $(TOP)/8_final.sdc $(TOP)/8_final.png \
+    runs/mxu_top.png top-final-timing
+
+# CLOCK TREE
+# The tree and the repairs of functional mode, then those of the reset paths
+# that only shift mode times.
+$(TOP)/6_cts.inputs: $(TOP)/5_place.odb flow/top/cts.tcl flow/top/repair_shift.tcl $(wildcard tools/top/cts.tcl) \
+        $(TOP_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TOP)/6_cts.odb: $(TOP)/6_cts.inputs
+	$(call layout,flow/top/cts.tcl,$(TOP)/logs/6_cts.log)
+	$(call layout,flow/top/repair_shift.tcl,$(TOP)/logs/6_cts_shift.log)
+	@cat $(TOP)/reports/6_cts.rpt $(TOP)/reports/6_cts_shift.rpt
+
+# ROUTING
+$(TOP)/7_route.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/parasitics.tcl $(wildcard tools/top/route.tcl) \
+        $(TOP_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.inputs
+	$(call layout,flow/top/route.tcl,$(TOP)/logs/7_route.log)
+	@cat $(TOP)/reports/7_route.rpt
+
+# FINISH
+$(TOP)/8_final.inputs: $(TOP)/7_route.odb flow/top/finish.tcl flow/top/parasitics.tcl $(TOP_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.spef $(TOP)/8_final.sdc &: \
+        $(TOP)/8_final.inputs
+	ROUTED=7_route $(call layout,flow/top/finish.tcl,$(TOP)/logs/8_final.log)
+	@cat $(TOP)/reports/8_final.rpt
+
+# Each mode at both corners on the final parasitics
+$(TOP)/8_final_reports.inputs: $(TOP)/8_final.odb $(TOP)/8_final.spef flow/top/mode_report.tcl $(TOP_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TOP)/reports/8_final_%.rpt: $(TOP)/8_final_reports.inputs
+	MODE=$* $(call layout,flow/top/mode_report.tcl,$(TOP)/logs/8_final_$*.log)
+	@cat $@
+
+# GDS
+# The top's layout with the library cells and the tile's own GDS. The SRAM
+# macros have no layout in the kit and stay empty cells.
+$(TOP)/8_final.gds: $(TOP)/8_final.def $(TILE_GDS) $(TOP_TILE_VIEWS)/mxu_tile.lef flow/top/stream.py
+	klayout -zz -r flow/top/stream.py -rd design=mxu_top -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_CELL_LEF) $(TOP_TILE_VIEWS)/mxu_tile.lef" \
+	    -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds="$(TILE_GDS)" -rd empty='fakeram.*' \
+	    > $(TOP)/logs/8_gds.log 2>&1 || { tail -20 $(TOP)/logs/8_gds.log; exit 1; }
+
+# PICTURES
+# The second one is small enough to keep with the run records.
+$(TOP)/8_final.png: $(TOP)/8_final.def flow/top/final_picture.tcl
+	DEF=$< IMAGE=$(abspath $@) WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	    flow/top/final_picture.tcl > $(TOP)/logs/8_picture.log 2>&1 || { tail -20 $(TOP)/logs/8_picture.log; exit 1; }
+
+runs/mxu_top.png: $(TOP)/8_final.def flow/top/final_picture.tcl
+	DEF=$< IMAGE=$(abspath $@) WIDTH=240 TILE_VIEWS=$(TOP_TILE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	    flow/top/final_picture.tcl > $(TOP)/logs/8_picture_small.log 2>&1 || { tail -20 $(TOP)/logs/8_picture_small.log; exit 1; }
+
+# SIGN-OFF
+top-signoff: top-handoff
+	signoff run signoff/mxu_top.toml --out $(TOP)/signoff
