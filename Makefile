@@ -53,3 +53,44 @@ ci-early-mxu_tile: $(TILE)/5_place.def
 
 ci-early-mxu_top: $(TOP)/5_place.def
 	signoff run signoff/mxu_top.toml --early $< --out $(CI)/$@
+
+# SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on each, tile
+# first, then the project's own checks of the final layouts. A failure stops
+# nothing, so that one run shows every miss; the last line counts them.
+FLAT = build/flat
+FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks
+
+.PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
+signoff:
+	@failed=0; \
+	for step in tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$(( $(words tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+final-checks: $(FINAL_CHECKS)
+
+vt-check-tile: $(TILE)/8_final.def
+	python3 flow/check_vt.py $< 28
+
+vt-check-top: $(TOP)/8_final.def
+	python3 flow/check_vt.py $< 28
+
+# Both modes at the slow and fast corners, on the flow's final parasitics
+FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_$(corner).rpt))
+flat-timing: $(FLAT_REPORTS)
+	@cat $^
+
+$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ \
+	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(TOP)/8_final.spef \
+	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(TILE)/8_final.spef \
+	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
+
+# Scan shift and four-state reset on the final netlists
+final-netlist-checks: $(TOP)/8_final.v $(TILE)/8_final.v
+	$(MAKE) --no-print-directory checks CHECK_TILE_NETLIST=$(TILE)/8_final.v CHECK_TOP_NETLIST=$(TOP)/8_final.v
