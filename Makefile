@@ -45,7 +45,7 @@ ci-model:
 
 # The bench, its stand-in checks and the mutants on the RTL
 ci-bench-mxu_tile ci-bench-mxu_top:
-	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,mutants --out $(CI)/$@
+	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
 
 # Constraints and taps of each placed level
 ci-early-mxu_tile: $(TILE)/5_place.def
