@@ -88,7 +88,8 @@ proc place_on_track {inst track_x rows spans_name bit} {
     set site_width [[$row getSite] getWidth]
     set site [expr {round(double($track_x - $width / 2 - $row_x) / $site_width)}]
     set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+    for {set offset 0} {$offset <= 40} {incr offset} {
+        set step [expr {$offset % 2 ? ($offset + 1) / 2 : -$offset / 2}]
         set x [expr {$row_x + ($site + $step) * $site_width}]
         set free 1
         foreach span $row_taken {
@@ -113,7 +114,7 @@ proc fill_track {bit} {
 }
 
 # The drivers take the rows of the south strip next to the stack.
-set driver_rows 3
+set driver_rows 4
 set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set driver_box [odb::Rect [$strip xMin] [expr {[$strip yMax] - $driver_rows * $row_height}] \
@@ -149,11 +150,11 @@ foreach bit [lsort -integer [dict keys $fill_loads]] {
 # own M7 track. Repairs would cut them by a wire estimate and push the new
 # buffers off the stack into the side columns.
 #
-# The runs keep M7's least width. A wider rule makes the global router count
-# five tracks for each bit, more than the stack has, so that it gives up the
-# rule on some bits and sends them round the stack. With the repeater the
-# longest run is the 290 um from the south strip to the reserved rows, whose
-# slew stays well inside the library's limit at least width.
+# The runs keep M7's least width. A rule of 0.16 um makes the global router
+# count five tracks for each bit, more than the stack has, so that it sends
+# some bits round the stack, and the detailed router then fails on them. At
+# least width the 290 um run from the south strip to the reserved rows needs
+# the strongest driver to keep its far end's slew inside the library's limit.
 set fill_net_names {}
 foreach net $fill_nets {
     lappend fill_net_names [$net getName]
@@ -173,6 +174,7 @@ global_placement -density $place_density
 # 4 ends on its port, which synthesis tied low.
 set stack_in [$block findInst u_tile_0]
 set held {}
+set untied {}
 for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     set port [$block findBTerm scan_out\[$chain\]]
     set own [$port getNet]
@@ -186,6 +188,8 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     if {$tile_input ne "NULL" && [$tile_input getNet] eq [$input getNet]} {
         $tile_input disconnect
         lappend held $chain $own
+    } else {
+        lappend untied $own
     }
 }
 
@@ -202,6 +206,31 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     set spare [$block findNet scan_end_$chain]
     if {$spare ne "NULL" && [llength [$spare getITerms]] == 0 && [llength [$spare getBTerms]] == 0} {
         odb::dbNet_destroy $spare
+    }
+}
+
+# The tie that drove a chain's output port before the stitching now drives
+# nothing. It goes with its buffer, or the netlist would name the port's
+# net twice, once for the tie's dead net and once for the chain's end.
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    if {![[lindex [$net getITerms] 0] isOutputSignal]} return
+    set driver [driver_of $net]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_cone $input
+    }
+}
+foreach own $untied {
+    if {$own ne "NULL"} {
+        remove_dead_cone $own
     }
 }
 

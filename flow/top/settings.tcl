@@ -52,20 +52,20 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set macro_pin_access 0.54
 
 # FILL BUS
-# The bus runs in bit order over the stack on M7 at 0.16 um, the technology's
-# next legal width above the minimum. Stage 1 drives it through the inverter
-# that synthesis put behind each flop, sized up, and one repeater per bit
-# stands on reserved rows just north of the stack. Bits sit four M7 tracks
-# apart in groups, and the gaps between groups hold the supply straps and their
-# via stacks, so that no bit has to leave its track.
+# The bus runs in bit order over the stack on M7 at least width. Stage 1
+# drives it through the inverter that synthesis put behind each flop, sized up
+# to the strongest SLVT inverter, and one repeater per bit stands on reserved
+# rows just north of the stack. The run between them crosses the whole stack,
+# and its far end's slew is set by the wire, so the driver's strength is what
+# keeps it inside the library's limit. Bits sit four M7 tracks apart in
+# groups, and the gaps between groups hold the supply straps and their via
+# stacks, so that no bit has to leave its track.
 set fill_bits 288
 set fill_layer M7
-set fill_width 0.16
-set fill_spacing 0.072
 set fill_group 32
 set fill_pitch_tracks 4
 set fill_gap_tracks 32
-set fill_driver INVx8_ASAP7_75t_R
+set fill_driver INVx13_ASAP7_75t_SL
 set fill_repeater BUFx4f_ASAP7_75t_R
 set fill_repeater_rows 2
 
@@ -89,12 +89,14 @@ set scan_band 2.16
 # POWER GRID
 # Vertical straps stand in the fill bus gaps: an M5 pair in every gap, and M9
 # straps of each net in every other gap, narrower than the gap, so that their
-# via stacks down to the tiles' M6 pins keep clear of the bus too.
+# via stacks down to the tiles' M6 pins keep clear of the bus too. M8 carries
+# no signal, so its straps take the layer's widest rule at a close pitch: the
+# bumps stand 50 um apart, and most of the drop from them is lateral.
 set tap_distance 25
 set strap_width(M5) 0.12
 set strap_spacing(M5) 0.216
-set strap_width(M8) 1.0
-set strap_pitch(M8) 21.6
+set strap_width(M8) 2.0
+set strap_pitch(M8) 10.8
 set strap_width(M9) 1.6
 
 # PLACEMENT
