@@ -44,30 +44,35 @@ set first [expr {fmod(double([lindex $columns 0] - $core_x0) / $dbu, $column_pit
 # CORE GRID
 # M1 and M2 follow the rails, M5 straps feed them from every column, and the
 # M8 and M9 mesh above feeds the M5 straps, the tiles and the SRAM macros.
+# A strap's offset places its centre line, so each column's straps are
+# centred on the column. An M9 strap off centre put its via stacks to the
+# tiles over the last fill bits of a group, which then left their tracks.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
-    -pitch $column_pitch -offset [expr {$first - $strap_width(M5) - $strap_spacing(M5) / 2}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
-    -spacing [expr {$strap_pitch(M8) / 2 - $strap_width(M8)}] -pitch $strap_pitch(M8) \
-    -offset [expr {$strap_pitch(M8) / 4}]
+    -pitch $column_pitch -offset [expr {$first - ($strap_width(M5) + $strap_spacing(M5)) / 2}]
 add_pdn_stripe -grid top -layer M9 -width $strap_width(M9) \
     -spacing [expr {$column_pitch - $strap_width(M9)}] -pitch [expr {2 * $column_pitch}] \
-    -offset [expr {$first - $strap_width(M9) / 2}]
+    -offset $first
 
-# The tiles cut the M5 straps of the south strip short of the M8 mesh, whose
-# first pair stands over the stack, so the strip gets an M8 pair of its own
-# across its middle. Otherwise the grid builder adds a pair there that breaks
-# M8's wide-metal spacing. Straps under 0.5 um wide need 0.04 um between them.
+
+# The tiles cut the M5 straps of the south strip short of the M8 mesh, so the
+# strip gets an M8 pair of its own across its middle. Otherwise the grid
+# builder adds a pair there that breaks M8's wide-metal spacing. Straps under
+# 0.5 um wide need 0.04 um between them. The mesh starts one wide-metal
+# spacing above the strip.
 set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
 set strip_width 0.4
 set strip_spacing 0.4
 set core_y0 [[$block getCoreArea] yMin]
 set strip_offset [expr {double([$strip yMin] + [$strip yMax] - 2 * $core_y0) / (2 * $dbu) \
-    - $strip_width - $strip_spacing / 2}]
+    - ($strip_width + $strip_spacing) / 2}]
 add_pdn_stripe -grid top -layer M8 -width $strip_width -spacing $strip_spacing \
     -pitch [expr {double([[$block getCoreArea] dy]) / $dbu}] -offset $strip_offset -number_of_straps 2
+set mesh_offset [expr {$strip_offset + $strip_width + $strip_spacing + ($strip_width + $strap_width(M8)) / 2 + 1.0}]
+add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
+    -spacing [expr {$strap_pitch(M8) / 2 - $strap_width(M8)}] -pitch $strap_pitch(M8) -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
