@@ -37,9 +37,17 @@ write_stage_report 7_global_route
 check_antennas -report_file $build/reports/7_antennas.rpt
 
 # DETAILED ROUTE
+# The tool settings may add options of the router's own, such as nets that it
+# routes first.
+set fill_nets {}
+foreach pin [get_pins fill_repeater_*/*] {
+    lappend fill_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set route_options {}
+tool_settings detailed_route
 detailed_route -output_drc $build/reports/7_route_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1 {*}$route_options
 check_antennas -report_file $build/reports/7_antennas_routed.rpt
 write_db $build/7_route.odb
 
