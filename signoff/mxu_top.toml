@@ -20,7 +20,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
-gds = "build/mxu_tile/6_final.gds"
+gds = "build/mxu_tile/8_final.gds"
 lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT.lib", fast = "$tile_views/mxu_tile_FF.lib" }
 report = "build/mxu_tile/signoff/report.json"
 
@@ -52,6 +52,17 @@ sdc = ["constraints/mxu_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mxu_top_shift.sdc"]
+
+# Command bits that no field of any opcode uses
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]",
+    "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]",
+    "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]",
+    "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]",
+    "cmd_data[47]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]",
+    "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "the command encoding leaves these bits unused, and the interface note has them ignored"
 
 # CROSSINGS
 [[crossing]]
