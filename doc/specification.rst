@@ -401,9 +401,10 @@ clock trees and the repairs. No logic is added to reach the planned size.
 
 The outlines follow from these netlists:
 
-* The tile's scan netlist has 1,572 um2 of cells. At 58% the tile core is
-  about 2,710 um2, which at 3:1 gives a core of 92.4 x 29.2 um and a die of
-  94.6 x 31.3 um with its margins.
+* The tile's scan netlist has 1,578 um2 of cells. At 58% the tile core is
+  about 2,720 um2, which at 3:1 and in whole rows and slices gives a core of
+  92.4 x 29.4 um (109 rows, 16 slices of 107 sites) and a die of
+  94.6 x 31.6 um with its margins.
 * The stack is eight tiles of 94.6 x 31.6 um with 5.08 um channels, 288.3 um
   tall.
 * The macro row holds six 256x128 macros (16.72 x 84 um) and the stacked
