@@ -1,7 +1,6 @@
 # Run as: klayout -zz -r stream.py -rd design=NAME -rd def_file=DEF -rd gds_file=GDS -rd tech_file=LYT
 #             -rd lef_files="LEF ..." -rd cell_gds="GDS ..." -rd block_gds="GDS ..." -rd empty="PATTERN"
 import re
-import sys
 
 import pya
 
@@ -20,37 +19,30 @@ top = layout.cell(design)
 # CELL AND BLOCK LAYOUTS
 # Every cell but the vias comes in as its LEF abstract. The abstracts are
 # emptied and marked as ghost cells, so that each file read below fills the
-# ones that it holds and leaves filled cells alone. The blocks come first: a
-# block's file also holds the library cells that it uses, and a second copy
-# of their shapes must not be added to them.
+# ones that it holds. The blocks come first, and a via of a block's own that
+# shares its name with one of this design's is renamed, since the two can
+# differ. The library's files then fill the cells that are still empty and
+# leave the others alone, so that no cell gets a second copy of its shapes.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
         cell.ghost_cell = True
 
-shapes_before = {cell.name: cell.bbox() for cell in layout.each_cell() if not cell.ghost_cell}
-merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-for path in block_gds.split() + cell_gds.split():
-    layout.read(path, merge)
-
-# A via that a block's file and this design both define must be the same via,
-# since the block's wires now use this design's copy.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.RenameCell
 for path in block_gds.split():
-    block = pya.Layout()
-    block.read(path)
-    for cell in block.each_cell():
-        if cell.name in shapes_before and cell.name != design:
-            theirs = cell.bbox().transformed(pya.CplxTrans(block.dbu / layout.dbu))
-            if theirs != shapes_before[cell.name]:
-                sys.exit(f"{path} defines {cell.name} other than this design does")
+    layout.read(path, block_options)
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in cell_gds.split():
+    layout.read(path, library_options)
 
 # Macros that the kit ships without a layout stay empty.
 allowed = re.compile(empty)
 used = {layout.cell(index).name for index in top.each_child_cell()}
 missing = sorted(name for name in used if layout.cell(name).is_empty() and not allowed.fullmatch(name))
 if missing:
-    sys.exit(f"no layout for {len(missing)} cells, first {missing[:5]}")
+    raise RuntimeError(f"no layout for {len(missing)} cells, first {missing[:5]}")
 for cell in layout.each_cell():
     cell.ghost_cell = False
 
