@@ -59,12 +59,14 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width(M9) \
 
 # The tiles cut the M5 straps of the south strip short of the M8 mesh, so the
 # strip gets an M8 pair of its own across its middle. Otherwise the grid
-# builder adds a pair there that breaks M8's wide-metal spacing. Straps under
-# 0.5 um wide need 0.04 um between them. The mesh starts one wide-metal
-# spacing above the strip.
+# builder adds a pair there that breaks M8's wide-metal spacing. The pair
+# carries the strip's current along its length to the M9 straps, with the
+# fill drivers switching at every edge, so it is as wide as the strip allows
+# with the 1 um that wide straps keep between them. The mesh starts one
+# wide-metal spacing above the strip.
 set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
-set strip_width 0.4
-set strip_spacing 0.4
+set strip_width 1.2
+set strip_spacing 1.0
 set core_y0 [[$block getCoreArea] yMin]
 set strip_offset [expr {double([$strip yMin] + [$strip yMax] - 2 * $core_y0) / (2 * $dbu) \
     - ($strip_width + $strip_spacing) / 2}]
@@ -75,7 +77,11 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
     -spacing [expr {$strap_pitch(M8) / 2 - $strap_width(M8)}] -pitch $strap_pitch(M8) -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# Via stacks through M6 and M7 keep their cuts 0.08 um apart, or V6 breaks
+# the deck's spacing, and no more than four rows and columns, so that their
+# pads stay within the 0.64 um that M6 and M7 allow across their direction.
+set stack_vias {-cut_pitch 0.08 -max_rows 4 -max_columns 4}
+add_pdn_connect -grid top -layers {M5 M8} {*}$stack_vias
 # Closer cuts between M8 and M9 break the kit's wide-metal rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -83,13 +89,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each tile's M6 supply pins meet the M9 straps through via stacks, which
 # stand in the fill bus gaps like the straps.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M6 M9}
+add_pdn_stripe -grid tiles -layer M8 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 4.9 -starts_with GROUND
+add_pdn_connect -grid tiles -layers {M6 M9} {*}$stack_vias
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM MACROS
 # The M5 straps that cross a macro meet its M4 supply pins.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+add_pdn_connect -grid srams -layers {M5 M8} {*}$stack_vias
 
 pdngen
 

@@ -49,8 +49,9 @@ if {[dict size $fill_loads] != $fill_bits} {
 
 # FILL BUS CELLS ON THEIR TRACKS
 # Each bit's driver and repeater stand on the free sites nearest the bit's
-# track, alternate bits in alternate rows, so that the long run between them
-# is one straight M7 wire on that track. Left to the placer, a driver can
+# track, in the first of their rows, from the bit's own in turn, that has
+# free sites there, so that the long run between them is one straight M7 wire
+# on that track. Left to the placer, a driver can
 # stand under another bit's track, and its run then finds no free track over
 # the stack. Taps in these rows stay where they are.
 proc rows_in {box} {
@@ -78,31 +79,33 @@ proc fixed_spans {box} {
 proc place_on_track {inst track_x rows spans_name bit} {
     upvar $spans_name taken
     set row_ys [lsort -integer [dict keys $rows]]
-    set row_y [lindex $row_ys [expr {$bit % [llength $row_ys]}]]
-    foreach row [dict get $rows $row_y] {
-        set row_box [$row getBBox]
-        if {$track_x >= [$row_box xMin] && $track_x < [$row_box xMax]} break
-    }
+    set count [llength $row_ys]
     set width [[$inst getMaster] getWidth]
-    set row_x [lindex [$row getOrigin] 0]
-    set site_width [[$row getSite] getWidth]
-    set site [expr {round(double($track_x - $width / 2 - $row_x) / $site_width)}]
-    set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
     for {set offset 0} {$offset <= 40} {incr offset} {
         set step [expr {$offset % 2 ? ($offset + 1) / 2 : -$offset / 2}]
-        set x [expr {$row_x + ($site + $step) * $site_width}]
-        set free 1
-        foreach span $row_taken {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-                set free 0
+        for {set index 0} {$index < $count} {incr index} {
+            set row_y [lindex $row_ys [expr {($bit + $index) % $count}]]
+            foreach row [dict get $rows $row_y] {
+                set row_box [$row getBBox]
+                if {$track_x >= [$row_box xMin] && $track_x < [$row_box xMax]} break
             }
-        }
-        if {$free} {
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x $row_y
-            $inst setPlacementStatus FIRM
-            dict lappend taken $row_y [list $x [expr {$x + $width}]]
-            return
+            set row_x [lindex [$row getOrigin] 0]
+            set site_width [[$row getSite] getWidth]
+            set site [expr {round(double($track_x - $width / 2 - $row_x) / $site_width)}]
+            set x [expr {$row_x + ($site + $step) * $site_width}]
+            set free 1
+            foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend taken $row_y [list $x [expr {$x + $width}]]
+                return
+            }
         }
     }
     error "no free sites near the track of fill bit $bit for [$inst getName]"

@@ -26,6 +26,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+# Hold repair's delay cells are weak, and one far from its load breaks the
+# slew limit, so the limits are repaired once more.
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
