@@ -87,7 +87,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # Each tile's M6 supply pins meet the M9 straps through via stacks, which
-# stand in the fill bus gaps like the straps.
+# stand in the fill bus gaps like the straps. The core grid leaves the tiles
+# without M8, so an M8 pair of their own ties the M9 straps together across
+# the stack. The tile's pin rows come in VSS and VDD pairs every 5.4 um, and
+# each M8 pair stands between two of them, where no via stack of the other
+# net has to pass.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
 add_pdn_stripe -grid tiles -layer M8 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 4.9 -starts_with GROUND
 add_pdn_connect -grid tiles -layers {M6 M9} {*}$stack_vias
