@@ -98,60 +98,61 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # the die and offset from each other by 25 um. A bump is modelled as the
 # points every 4 um along the M9 strap of its rail under a 16 um pad. The
 # package places each bump over the strap of its rail nearest its grid point,
-# at most 10.24 um away, since a rail's M9 straps stand 20.48 um apart.
+# at most 10.24 um away, since a rail's M9 straps stand 20.48 um apart, each
+# centred on a gap of the fill bus.
 [power]
 sources.VDD = [
-    ["M9", 16.752, 3.31], ["M9", 16.752, 7.31], ["M9", 16.752, 11.31], ["M9", 16.752, 45.31],
-    ["M9", 16.752, 49.31], ["M9", 16.752, 53.31], ["M9", 16.752, 57.31], ["M9", 16.752, 61.31],
-    ["M9", 16.752, 95.31], ["M9", 16.752, 99.31], ["M9", 16.752, 103.31], ["M9", 16.752, 107.31],
-    ["M9", 16.752, 111.31], ["M9", 16.752, 145.31], ["M9", 16.752, 149.31], ["M9", 16.752, 153.31],
-    ["M9", 16.752, 157.31], ["M9", 16.752, 161.31], ["M9", 16.752, 195.31], ["M9", 16.752, 199.31],
-    ["M9", 16.752, 203.31], ["M9", 16.752, 207.31], ["M9", 16.752, 211.31], ["M9", 16.752, 245.31],
-    ["M9", 16.752, 249.31], ["M9", 16.752, 253.31], ["M9", 16.752, 257.31], ["M9", 16.752, 261.31],
-    ["M9", 16.752, 295.31], ["M9", 16.752, 299.31], ["M9", 16.752, 303.31], ["M9", 16.752, 307.31],
-    ["M9", 16.752, 311.31], ["M9", 16.752, 345.31], ["M9", 16.752, 349.31], ["M9", 16.752, 353.31],
-    ["M9", 16.752, 357.31], ["M9", 16.752, 361.31], ["M9", 16.752, 395.31], ["M9", 16.752, 399.31],
-    ["M9", 16.752, 403.31], ["M9", 57.712, 3.31], ["M9", 57.712, 7.31], ["M9", 57.712, 11.31],
-    ["M9", 57.712, 45.31], ["M9", 57.712, 49.31], ["M9", 57.712, 53.31], ["M9", 57.712, 57.31],
-    ["M9", 57.712, 61.31], ["M9", 57.712, 95.31], ["M9", 57.712, 99.31], ["M9", 57.712, 103.31],
-    ["M9", 57.712, 107.31], ["M9", 57.712, 111.31], ["M9", 57.712, 145.31], ["M9", 57.712, 149.31],
-    ["M9", 57.712, 153.31], ["M9", 57.712, 157.31], ["M9", 57.712, 161.31], ["M9", 57.712, 195.31],
-    ["M9", 57.712, 199.31], ["M9", 57.712, 203.31], ["M9", 57.712, 207.31], ["M9", 57.712, 211.31],
-    ["M9", 57.712, 245.31], ["M9", 57.712, 249.31], ["M9", 57.712, 253.31], ["M9", 57.712, 257.31],
-    ["M9", 57.712, 261.31], ["M9", 57.712, 295.31], ["M9", 57.712, 299.31], ["M9", 57.712, 303.31],
-    ["M9", 57.712, 307.31], ["M9", 57.712, 311.31], ["M9", 57.712, 345.31], ["M9", 57.712, 349.31],
-    ["M9", 57.712, 353.31], ["M9", 57.712, 357.31], ["M9", 57.712, 361.31], ["M9", 57.712, 395.31],
-    ["M9", 57.712, 399.31], ["M9", 57.712, 403.31], ["M9", 119.152, 3.31], ["M9", 119.152, 7.31],
-    ["M9", 119.152, 11.31], ["M9", 119.152, 45.31], ["M9", 119.152, 49.31], ["M9", 119.152, 53.31],
-    ["M9", 119.152, 57.31], ["M9", 119.152, 61.31], ["M9", 119.152, 95.31], ["M9", 119.152, 99.31],
-    ["M9", 119.152, 103.31], ["M9", 119.152, 107.31], ["M9", 119.152, 111.31], ["M9", 119.152, 145.31],
-    ["M9", 119.152, 149.31], ["M9", 119.152, 153.31], ["M9", 119.152, 157.31], ["M9", 119.152, 161.31],
-    ["M9", 119.152, 195.31], ["M9", 119.152, 199.31], ["M9", 119.152, 203.31], ["M9", 119.152, 207.31],
-    ["M9", 119.152, 211.31], ["M9", 119.152, 245.31], ["M9", 119.152, 249.31], ["M9", 119.152, 253.31],
-    ["M9", 119.152, 257.31], ["M9", 119.152, 261.31], ["M9", 119.152, 295.31], ["M9", 119.152, 299.31],
-    ["M9", 119.152, 303.31], ["M9", 119.152, 307.31], ["M9", 119.152, 311.31], ["M9", 119.152, 345.31],
-    ["M9", 119.152, 349.31], ["M9", 119.152, 353.31], ["M9", 119.152, 357.31], ["M9", 119.152, 361.31],
-    ["M9", 119.152, 395.31], ["M9", 119.152, 399.31], ["M9", 119.152, 403.31]
+    ["M9", 17.552, 3.445], ["M9", 17.552, 7.445], ["M9", 17.552, 11.445], ["M9", 17.552, 45.445],
+    ["M9", 17.552, 49.445], ["M9", 17.552, 53.445], ["M9", 17.552, 57.445], ["M9", 17.552, 61.445],
+    ["M9", 17.552, 95.445], ["M9", 17.552, 99.445], ["M9", 17.552, 103.445], ["M9", 17.552, 107.445],
+    ["M9", 17.552, 111.445], ["M9", 17.552, 145.445], ["M9", 17.552, 149.445], ["M9", 17.552, 153.445],
+    ["M9", 17.552, 157.445], ["M9", 17.552, 161.445], ["M9", 17.552, 195.445], ["M9", 17.552, 199.445],
+    ["M9", 17.552, 203.445], ["M9", 17.552, 207.445], ["M9", 17.552, 211.445], ["M9", 17.552, 245.445],
+    ["M9", 17.552, 249.445], ["M9", 17.552, 253.445], ["M9", 17.552, 257.445], ["M9", 17.552, 261.445],
+    ["M9", 17.552, 295.445], ["M9", 17.552, 299.445], ["M9", 17.552, 303.445], ["M9", 17.552, 307.445],
+    ["M9", 17.552, 311.445], ["M9", 17.552, 345.445], ["M9", 17.552, 349.445], ["M9", 17.552, 353.445],
+    ["M9", 17.552, 357.445], ["M9", 17.552, 361.445], ["M9", 17.552, 395.445], ["M9", 17.552, 399.445],
+    ["M9", 17.552, 403.445], ["M9", 58.512, 3.445], ["M9", 58.512, 7.445], ["M9", 58.512, 11.445],
+    ["M9", 58.512, 45.445], ["M9", 58.512, 49.445], ["M9", 58.512, 53.445], ["M9", 58.512, 57.445],
+    ["M9", 58.512, 61.445], ["M9", 58.512, 95.445], ["M9", 58.512, 99.445], ["M9", 58.512, 103.445],
+    ["M9", 58.512, 107.445], ["M9", 58.512, 111.445], ["M9", 58.512, 145.445], ["M9", 58.512, 149.445],
+    ["M9", 58.512, 153.445], ["M9", 58.512, 157.445], ["M9", 58.512, 161.445], ["M9", 58.512, 195.445],
+    ["M9", 58.512, 199.445], ["M9", 58.512, 203.445], ["M9", 58.512, 207.445], ["M9", 58.512, 211.445],
+    ["M9", 58.512, 245.445], ["M9", 58.512, 249.445], ["M9", 58.512, 253.445], ["M9", 58.512, 257.445],
+    ["M9", 58.512, 261.445], ["M9", 58.512, 295.445], ["M9", 58.512, 299.445], ["M9", 58.512, 303.445],
+    ["M9", 58.512, 307.445], ["M9", 58.512, 311.445], ["M9", 58.512, 345.445], ["M9", 58.512, 349.445],
+    ["M9", 58.512, 353.445], ["M9", 58.512, 357.445], ["M9", 58.512, 361.445], ["M9", 58.512, 395.445],
+    ["M9", 58.512, 399.445], ["M9", 58.512, 403.445], ["M9", 119.952, 3.445], ["M9", 119.952, 7.445],
+    ["M9", 119.952, 11.445], ["M9", 119.952, 45.445], ["M9", 119.952, 49.445], ["M9", 119.952, 53.445],
+    ["M9", 119.952, 57.445], ["M9", 119.952, 61.445], ["M9", 119.952, 95.445], ["M9", 119.952, 99.445],
+    ["M9", 119.952, 103.445], ["M9", 119.952, 107.445], ["M9", 119.952, 111.445], ["M9", 119.952, 145.445],
+    ["M9", 119.952, 149.445], ["M9", 119.952, 153.445], ["M9", 119.952, 157.445], ["M9", 119.952, 161.445],
+    ["M9", 119.952, 195.445], ["M9", 119.952, 199.445], ["M9", 119.952, 203.445], ["M9", 119.952, 207.445],
+    ["M9", 119.952, 211.445], ["M9", 119.952, 245.445], ["M9", 119.952, 249.445], ["M9", 119.952, 253.445],
+    ["M9", 119.952, 257.445], ["M9", 119.952, 261.445], ["M9", 119.952, 295.445], ["M9", 119.952, 299.445],
+    ["M9", 119.952, 303.445], ["M9", 119.952, 307.445], ["M9", 119.952, 311.445], ["M9", 119.952, 345.445],
+    ["M9", 119.952, 349.445], ["M9", 119.952, 353.445], ["M9", 119.952, 357.445], ["M9", 119.952, 361.445],
+    ["M9", 119.952, 395.445], ["M9", 119.952, 399.445], ["M9", 119.952, 403.445]
 ]
 sources.VSS = [
-    ["M9", 26.992, 20.31], ["M9", 26.992, 24.31], ["M9", 26.992, 28.31], ["M9", 26.992, 32.31],
-    ["M9", 26.992, 36.31], ["M9", 26.992, 70.31], ["M9", 26.992, 74.31], ["M9", 26.992, 78.31],
-    ["M9", 26.992, 82.31], ["M9", 26.992, 86.31], ["M9", 26.992, 120.31], ["M9", 26.992, 124.31],
-    ["M9", 26.992, 128.31], ["M9", 26.992, 132.31], ["M9", 26.992, 136.31], ["M9", 26.992, 170.31],
-    ["M9", 26.992, 174.31], ["M9", 26.992, 178.31], ["M9", 26.992, 182.31], ["M9", 26.992, 186.31],
-    ["M9", 26.992, 220.31], ["M9", 26.992, 224.31], ["M9", 26.992, 228.31], ["M9", 26.992, 232.31],
-    ["M9", 26.992, 236.31], ["M9", 26.992, 270.31], ["M9", 26.992, 274.31], ["M9", 26.992, 278.31],
-    ["M9", 26.992, 282.31], ["M9", 26.992, 286.31], ["M9", 26.992, 320.31], ["M9", 26.992, 324.31],
-    ["M9", 26.992, 328.31], ["M9", 26.992, 332.31], ["M9", 26.992, 336.31], ["M9", 26.992, 370.31],
-    ["M9", 26.992, 374.31], ["M9", 26.992, 378.31], ["M9", 26.992, 382.31], ["M9", 26.992, 386.31],
-    ["M9", 88.432, 20.31], ["M9", 88.432, 24.31], ["M9", 88.432, 28.31], ["M9", 88.432, 32.31],
-    ["M9", 88.432, 36.31], ["M9", 88.432, 70.31], ["M9", 88.432, 74.31], ["M9", 88.432, 78.31],
-    ["M9", 88.432, 82.31], ["M9", 88.432, 86.31], ["M9", 88.432, 120.31], ["M9", 88.432, 124.31],
-    ["M9", 88.432, 128.31], ["M9", 88.432, 132.31], ["M9", 88.432, 136.31], ["M9", 88.432, 170.31],
-    ["M9", 88.432, 174.31], ["M9", 88.432, 178.31], ["M9", 88.432, 182.31], ["M9", 88.432, 186.31],
-    ["M9", 88.432, 220.31], ["M9", 88.432, 224.31], ["M9", 88.432, 228.31], ["M9", 88.432, 232.31],
-    ["M9", 88.432, 236.31], ["M9", 88.432, 270.31], ["M9", 88.432, 274.31], ["M9", 88.432, 278.31],
-    ["M9", 88.432, 282.31], ["M9", 88.432, 286.31], ["M9", 88.432, 320.31], ["M9", 88.432, 324.31],
-    ["M9", 88.432, 328.31], ["M9", 88.432, 332.31], ["M9", 88.432, 336.31], ["M9", 88.432, 370.31],
-    ["M9", 88.432, 374.31], ["M9", 88.432, 378.31], ["M9", 88.432, 382.31], ["M9", 88.432, 386.31]
+    ["M9", 27.792, 20.445], ["M9", 27.792, 24.445], ["M9", 27.792, 28.445], ["M9", 27.792, 32.445],
+    ["M9", 27.792, 36.445], ["M9", 27.792, 70.445], ["M9", 27.792, 74.445], ["M9", 27.792, 78.445],
+    ["M9", 27.792, 82.445], ["M9", 27.792, 86.445], ["M9", 27.792, 120.445], ["M9", 27.792, 124.445],
+    ["M9", 27.792, 128.445], ["M9", 27.792, 132.445], ["M9", 27.792, 136.445], ["M9", 27.792, 170.445],
+    ["M9", 27.792, 174.445], ["M9", 27.792, 178.445], ["M9", 27.792, 182.445], ["M9", 27.792, 186.445],
+    ["M9", 27.792, 220.445], ["M9", 27.792, 224.445], ["M9", 27.792, 228.445], ["M9", 27.792, 232.445],
+    ["M9", 27.792, 236.445], ["M9", 27.792, 270.445], ["M9", 27.792, 274.445], ["M9", 27.792, 278.445],
+    ["M9", 27.792, 282.445], ["M9", 27.792, 286.445], ["M9", 27.792, 320.445], ["M9", 27.792, 324.445],
+    ["M9", 27.792, 328.445], ["M9", 27.792, 332.445], ["M9", 27.792, 336.445], ["M9", 27.792, 370.445],
+    ["M9", 27.792, 374.445], ["M9", 27.792, 378.445], ["M9", 27.792, 382.445], ["M9", 27.792, 386.445],
+    ["M9", 89.232, 20.445], ["M9", 89.232, 24.445], ["M9", 89.232, 28.445], ["M9", 89.232, 32.445],
+    ["M9", 89.232, 36.445], ["M9", 89.232, 70.445], ["M9", 89.232, 74.445], ["M9", 89.232, 78.445],
+    ["M9", 89.232, 82.445], ["M9", 89.232, 86.445], ["M9", 89.232, 120.445], ["M9", 89.232, 124.445],
+    ["M9", 89.232, 128.445], ["M9", 89.232, 132.445], ["M9", 89.232, 136.445], ["M9", 89.232, 170.445],
+    ["M9", 89.232, 174.445], ["M9", 89.232, 178.445], ["M9", 89.232, 182.445], ["M9", 89.232, 186.445],
+    ["M9", 89.232, 220.445], ["M9", 89.232, 224.445], ["M9", 89.232, 228.445], ["M9", 89.232, 232.445],
+    ["M9", 89.232, 236.445], ["M9", 89.232, 270.445], ["M9", 89.232, 274.445], ["M9", 89.232, 278.445],
+    ["M9", 89.232, 282.445], ["M9", 89.232, 286.445], ["M9", 89.232, 320.445], ["M9", 89.232, 324.445],
+    ["M9", 89.232, 328.445], ["M9", 89.232, 332.445], ["M9", 89.232, 336.445], ["M9", 89.232, 370.445],
+    ["M9", 89.232, 374.445], ["M9", 89.232, 378.445], ["M9", 89.232, 382.445], ["M9", 89.232, 386.445]
 ]
