@@ -77,10 +77,11 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width(M8) \
     -spacing [expr {$strap_pitch(M8) / 2 - $strap_width(M8)}] -pitch $strap_pitch(M8) -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Via stacks through M6 and M7 keep their cuts 0.08 um apart, or V6 breaks
-# the deck's spacing, and no more than four rows and columns, so that their
-# pads stay within the 0.64 um that M6 and M7 allow across their direction.
-set stack_vias {-cut_pitch 0.08 -max_rows 4 -max_columns 4}
+# Via stacks through M6 and M7 keep their cuts 0.1 um apart, or V6 breaks
+# the deck's spacing, and no more than four rows and two columns, so that
+# their pads stay within the 0.64 um that M6 and M7 allow across their
+# direction. The grid builder widens the columns' pitch on V6 to 0.32 um.
+set stack_vias {-cut_pitch 0.1 -max_rows 4 -max_columns 2}
 add_pdn_connect -grid top -layers {M5 M8} {*}$stack_vias
 # Closer cuts between M8 and M9 break the kit's wide-metal rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
