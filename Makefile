@@ -55,6 +55,7 @@ ci-early-mxu_top: $(TOP)/5_place.def
 	signoff run signoff/mxu_top.toml --early $< --out $(CI)/$@
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Every level from the sources to GDS, the sign-off command on each, tile
 # first, then the project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.

@@ -158,4 +158,4 @@ $(TILE)/reports/pin_check.rpt: $(TILE)/8_final.def $(TILE)/views/mxu_tile.lef fl
 
 # SIGN-OFF
 tile-signoff: tile-handoff
-	signoff run signoff/mxu_tile.toml --out $(TILE)/signoff
+	signoff run signoff/mxu_tile.toml --out $(TILE)/signoff $(SIGNOFF_FLAGS)

@@ -210,4 +210,4 @@ runs/mxu_top.png: $(TOP)/8_final.def flow/top/final_picture.tcl
 
 # SIGN-OFF
 top-signoff: top-handoff
-	signoff run signoff/mxu_top.toml --out $(TOP)/signoff
+	signoff run signoff/mxu_top.toml --out $(TOP)/signoff $(SIGNOFF_FLAGS)
