@@ -84,9 +84,11 @@ column names the test or run that covers it.
        repeater: about 334 ps of transition against 320 ps, and 73 fF
        against the flop's 46 fF.
      - medium
-     - Double-width M7 for the bus, a strong buffer after stage 1, one
-       repeater per bit on reserved sites north of the stack, and 5 um
-       channels.
+     - The strongest SLVT inverter drives each bit from its own track,
+       one repeater per bit stands on reserved rows north of the stack, and
+       the router lays the bus first, at the minimum width, because the
+       double-width rule could not be routed over the stack. Four runs
+       still reach 483 ps and stay open in the sign-off list.
      - Slew and capacitance of the 288 fill nets in the top's timing
        reports and the sign-off electrical check.
    * - R8

@@ -346,17 +346,33 @@ The fill bus runs north over the stack and the macros on M7, which the
 tiles and macros leave free. Stage 1 stands just inside the south edge, so
 the 550 ps input budget leaves room, and stage 2 in the north band, away
 from the feeders. A fill bit drives about 500 um from stage 1 to stage 2.
-On minimum-width M7 that breaks the library's 320 ps transition and the
-flop's capacitance limit, so the bus uses a double-width M7 rule, stage 1
-drives it through a strong buffer, and one repeater per bit stands on
-reserved sites just north of the stack.
+On plain minimum-width M7 that breaks the library's 320 ps transition and
+the flop's capacitance limit. Each bit is therefore driven by the strongest
+SLVT inverter (``INVx13_ASAP7_75t_SL``), which stands on the bit's track in
+the rows of the south strip next to the stack, and one repeater per bit
+stands on reserved rows just north of the stack. The bits run in bit order
+in groups of 32, with gaps between the groups that carry the supply straps
+and their via stacks down to the tiles.
+
+M7's width table allows 0.032 um or 0.16 um, and the wide rule could not be
+routed in the space that the bus has over the stack: the router sent 91 runs
+round through the side columns. The bus is therefore routed at the minimum
+width, and the router lays its runs before every other net. A run that
+keeps its own track carries about 38 fF. The router still takes four runs'
+tracks from their drivers' wide output pins, and where two neighbours end
+one track apart their slew reaches 483 ps, which stays open.
 
 The top's utilization counts its own cells and the SRAM macros over the
 core outside the stack's bounding box. It starts at 52%. The channels
 between tiles are 5 um and carry no cells.
 
 The top routes signals on M1 to M7 and builds its supply mesh on M8 and
-M9, which reaches the tile and macro supply pins through via stacks.
+M9. M5 straps stand in pairs in every gap of the fill bus and feed the M1
+and M2 rails. Horizontal M8 straps of the widest rule run across the core,
+over the tiles too, and the south strip has an M8 pair of its own. Vertical
+M9 straps of each net stand in alternate gaps and reach the tiles' M6
+supply pins through via stacks in the gaps, with at most two columns of
+cuts at 0.1 um pitch to keep the stacks legal.
 
 Timing budget
 -------------
@@ -383,7 +399,8 @@ All figures are at SS, 0.63 V, 100 C, with 30 ps setup uncertainty and a
    * - Macro read to the feeders
      - 240 ps clock to output plus up to 130 um
    * - Fill stage 1 to stage 2
-     - about 500 um of double-width M7 with one repeater, in a full cycle
+     - about 500 um of M7 with a strong driver and one repeater, in a
+       full cycle
 
 SLVT cells stay at or below 28% of each level's cells.
 
