@@ -1,4 +1,3 @@
-import sys
 
 import pya
 
@@ -26,7 +25,7 @@ for path in cell_gds.split():
 used = {layout.cell(index).name for index in top.each_child_cell()}
 empty = sorted(name for name in used if layout.cell(name).is_empty())
 if empty:
-    sys.exit(f"no layout for {len(empty)} cells, first {empty[:5]}")
+    raise RuntimeError(f"no layout for {len(empty)} cells, first {empty[:5]}")
 
 # PINS AS METAL
 # Each port shape is also drawn on its metal's drawing layer, so that a wire

@@ -60,4 +60,7 @@ keep = set(top.called_cells()) | {top.cell_index()}
 for cell in list(layout.each_cell()):
     if cell.cell_index() not in keep:
         layout.delete_cell(cell.cell_index())
-layout.write(gds_file)
+# No time stamps, so the same layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
