@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set slice_pitch [expr {double([$core xMax] - [$core xMin]) / $columns / $dbu}]
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_offset [expr {($slice_pitch - 2 * $m5_width - $m5_spacing) / 2}]
 set m6_width 0.288
