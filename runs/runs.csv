@@ -15,3 +15,9 @@ top_2,mxu_top,-,route,78.8,0.0,9.9,78,2,2680.4,least width fill runs; the flow's
 top_2,mxu_top,d729264,route,89.6,0.0,10.0,79,0,2606.1,south strip M8 pair and stacked SRAMs apart; the flow's own extraction
 top_3,mxu_top,b01eb6f,signoff,28.6,0.0,11.0,94,0,2651.7,SIGNOFF FAIL on equiv rtl ir drc lvs electrical record; GDS stale; IR 2.83% VDD 6.70% VSS; two fill runs at 485 and 388 ps
 top_4,mxu_top,6f242fc,signoff,43.7,0.0,11.3,75,0,2624.9,SIGNOFF FAIL on equiv rtl ir drc electrical record; lvs passes; IR 3.49% VDD 3.48% VSS; 108 V6 deck markers; four fill runs at up to 483 ps
+top_5_0,mxu_top,5774c94,route,55.7,0.0,10.9,85,0,2677.3,grid trial baseline on the committed grid; IR 3.43% VDD 3.85% VSS
+top_5_1,mxu_top,5774c94,route,55.1,0.0,11.6,85,0,2723.6,grid trial 1: M5 straps 0.216 um and tile stacks at cut pitch 0.34 x 0.1; IR 2.85% VDD 3.86% VSS; no V6 cut pair under 45 nm
+top_5_2,mxu_top,5774c94,route,29.5,0.0,11.3,79,0,2647.1,grid trial 2: trial 1 and the M8 mesh 3.4 um north; IR 2.62% VDD 3.91% VSS
+top_5_3,mxu_top,5774c94,route,38.8,0.0,12.0,76,0,2633.5,grid trial 3: trial 2 and an M5 pair east of the stack; IR 2.62% VDD 3.33% VSS
+top_5_4,mxu_top,5774c94,route,46.0,0.0,11.5,77,1,2699.5,grid trial 4: trial 3 and M9 straps 2.0 um; one M9 spacing fault at the west edge; IR 2.45% VDD 3.87% VSS
+top_5_5,mxu_top,5774c94,route,64.9,0.0,9.2,77,0,2743.6,grid trial 5: trial 3 with the south strip pair swapped; IR 2.62% VDD 5.49% VSS; not kept
