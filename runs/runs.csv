@@ -21,3 +21,6 @@ top_5_2,mxu_top,5774c94,route,29.5,0.0,11.3,79,0,2647.1,grid trial 2: trial 1 an
 top_5_3,mxu_top,5774c94,route,38.8,0.0,12.0,76,0,2633.5,grid trial 3: trial 2 and an M5 pair east of the stack; IR 2.62% VDD 3.33% VSS
 top_5_4,mxu_top,5774c94,route,46.0,0.0,11.5,77,1,2699.5,grid trial 4: trial 3 and M9 straps 2.0 um; one M9 spacing fault at the west edge; IR 2.45% VDD 3.87% VSS
 top_5_5,mxu_top,5774c94,route,64.9,0.0,9.2,77,0,2743.6,grid trial 5: trial 3 with the south strip pair swapped; IR 2.62% VDD 5.49% VSS; not kept
+signoff_1,mxu_tile,9836c5b,signoff,29.1,0.0,11.9,0,0,1729.3,clean checkout; SIGNOFF FAIL on ir 0.526% of 0.5%
+signoff_2,mxu_tile,a38d2de,signoff,20.8,0.0,9.7,0,0,1701.8,clean checkout; SIGNOFF PASS; IR 0.300%
+signoff_2,mxu_top,a38d2de,signoff,51.9,0.0,11.6,,105,2517.5,clean checkout; SIGNOFF OPEN on equiv rtl ir drc electrical; IR 4.13% of 2.5%

@@ -3,15 +3,33 @@ mxu_tile,bench_columns,16
 mxu_tile,bench_cycles,6443
 mxu_tile,bench_fill_latency_cycles,2
 mxu_tile,bench_mults_per_cycle,256
-mxu_tile,cell_area_um2,1698.09
+mxu_tile,cell_area_um2,1701.82
 mxu_tile,core_area_um2,2720.74
 mxu_tile,die_area_um2,2988.67
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.010244
+mxu_tile,hold_slack_ns,0.009651
 mxu_tile,period_ns,1
-mxu_tile,power_mw,6.9731
-mxu_tile,setup_slack_ns,0.028989
-mxu_tile,synth_cells,10431
+mxu_tile,power_mw,7.00523
+mxu_tile,setup_slack_ns,0.020836
+mxu_tile,synth_cells,10359
 mxu_tile,timed_endpoints,7820
-mxu_tile,wire_length_um,55721.2
+mxu_tile,wire_length_um,56750
+mxu_top,bench_columns,16
+mxu_top,bench_cycles,6443
+mxu_top,bench_fill_latency_cycles,2
+mxu_top,bench_mults_per_cycle,256
+mxu_top,cell_area_um2,2517.54
+mxu_top,core_area_um2,48453.5
+mxu_top,die_area_um2,49590.9
+mxu_top,excepted_endpoints,286
+mxu_top,exceptions,10
+mxu_top,hold_slack_ns,0.011614
+mxu_top,max_delays_ns,1
+mxu_top,mults_per_column_cycle,2
+mxu_top,period_ns,1
+mxu_top,power_mw,109.65
+mxu_top,setup_slack_ns,0.05194
+mxu_top,synth_cells,8989
+mxu_top,timed_endpoints,27403
+mxu_top,wire_length_um,378987

@@ -5,7 +5,7 @@ We ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
 9836c5b with an empty build folder and six threads. It rebuilt the tile and
 the top from the RTL to GDS, ran the sign-off command on the tile and then
 on the top, and ran the project's own checks of the final layouts. It took
-23 minutes and ended ``signoff: 8 passed, 2 failed``.
+14 minutes 42 seconds and ended ``signoff: 8 passed, 2 failed``.
 
 The tile failed on one item::
 
