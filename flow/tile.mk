@@ -10,17 +10,17 @@ TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 TILE_VIEW_SDC = constraints/mxu_top_tile_view.sdc
 TILE_VIEWS = $(TILE)/views/mxu_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/mxu_tile_$(corner).lib)
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-eqcheck tile-plan-check tile-ci \
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-equivalence tile-plan-check tile-ci \
     tile-cts tile-route tile-final tile-gds tile-picture tile-views tile-handoff tile-slice-check \
     tile-pin-check tile-checks tile-signoff
 tile: tile-handoff tile-checks
-tile-ci: tile-place tile-eqcheck tile-plan-check
+tile-ci: tile-place tile-equivalence tile-plan-check
 tile-synth: $(TILE)/1_synth/mxu_tile.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-scan: $(TILE)/3_scan.odb
 tile-pdn: $(TILE)/4_pdn.odb
 tile-place: $(TILE)/reports/5_place_func.rpt $(TILE)/reports/5_place_shift.rpt
-tile-eqcheck: $(TILE)/eqcheck/proved
+tile-equivalence: $(TILE)/equivalence/proved
 tile-plan-check: $(TILE)/reports/plan_check.rpt
 tile-cts: $(TILE)/6_cts.odb
 tile-route: $(TILE)/7_route.odb
@@ -87,10 +87,10 @@ $(TILE)/reports/5_place_%.rpt: $(TILE)/5_place_reports.inputs
 	@cat $@
 
 # EQUIVALENCE
-$(TILE)/eqcheck.inputs: $(TILE)/5_place.v $(TILE)/1_synth/mxu_tile.v $(TILE_RTL) $(TOOL_HOOKS) FORCE
+$(TILE)/equivalence.inputs: $(TILE)/5_place.v $(TILE)/1_synth/mxu_tile.v $(TILE_RTL) $(TOOL_HOOKS) FORCE
 	$(hash_inputs)
 
-$(TILE)/eqcheck/proved: $(TILE)/eqcheck.inputs
+$(TILE)/equivalence/proved: $(TILE)/equivalence.inputs
 	@rm -f $@
 	$(call equivalence,mxu_tile,$(TILE_RTL),$(TILE)/5_place.v,$(TILE)/1_synth,$(@D))
 	@touch $@
