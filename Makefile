@@ -31,7 +31,7 @@ FORCE:
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
 CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top tile-ci ci-early-mxu_tile top-ci ci-early-mxu_top \
-    checks check-faults sim sim-start
+    checks check-faults spare-checks-placed sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
@@ -61,7 +61,7 @@ ci-early-mxu_top: $(TOP)/5_place.def
 # first, then the project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.
 FLAT = build/flat
-FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks
+FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
 signoff:
@@ -92,6 +92,41 @@ $(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_
 	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(TOP)/8_final.spef \
 	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(TILE)/8_final.spef \
 	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
+
+# SPARE CHECKS
+# Each level's spare and revision cells stand, and are connected, as the spare
+# step left them. The placed check also runs on a copy of the tile's map with
+# one spare moved by a site, where it must fail.
+SPARE_CHECKS = $(TILE)/reports/spare_check.rpt $(TOP)/reports/spare_check.rpt
+SPARE_CHECKS_PLACED = $(TILE)/reports/spare_check_placed.rpt $(TOP)/reports/spare_check_placed.rpt
+
+.PHONY: spare-checks spare-checks-placed
+spare-checks: $(SPARE_CHECKS)
+	@cat $^
+
+spare-checks-placed: $(SPARE_CHECKS_PLACED)
+	@cat $^
+	@awk -F '\t' -v OFS='\t' '!moved && /^spare_/ { $$3 = sprintf("%.3f", $$3 + 0.054); moved = 1 } 1' \
+	    $(TILE)/5_place.spares > $(TILE)/5_place_moved.spares
+	@if python3 flow/check_spares.py $(TILE)/reports/4_spares.map $(TILE)/5_place_moved.spares \
+	    > $(TILE)/reports/spare_check_moved.rpt; then \
+	  cat $(TILE)/reports/spare_check_moved.rpt; echo "spare check: a moved spare NOT DETECTED"; exit 1; \
+	else \
+	  echo "spare check: a moved spare detected, $$(grep -m 1 '^FAIL' $(TILE)/reports/spare_check_moved.rpt)"; \
+	fi
+
+build/%.spares: build/%.odb flow/spare_map.tcl flow/spares.tcl
+	DATABASE=$< MAP=$@ $(call layout,flow/spare_map.tcl,$(@D)/logs/$(notdir $*)_spares.log)
+
+$(TILE)/reports/spare_check.rpt $(TOP)/reports/spare_check.rpt: build/%/reports/spare_check.rpt: \
+        build/%/8_final.spares build/%/4_spares.odb flow/check_spares.py
+	python3 flow/check_spares.py build/$*/reports/4_spares.map $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+$(TILE)/reports/spare_check_placed.rpt $(TOP)/reports/spare_check_placed.rpt: build/%/reports/spare_check_placed.rpt: \
+        build/%/5_place.spares build/%/4_spares.odb flow/check_spares.py
+	python3 flow/check_spares.py build/$*/reports/4_spares.map $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
 
 # Scan shift and four-state reset on the final netlists
 final-netlist-checks: $(TOP)/8_final.v $(TILE)/8_final.v

@@ -337,6 +337,7 @@ if {![llength $changes]} {
         global_route -end_incremental
     }
     file copy -force $build/7_route.odb $build/7_eco.odb
+    file mtime $build/7_eco.odb [clock seconds]
     write_eco_report $report $title $repairs $before $before {} {} 0
     report_open $before $report
     exit

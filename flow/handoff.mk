@@ -39,8 +39,9 @@ $(TILE)/views/mxu_tile_%.sdc: $(TILE)/8_final.odb $(TILE)/8_final.spef flow/mode
 	LEVEL=tile MODE=$* OUTPUT=$@ $(call layout,flow/mode_sdc.tcl,$(TILE)/logs/sdc_$*.log)
 
 # HAND-OFF FOLDER
-# Copies of every view of both levels. The platform has one set of extraction
-# rules, so one parasitics file of each level serves every corner.
+# Copies of every view of both levels, and each level's spare map. The
+# platform has one set of extraction rules, so one parasitics file of each
+# level serves every corner.
 HANDOFF_FILES =
 
 # $(call handoff_copy,SOURCE,COPY)
@@ -57,12 +58,14 @@ $(eval $(call handoff_copy,$(TILE)/8_final.v,$(HANDOFF)/mxu_tile/mxu_tile.v))
 $(eval $(call handoff_copy,$(TILE)/8_final.spef,$(HANDOFF)/mxu_tile/mxu_tile.spef))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(TILE)/views/mxu_tile_$(corner).lib,$(HANDOFF)/mxu_tile/mxu_tile_$(corner).lib)))
 $(foreach mode,func shift,$(eval $(call handoff_copy,$(TILE)/views/mxu_tile_$(mode).sdc,$(HANDOFF)/mxu_tile/mxu_tile_$(mode).sdc)))
+$(eval $(call handoff_copy,$(TILE)/8_final.spares,$(HANDOFF)/mxu_tile/mxu_tile_spares.tsv))
 $(eval $(call handoff_copy,$(TOP)/8_final.gds,$(HANDOFF)/mxu_top/mxu_top.gds))
 $(eval $(call handoff_copy,$(TOP_ABSTRACT),$(HANDOFF)/mxu_top/mxu_top.lef))
 $(eval $(call handoff_copy,$(TOP)/8_final.v,$(HANDOFF)/mxu_top/mxu_top.v))
 $(eval $(call handoff_copy,$(TOP)/8_final.spef,$(HANDOFF)/mxu_top/mxu_top.spef))
 $(foreach lib,$(TOP_VIEW_LIBS),$(eval $(call handoff_copy,$(lib),$(HANDOFF)/mxu_top/$(notdir $(lib)))))
 $(foreach mode,func shift,$(eval $(call handoff_copy,$(TOP)/views/mxu_top_$(mode).sdc,$(HANDOFF)/mxu_top/mxu_top_$(mode).sdc)))
+$(eval $(call handoff_copy,$(TOP)/8_final.spares,$(HANDOFF)/mxu_top/mxu_top_spares.tsv))
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py
 	python3 flow/manifest.py $(HANDOFF) $@

@@ -47,9 +47,10 @@ foreach inst [$block getInsts] {
         dict set second_stages $head$tail $inst
     }
 }
+# Spare flops stay off the chains.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm SI] eq "NULL"} continue
+    if {[$master findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
     if {[string match SDFL* [$master getName]]} {
         error "[$inst getName] is clocked on the falling edge, which no chain plan covers"
     }

@@ -10,7 +10,7 @@ TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 TILE_VIEW_SDC = constraints/mxu_top_tile_view.sdc
 TILE_VIEWS = $(TILE)/views/mxu_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/mxu_tile_$(corner).lib)
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-equivalence tile-plan-check tile-ci \
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-spares tile-place tile-equivalence tile-plan-check tile-ci \
     tile-cts tile-route tile-eco tile-final tile-gds tile-picture tile-views tile-handoff tile-slice-check \
     tile-pin-check tile-checks tile-signoff
 tile: tile-handoff tile-checks
@@ -19,6 +19,7 @@ tile-synth: $(TILE)/1_synth/mxu_tile.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-scan: $(TILE)/3_scan.odb
 tile-pdn: $(TILE)/4_pdn.odb
+tile-spares: $(TILE)/4_spares.odb
 tile-place: $(TILE)/reports/5_place_func.rpt $(TILE)/reports/5_place_shift.rpt
 tile-equivalence: $(TILE)/equivalence/proved
 tile-plan-check: $(TILE)/reports/plan_check.rpt
@@ -71,8 +72,17 @@ $(TILE)/4_pdn.inputs: $(TILE)/3_scan.odb flow/tile/pdn.tcl $(TILE_COMMON) FORCE
 $(TILE)/4_pdn.odb: $(TILE)/4_pdn.inputs
 	$(call layout,flow/tile/pdn.tcl,$(TILE)/logs/4_pdn.log)
 
+# SPARE CELLS
+$(TILE)/4_spares.inputs: $(TILE)/4_pdn.odb flow/tile/spares.tcl flow/spares.tcl flow/tile/slices.tcl \
+        $(TILE_COMMON) FORCE
+	$(hash_inputs)
+
+$(TILE)/4_spares.odb $(TILE)/reports/4_spares.map &: $(TILE)/4_spares.inputs
+	$(call layout,flow/tile/spares.tcl,$(TILE)/logs/4_spares.log)
+	@cat $(TILE)/reports/4_spares.rpt
+
 # PLACEMENT
-$(TILE)/5_place.inputs: $(TILE)/4_pdn.odb flow/tile/place.tcl flow/tile/slices.tcl flow/scan_stitch.tcl \
+$(TILE)/5_place.inputs: $(TILE)/4_spares.odb flow/tile/place.tcl flow/tile/slices.tcl flow/scan_stitch.tcl \
         $(TILE_COMMON) FORCE
 	$(hash_inputs)
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 
-read_db $build/4_pdn.odb
+read_db $build/4_spares.odb
 read_sdc $sdc(func)
 source $platform/setRC.tcl
 

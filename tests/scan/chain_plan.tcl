@@ -19,14 +19,15 @@ proc read_report {path} {
     return $chains
 }
 
-# Every scan flop must be on a chain, or shifting would never reach it
+# Every scan flop but the spares must be on a chain, or shifting would never
+# reach it
 proc check_count {report chains netlist} {
     set total 0
     dict for {chain entry} $chains {
         incr total [lindex $entry 0]
     }
     set file [open $netlist]
-    set flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_\w+ } [read $file]]
+    set flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_\w+ (?!spare_)} [read $file]]
     close $file
     if {$flops != $total} {
         error "the chains of $report hold $total flops, and $netlist has $flops scan flops"
