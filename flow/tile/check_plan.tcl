@@ -4,6 +4,8 @@ set platform $::env(PLATFORM_DIR)
 # TARGETS
 set target_utilization 58.0
 set utilization_tolerance 1.0
+set target_spare_share 1.5
+set spare_share_tolerance 0.5
 set target_aspect 3.0
 set aspect_tolerance 0.1
 set top_layer M6
@@ -46,16 +48,26 @@ result "settings routing layers" [expr {[level $max_routing_layer] <= [level $to
 result "settings chains" [expr {[llength $scan_chain_clocks] == $target_chains}] "$scan_chain_clocks"
 
 # UTILIZATION AND OUTLINE
-# Utilization is the cell area over the core, taps left out.
+# Utilization is the cell area over the core, taps and spares left out. The
+# spares' share is given beside it, of the other cells' area.
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+    } else {
+        set area [expr {$area + $cell_area}]
+    }
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.2f %% of the core" $utilization]
+set spare_share [expr {100.0 * $spare_area / $area}]
+result "spare share" [expr {abs($spare_share - $target_spare_share) <= $spare_share_tolerance}] \
+    [format "%.2f %%, %.2f um2" $spare_share [expr {$spare_area / ($dbu * $dbu)}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result "outline aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "%.3f x %.3f um, %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect]
@@ -208,9 +220,10 @@ proc chain_loads {net} {
     list $loads $ports
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

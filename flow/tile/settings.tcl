@@ -22,6 +22,12 @@ set scan_chain_clocks {clk clk clk clk}
 set scan_enable scan_en
 set scan_band 2.16
 
+# SPARES
+# The clusters of a column group stand this far east of the group's middle
+# line. On the line itself the placement's repair gave the scan enable 323
+# buffers, against 129 without spares and 134 with this offset.
+set spare_offset 3.0
+
 # POWER GRID
 set tap_distance 25
 set strap_pitch_m6 5.4

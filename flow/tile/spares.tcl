@@ -8,8 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PLACES
 # Each group of four columns has its pipeline flags and its three clock gates
-# at its middle, where they reach the four slices' register stacks. The
-# clusters of a group stand on that line, one in each gap between the
+# near its middle, where they reach the four slices' register stacks. The
+# clusters of a group stand beside that line, one in each gap between the
 # register bands: north of the operand band, in the multiplier rows, between
 # the product and accumulator bands, and south of the accumulators.
 set row_count [llength $rows_north_first]
@@ -31,7 +31,7 @@ proc gap_middle {gap} {
 set groups [expr {$columns / 4}]
 set clusters {}
 for {set group 0} {$group < $groups} {incr group} {
-    set x [expr {double([slice_x [expr {4 * $group + 2}] 0]) / $dbu}]
+    set x [expr {double([slice_x [expr {4 * $group + 2}] 0]) / $dbu + $spare_offset}]
     foreach gap $gaps {
         lassign $gap first last
         if {$last - $first < 1} {
@@ -52,7 +52,7 @@ global_connect
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE" && [lsearch -exact $spare_placed $inst] < 0} {
+    if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_WELLTAP" && [lsearch -exact $spare_placed $inst] < 0} {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
 }
