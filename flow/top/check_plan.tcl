@@ -13,6 +13,8 @@ proc matches {name patterns} {
 # TARGETS
 set target_utilization 52.0
 set utilization_tolerance 1.0
+set target_spare_share 1.5
+set spare_share_tolerance 0.5
 set max_channel 10.0
 set min_channel 5.0
 set top_layer M7
@@ -78,6 +80,24 @@ if {[info exists ::env(START_DEF)]} {
     read_def $::env(DEF)
     set block [ord::get_db_block]
     set die [$block getDieArea]
+
+    # SPARES
+    # The spares' share of the other standard cells' area, taps left out.
+    set area 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
+        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $cell_area}]
+        } else {
+            set area [expr {$area + $cell_area}]
+        }
+    }
+    set spare_share [expr {100.0 * $spare_area / $area}]
+    result "spare share" [expr {abs($spare_share - $target_spare_share) <= $spare_share_tolerance}] \
+        [format "%.2f %%, %.2f um2" $spare_share $spare_area]
 
     # FLOW SETTINGS
     result "settings utilization" [expr {$core_utilization == $target_utilization}] "core_utilization $core_utilization"
@@ -336,9 +356,10 @@ if {[info exists ::env(START_DEF)]} {
         return ""
     }
 
+    # Spare flops stay off the chains.
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
             incr scan_flops
         }
     }

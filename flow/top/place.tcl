@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/4_pdn.odb
+read_db $build/4_spares.odb
 read_sdc $sdc(func)
 source $platform/setRC.tcl
 
@@ -179,10 +179,9 @@ proc move_taps_to_gaps {box gaps} {
 }
 
 # The drivers take the rows of the south strip next to the stack.
-set driver_rows 4
 set strip [lindex [[[$block findGroup south] getRegion] getBoundaries] 0]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set driver_box [odb::Rect [$strip xMin] [expr {[$strip yMax] - $driver_rows * $row_height}] \
+set driver_box [odb::Rect [$strip xMin] [expr {[$strip yMax] - $fill_driver_rows * $row_height}] \
     [$strip xMax] [$strip yMax]]
 move_taps_to_gaps $driver_box $fill_gaps
 set rows [rows_in $driver_box]

@@ -69,6 +69,18 @@ set fill_driver INVx13_ASAP7_75t_SL
 set fill_repeater BUFx4f_ASAP7_75t_R
 set fill_repeater_rows 2
 
+# The drivers take the rows of the south strip next to the stack.
+set fill_driver_rows 4
+
+# SPARES
+# About 1.5% of the standard-cell area of release 1.0 (2,463 um2) in
+# clusters of 1.68 um2, shared among the logic bands by their cells' area.
+# The revision cells stand beside the register port, inset from the west edge
+# by the width of its port buffers.
+set spare_clusters 22
+set spare_bands {north feeder east south}
+set revision_inset 15.0
+
 # PINS
 # Core ports by the band of the units that take them.
 set pin_layers_horizontal {M4 M6}

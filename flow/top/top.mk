@@ -26,7 +26,7 @@ TILE_GDS = $(TILE)/8_final.gds
 TILE_VIEW_FILES = $(TOP_TILE_VIEWS)/mxu_tile_SS.lib $(TOP_TILE_VIEWS)/mxu_tile_TT.lib \
     $(TOP_TILE_VIEWS)/mxu_tile_FF.lib $(TOP_TILE_VIEWS)/mxu_tile.lef
 
-.PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-place top-timing top-flat top-picture \
+.PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-spares top-place top-timing top-flat top-picture \
     top-plan-check top-ci top-cts top-route top-eco top-final top-gds top-final-timing top-handoff top-signoff
 top: top-handoff top-timing top-flat
 top-ci: top-place top-timing top-plan-check
@@ -35,6 +35,7 @@ top-synth: $(TOP)/1_synth/mxu_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
 top-pdn: $(TOP)/4_pdn.odb
+top-spares: $(TOP)/4_spares.odb
 top-place: $(TOP)/5_place.def
 top-timing: $(TOP)/reports/5_place_func.rpt $(TOP)/reports/5_place_shift.rpt
 top-flat: $(TOP)/reports/5_place_flat.rpt
@@ -95,8 +96,16 @@ $(TOP)/4_pdn.inputs: $(TOP)/3_scan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
 $(TOP)/4_pdn.odb $(TOP)/4_pdn.def &: $(TOP)/4_pdn.inputs
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/4_pdn.log)
 
+# SPARE CELLS
+$(TOP)/4_spares.inputs: $(TOP)/4_pdn.odb flow/top/spares.tcl flow/spares.tcl $(TOP_COMMON) FORCE
+	$(hash_inputs)
+
+$(TOP)/4_spares.odb $(TOP)/reports/4_spares.map &: $(TOP)/4_spares.inputs
+	$(call layout,flow/top/spares.tcl,$(TOP)/logs/4_spares.log)
+	@cat $(TOP)/reports/4_spares.rpt
+
 # PLACEMENT
-$(TOP)/5_place.inputs: $(TOP)/4_pdn.odb flow/top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON) FORCE
+$(TOP)/5_place.inputs: $(TOP)/4_spares.odb flow/top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(hash_inputs)
 
 $(TOP)/5_place.odb $(TOP)/5_place.def $(TOP)/5_place.v &: $(TOP)/5_place.inputs
