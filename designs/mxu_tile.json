@@ -22,11 +22,13 @@
   "bench": {
     "top": "mxu_tb",
     "files": [
+      "rtl/mxu_release_pkg.sv",
       "rtl/mxu_sync.sv",
       "rtl/mxu_reset_sync.sv",
       "rtl/mxu_sram_256x128.sv",
       "rtl/mxu_sram_256x32.sv",
       "rtl/mxu_fill.sv",
+      "rtl/mxu_revision_bit.sv",
       "rtl/mxu_regs.sv",
       "rtl/mxu_reg_bridge.sv",
       "rtl/mxu_cmd.sv",

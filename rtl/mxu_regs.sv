@@ -1,6 +1,7 @@
 // Register port: ID and SCRATCH on reg_clk, the compute registers through the bridge.
 module mxu_regs #(
-  parameter int COLUMNS = 16
+  parameter int         COLUMNS        = 16,
+  parameter logic [7:0] METAL_REVISION = mxu_release_pkg::METAL_REVISION
 ) (
   input  logic        reg_clk,
   input  logic        reg_rst_n,      // synchronized, active low
@@ -25,6 +26,22 @@ module mxu_regs #(
   localparam logic [5:0]  ADDR_COMMANDS = 6'h05;
   localparam logic [31:0] ID_VALUE      = 32'h4D58_0000 + 32'(COLUMNS);
 
+  // REVISION
+  // Each bit comes from tie cells that synthesis and layout keep, so that a
+  // metal change can set ID[15:8] without touching the base layers.
+  logic [7:0]  revision;
+  logic [31:0] id_rdata;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    mxu_revision_bit #(
+      .VALUE (METAL_REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
+  assign id_rdata = {ID_VALUE[31:16], revision, ID_VALUE[7:0]};
+
   // DECODE
   logic remote;
   logic local_access;
@@ -39,7 +56,7 @@ module mxu_regs #(
 
   always_comb begin
     case (reg_addr)
-      ADDR_ID:      local_rdata = ID_VALUE;
+      ADDR_ID:      local_rdata = id_rdata;
       ADDR_SCRATCH: local_rdata = scratch_q;
       default:      local_rdata = '0;
     endcase

@@ -1,6 +1,7 @@
 // Pollucite-MXU top level: buffers, engines, feeders, drain and the stack of eight tiles.
 module mxu_top #(
-  parameter int COLUMNS = 16
+  parameter int         COLUMNS        = 16,
+  parameter logic [7:0] METAL_REVISION = mxu_release_pkg::METAL_REVISION
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -502,7 +503,8 @@ module mxu_top #(
   logic [31:0] bridge_rdata;
 
   mxu_regs #(
-    .COLUMNS (COLUMNS)
+    .COLUMNS        (COLUMNS),
+    .METAL_REVISION (METAL_REVISION)
   ) u_regs (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_clk_rst_n),

@@ -1,7 +1,8 @@
 TOP = build/mxu_top
-TOP_RTL = rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_reset_sync.sv rtl/mxu_sram_256x128.sv \
-    rtl/mxu_sram_256x32.sv rtl/mxu_fill.sv rtl/mxu_regs.sv rtl/mxu_reg_bridge.sv rtl/mxu_cmd.sv \
-    rtl/mxu_load.sv rtl/mxu_seq.sv rtl/mxu_feed.sv rtl/mxu_drain.sv rtl/mxu_top.sv
+TOP_RTL = rtl/mxu_release_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_reset_sync.sv \
+    rtl/mxu_sram_256x128.sv rtl/mxu_sram_256x32.sv rtl/mxu_fill.sv rtl/mxu_revision_bit.sv rtl/mxu_regs.sv \
+    rtl/mxu_reg_bridge.sv rtl/mxu_cmd.sv rtl/mxu_load.sv rtl/mxu_seq.sv rtl/mxu_feed.sv rtl/mxu_drain.sv \
+    rtl/mxu_top.sv
 TOP_SDC = constraints/mxu_top_func.sdc constraints/mxu_top_shift.sdc constraints/mxu_top_ports.sdc
 TOP_COMMON = flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC)
 
