@@ -43,6 +43,15 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# REVISION CELLS
+# Both tie cells of each revision bit stay under their own names, the open
+# one too, so that a metal change can move the bit's net to the other cell.
+set revision_cells [get_cells -hierarchical u_regs.g_revision*.u_bit.u_tie_*]
+if {[llength $revision_cells] != 16} {
+    error "revision tie cells: [llength $revision_cells] found, 16 expected"
+}
+set_dont_touch $revision_cells
+
 # Port delays count from the registers' mean clock arrival, so the clock tree
 # gives paths from and to ports no extra time, and the estimate counts no
 # tree. It aims at 95% of the period. At the full period the control paths
