@@ -314,7 +314,7 @@ cycles with ``clk`` running.
      - ``ID``
      - read
      - reg_clk
-     - 0x4D58_0000 + ``COLUMNS``
+     - unit, metal revision and ``COLUMNS``, laid out below
    * - 0x01
      - ``SCRATCH``
      - read, write
@@ -354,6 +354,28 @@ Writes to read-only registers are acknowledged and ignored. If
 which a write of 1 clears it, it stays set. A compute-domain register is
 read in one ``clk`` cycle, so the bits of one read are consistent with each
 other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID`` bits
+     - Field
+     - Value
+   * - 31:16
+     - unit
+     - 0x4D58
+   * - 15:8
+     - metal revision
+     - ``METAL_REVISION`` of ``mxu_release_pkg``, 0x00 in this release
+   * - 7:0
+     - columns
+     - ``COLUMNS`` (0x10)
+
+At revision 0, ``ID`` reads 0x4D58_0010, as it did in release 1.0. Each
+revision bit has its own pair of tie cells, a tie-high and a tie-low side by
+side, and is wired to one of them. The field changes only by a metal change
+that moves a bit to the other cell of its pair, and the release package is
+raised with that change. No write or reset changes it.
 
 Fill bus
 --------

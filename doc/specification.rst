@@ -53,7 +53,9 @@ Structure
      - One 288-bit register stage, placed twice (south and north)
    * - ``mxu_regs``
      - reg_clk
-     - Register port, ``ID`` and ``SCRATCH``
+     - Register port, ``ID`` and ``SCRATCH``, and the eight metal revision
+       bits of ``ID`` (``mxu_revision_bit``, a tie-high and a tie-low cell
+       each)
    * - ``mxu_reg_bridge``
      - both
      - Request and acknowledge toggles between the register block and the
