@@ -33,8 +33,8 @@ scan_top_run = rm -rf $(3) && mkdir -p $(3) && \
 # $(call reset_top_run,TILE NETLIST,TOP NETLIST,FOLDER)
 reset_top_run = rm -rf $(3) && mkdir -p $(3) && \
     $(call check_copy,$(1),$(3)/mxu_tile.v) && $(call check_copy,$(2),$(3)/mxu_top.v) && \
-    $(CHECK_SIM) --top top_reset_tb $(3)/mxu_tile.v $(3)/mxu_top.v tests/reset/top_reset_tb.sv \
-        > $(3)/sim.log 2>&1
+    $(CHECK_SIM) --top top_reset_tb rtl/mxu_release_pkg.sv $(3)/mxu_tile.v $(3)/mxu_top.v \
+        tests/reset/top_reset_tb.sv > $(3)/sim.log 2>&1
 
 # A check passes when the simulator exits 0 and the bench prints its pass
 # line and no failure. The verdict is the last line.
