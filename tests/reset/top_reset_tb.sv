@@ -19,7 +19,7 @@ module top_reset_tb;
   localparam int  SHOWN_ERRORS = 12;
 
   localparam bit [3:0]  OP_DRAIN = 4'd4;
-  localparam bit [31:0] ID_VALUE = 32'h4D58_0000 + COLUMNS;
+  localparam bit [31:0] ID_VALUE = {16'h4D58, mxu_release_pkg::METAL_REVISION, 8'(COLUMNS)};
 
   logic         clk;
   logic         rst_n;
