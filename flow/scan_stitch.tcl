@@ -166,8 +166,9 @@ foreach {index strip} $chains {
 }
 close $report
 
+# Ties left without loads go, but for the fixed spare and revision cells.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

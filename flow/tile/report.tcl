@@ -48,10 +48,27 @@ close $summary
 
 # CHECKS
 # An unconstrained endpoint, an illegal or unplaced cell or macro, or a supply
-# pin off its net stops the flow here.
+# pin off its net stops the flow here. Spare flops have their clock pins on a
+# tie, so they are listed as unclocked, and only they may be.
 check_setup -verbose > $reports.setup.rpt
-if {[file size $reports.setup.rpt] > 0} {
-    error "check_setup in $mode mode reports gaps in the constraints: see $reports.setup.rpt"
+set gaps {}
+set unclocked 0
+set channel [open $reports.setup.rpt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+        if {!$unclocked || ![regexp {^spare_\d+_flop/CLK$} $name]} {
+            lappend gaps $name
+        }
+    } elseif {[string trim $line] ne ""} {
+        set unclocked [regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]
+        if {!$unclocked} {
+            lappend gaps $line
+        }
+    }
+}
+close $channel
+if {[llength $gaps]} {
+    error "check_setup in $mode mode reports gaps in the constraints: [lrange $gaps 0 4]"
 }
 
 check_placement -verbose -report_file_name $reports.placement.rpt

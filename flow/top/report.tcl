@@ -85,13 +85,24 @@ close $summary
 # bounded by set_max_delay alone, which check_setup lists as missing input
 # delays and their synchronizers' first stages as unconstrained. Such an entry
 # passes only if a bounded path really starts or ends there.
+# Spare flops have their clock pins on a tie, so they are listed as
+# unclocked, and only they may be.
 check_setup -verbose > $reports.setup.rpt
 set gaps {}
+set unclocked 0
 set channel [open $reports.setup.rpt]
 foreach line [split [read $channel] \n] {
     if {![regexp {^  (\S+)$} $line -> name]} {
-        if {[string trim $line] ne "" && ![regexp {^Warning: There (are|is) \d+ (input ports missing set_input_delay|unconstrained endpoints?)\.$} $line]} {
+        set unclocked [regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]
+        if {[string trim $line] ne "" && !$unclocked
+            && ![regexp {^Warning: There (are|is) \d+ (input ports missing set_input_delay|unconstrained endpoints?)\.$} $line]} {
             lappend gaps $line
+        }
+        continue
+    }
+    if {$unclocked} {
+        if {![regexp {^spare_\d+_flop/CLK$} $name]} {
+            lappend gaps $name
         }
         continue
     }

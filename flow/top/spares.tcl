@@ -11,10 +11,12 @@ proc microns {value} {
 }
 
 # LOGIC BANDS
-# Each band's region and the area of the units in it. The south strip gives
-# its rows next to the stack to the fill drivers.
+# Each band's region and the area of the units in it, which take their bands
+# again after the scan swap. The south strip gives its rows next to the stack
+# to the fill drivers.
 set total_area 0.0
 foreach band $spare_bands {
+    fill_band $band
     set region [$block findRegion $band]
     if {$region eq "NULL"} {
         error "no region $band"
@@ -57,8 +59,8 @@ foreach band $spare_bands {
 # REVISION CELLS
 # The eight tie pairs of the ID register's revision field stand side by side
 # in one row beside the register port, bit 7 to bit 0 from west to east, each
-# tie-high cell west of its tie-low twin. A revision bit then flips by moving
-# one via between the two cells.
+# tie-high cell west of its tie-low twin. A revision bit then flips by a short
+# change of its net on M1 and M2. The unused cell of each pair is left open.
 set pairs [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^u_regs\.g_revision\\?\[(\d+)\\?\]\.u_bit\.u_tie_(high|low)$} [$inst getName] -> bit kind]} {
@@ -74,7 +76,7 @@ foreach bterm [$block getBTerms] {
         lappend pin_y [[lindex [$bterm getBPins] 0] getBBox]
     }
 }
-set pin_y [expr {([join [lmap box $pin_y {$box yCenter}] +]) / [llength $pin_y]}]
+set pin_y [expr {[tcl::mathop::+ {*}[lmap box $pin_y {$box yCenter}]] / [llength $pin_y]}]
 set core [$block getCoreArea]
 set row [spare_row [expr {[$core xMin] + round($revision_inset * $dbu)}] $pin_y]
 set cursor [expr {[$core xMin] + round($revision_inset * $dbu)}]
@@ -85,13 +87,18 @@ for {set bit 7} {$bit >= 0} {incr bit -1} {
             error "revision bit $bit has no tie-$kind cell"
         }
         set inst [dict get $pairs $bit $kind]
-        set cursor [spare_put $inst $row $cursor]
-        lappend revision_cells $inst
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                [$iterm getNet] setDoNotTouch 1
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                $net setDoNotTouch 1
+            } else {
+                $iterm disconnect
+                odb::dbNet_destroy $net
             }
         }
+        set cursor [spare_put $inst $row $cursor]
+        lappend revision_cells $inst
     }
 }
 
