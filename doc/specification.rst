@@ -821,6 +821,145 @@ sign-off, so it can repair a port path that sign-off passes. It cannot
 mend the fill runs over the slew limit, since each is driven by the
 strongest inverter and has no rows over the stack, and lists them as open.
 
+Engineering changes
+-------------------
+
+The unit is placed 24 times on the die, so a functional fix after tape-out
+must be possible as a change of the metal and via layers alone. Both levels
+therefore carry fixed clusters of spare cells, and the top carries a
+revision field in ``ID`` that such a fix can change.
+
+Base layers
+~~~~~~~~~~~
+
+A metal-only change leaves every ASAP7 layer below M1 as it is: well, fin,
+active, N and P select, SDT, gate, gate cut, the LVT and SLVT layers, LIG,
+LISD and V0. These hold the transistors and their local contacts. A fix
+changes M1 to M9 and V1 to V8 only. The kit's cells keep their pins on M1,
+and a few of them also draw on V1 and M2 inside the cell (``SDFHx1``'s pins,
+the flops and clock gates of drive 2 and above); those shapes stay as drawn.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A fix in this design is most likely to need a gate or two in a control
+unit's next-state logic, another term in a decoder or comparator, a register
+bit with its scan flop and its reset, or a buffer or inverter on a repaired
+net. One cluster holds one of each such fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``SDFHx1``
+     - a register bit, scannable like the design's own
+   * - ``AND2x2``, ``AO22x1``
+     - its synchronous reset and its load enable ahead of ``D``
+   * - 2 x ``NAND2x1``, 2 x ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - next-state terms
+   * - ``NAND3x1``, ``XNOR2x1``
+     - a decoder term and a comparator bit
+   * - ``INVx2``, ``BUFx2``
+     - an inverted signal or a buffered net
+   * - ``TIELOx1``
+     - the cluster's tie
+
+The cells are regular VT, like most of the design's control logic, and a
+cluster covers 6.21 um of row (1.68 um2). Every input is tied to the
+cluster's own ``TIELOx1``, so every spare has a defined state and the
+spare flop's clock is held low. It draws no clock power. Every output is
+open, and spare flops are on no scan chain.
+
+The clusters stand where fixes are likely, one to two clusters' reach
+(about 10 um) from the logic they would patch:
+
+* In the tile, four clusters stand beside the middle line of each group of four
+  columns, one in each gap between the register bands: north of the
+  operand band, in the multiplier rows, between the product and
+  accumulator bands and south of the accumulators. The group's pipeline
+  flags and its three clock gates stand near that line (in release 1.0 the
+  ten cells of each group lay 2 to 6 um from it on average).
+* At the top, 22 clusters are shared among the logic bands by the area of
+  their units: the north band (command unit, register block and bridge,
+  with fill stage 2), the feeder band, the drain logic of the east column
+  and the south strip. The south strip keeps its four rows next to the
+  stack for the fill drivers. No cluster stands in the fill repeater rows
+  or over the stack.
+
+The counts come from about 1.5% of each level's standard-cell area in
+release 1.0 (1,702 um2 a tile, 2,463 um2 at the top), 16 and 22 clusters.
+The table gives the share of the routed cells, spares included and taps
+left out, in the build of release 1.1 (its run record names the run). The
+south strip gets one cluster, as its fill flops are its only units before
+placement. The tile's clusters stand 3 um east of the group lines: on the
+lines themselves the placement's repair gave the scan enable a tree of 323
+buffers against 129 without spares, and the cause was not found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare area
+     - Share of the standard-cell area
+   * - ``mxu_tile``
+     - 16 (4 per column group)
+     - 26.83 um2
+     - 1.52% of 1,759.5 um2
+   * - ``mxu_top``
+     - 22 (north 8, feeder 4, east 9, south 1)
+     - 36.89 um2
+     - 1.50% of 2,455.3 um2
+
+The spare step of each level (``flow/tile/spares.tcl``,
+``flow/top/spares.tcl``) runs between the power grid and global placement.
+It finds the band rows of the tile and the band regions of the top in the
+database, packs each cluster over two abutting rows around its place
+between the taps, and fixes the cells and marks them and their tie nets as
+not to be touched, so that repair, the clock tree, routing and the ECO stage
+leave them as they are. The step writes a spare map (instance, master,
+place, orientation and the net on each pin). The same map is written from
+the placed and the final database, and the spare check compares them, so a
+spare that moved, changed or lost its tie fails. ``make handoff`` adds each
+level's final map to the views.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix cuts the spare's inputs from its tie and wires them to the signals
+that it needs, on M1 and above. A spare flop is connected as follows:
+
+* ``CLK`` goes to the nearest leaf net of its clock: in the tile the
+  column group's gated clock of the same stage, at the top a leaf of the
+  ``clk`` or ``reg_clk`` tree. The leaf takes one more pin of 0.48 fF.
+* The kit's scan flops have no reset pin, so the reset enters ahead of
+  ``D`` as the design's own do: the cluster's ``AND2x2`` with a
+  synchronized active-low reset, or a ``NOR2x1`` with the tile group's
+  active-high reset copy. An ``AO22x1`` with the ``INVx2`` holds the bit
+  when it has a load enable.
+* ``SE`` and ``SI`` stay on the tie unless the bit must be scanned. It then
+  takes ``SE`` from the nearest ``scan_en`` leaf and joins a chain of its
+  own clock between two neighbours, ``SI`` from the first one's ``QN`` and
+  its own ``QN`` to the second one's ``SI``.
+
+The ECO stage then times the changed paths in both modes and routes the
+changed nets incrementally.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Bits 15:8 of ``ID`` hold an 8-bit metal revision. Each bit comes from a
+``mxu_revision_bit`` wrapper with a ``TIEHIx1`` and a ``TIELOx1`` side by
+side, and the RTL's ``METAL_REVISION`` (in ``mxu_release_pkg``) selects
+which one drives the bit. Synthesis keeps both cells of every pair, and the
+top's spare step places the eight pairs in one row beside the register
+port, bit 7 to bit 0 from west to east, fixed and not to be touched. A bit
+flips when its short net is moved from one cell of the pair to the other on
+M1 and M2. A fix that does so also sets ``METAL_REVISION`` to the new value,
+so the RTL, the model and the testbench read the revision of the layout.
+Revision 0 reads 0x4D58_0010, as release 1.0 does.
+
 Verification
 ------------
 
