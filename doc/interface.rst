@@ -300,7 +300,13 @@ cycle in which ``reg_ack`` is 1. If ``reg_req`` is still 1 in the next
 cycle, that is a new access. Accesses to ``ID`` and ``SCRATCH`` are
 acknowledged in the cycle after the request is first seen. Accesses to the
 other registers cross to the compute domain and take up to 14 ``reg_clk``
-cycles with ``clk`` running.
+cycles with ``clk`` running. The bridge takes such an access at the first
+``reg_clk`` edge that samples ``reg_req`` high, and acknowledges it at the
+earliest in the cycle after the fourth edge that follows. An access still
+waiting when the bridge's register end leaves reset is taken again at the
+second edge after that, or at the first if ``reg_req`` was first sampled
+high after the register end entered reset or the register domain was reset
+as well.
 
 .. list-table::
    :header-rows: 1
