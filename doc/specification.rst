@@ -856,7 +856,9 @@ team's simulator, four-state and from random two-state starts.
    * - ``reset_compute``, ``reset_register``, ``reset_both``
      - each reset alone and both together at their minimum length, idle
        and in mid-traffic, swept over every cycle of a register access,
-       with an access on each port in the first cycle after the reset
+       with an access on each port in the first cycle after the reset.
+       ``reset_compute`` also holds a compute-domain read across ``rst_n``,
+       released at each ``clk`` phase of ``reg_clk``.
    * - ``random``, ``random_reset``
      - random command streams with back-pressure, without and with resets
 

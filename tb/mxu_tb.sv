@@ -11,6 +11,7 @@ module mxu_tb;
   localparam int RST_CYCLES = 32;            // minimum rst_n low time in clk cycles
   localparam int REG_RST_CYCLES = 8;         // minimum reg_rst_n low time in reg_clk cycles
   localparam int REG_LATENCY = 14;           // longest compute-domain access in reg_clk cycles
+  localparam int BRIDGE_MIN_EDGES = 4;       // fewest reg_clk edges from the bridge taking an access to reg_ack
   localparam real REG_PERIOD_NS = 4.0;
   localparam int FILL_DEPTH = 5;
   localparam int SETTLE_CYCLES = 16;
@@ -208,6 +209,8 @@ module mxu_tb;
   bit          access_reset_seen;
   bit          access_abandon;
   realtime     access_start;
+  longint      access_taken_cycle;            // reg_clk edge at which the bridge takes the access
+  bit          access_register_reset;         // the register domain entered reset during the access
   int          access_age;
   bit [31:0]   snap_commands;
   bit [31:0]   snap_groups_lower;
@@ -745,8 +748,19 @@ module mxu_tb;
     reg_reset = 1'b1;
     reg_checked = 1'b1;
     scratch_model = 0;
-    if (access_active) access_reset_seen = 1'b1;
+    if (access_active) begin
+      access_reset_seen = 1'b1;
+      access_register_reset = 1'b1;
+    end
     note("register domain in reset");
+  endfunction
+
+  // A waiting access is taken again once the bridge's register end is out of reset, one edge later
+  // when the register block still holds it as started.
+  function automatic void leave_bridge_reg_reset();
+    bit started = access_taken_cycle <= bridge_reg_enter_cycle && !access_register_reset;
+    bridge_reg_reset = 1'b0;
+    if (access_active && is_bridged(access.addr)) access_taken_cycle = reg_cycle + (started ? 2 : 1);
   endfunction
 
   function automatic void register_edge();
@@ -786,7 +800,7 @@ module mxu_tb;
     end else begin
       reg_bridge_low_edges = 0;
       if (reg_bridge_high_edges < 2) reg_bridge_high_edges++;
-      if (reg_bridge_high_edges == 2) bridge_reg_reset = 1'b0;
+      if (reg_bridge_high_edges == 2 && bridge_reg_reset) leave_bridge_reg_reset();
     end
   endfunction
 
@@ -795,6 +809,8 @@ module mxu_tb;
     access_active = 1'b1;
     access_age = 0;
     access_start = $realtime;
+    access_taken_cycle = reg_cycle + 1;
+    access_register_reset = 1'b0;
     access_reset_seen = access_held(access.addr);
     snap_quiet = compute_quiet();
     snap_commands = model_commands;
@@ -839,6 +855,9 @@ module mxu_tb;
         // in the cycle after that edge, and in no later cycle of the reset.
         if (bridge_reg_reset && reg_cycle != bridge_reg_enter_cycle)
           fail($sformatf("access to %s acknowledged while the bridge is in reset", reg_name(access.addr)));
+        if (reg_cycle < access_taken_cycle + BRIDGE_MIN_EDGES)
+          fail($sformatf("access to %s acknowledged %0d reg_clk edges after the bridge took it, expected at least %0d",
+                         reg_name(access.addr), reg_cycle - access_taken_cycle, BRIDGE_MIN_EDGES));
         if ((compute_reset && compute_enter_time <= access_start) ||
             (bridge_compute_reset && bridge_compute_enter_time <= access_start))
           fail($sformatf("access to %s acknowledged although the compute end was in reset all along",
@@ -1172,6 +1191,33 @@ module mxu_tb;
     check_first_command(first_id);
     block_check();
     if (full_check) check_registers();
+  endtask
+
+  // A compute-domain read held across rst_n, raised before the reset or during it. Lengths of 32 to
+  // 39 cycles release the pin at every clk phase of reg_clk, and the register end's edge count in
+  // reset with either parity.
+  task automatic reset_under_held_read(int extra, bit during);
+    int access_id;
+    int first_id;
+    bit [31:0] value;
+    if (during) begin
+      fork
+        pulse_reset(RESET_COMPUTE, extra, 0, drain_command(), first_id);
+        begin
+          cycles(12);
+          access_id = reg_start(1'b0, 6'(ADDR_STATUS + extra % 4), $urandom());
+        end
+      join
+    end else begin
+      access_id = reg_start(1'b0, 6'(ADDR_STATUS + extra % 4), $urandom());
+      while (!access_active) cycles(1);
+      cycles(1);
+      pulse_reset(RESET_COMPUTE, extra, 0, drain_command(), first_id);
+    end
+    reg_wait(access_id, value);
+    wait_out_of_reset();
+    wait_idle();
+    check_first_command(first_id);
   endtask
 
   // Traffic on every port with a reset in the middle of it
@@ -1713,6 +1759,12 @@ module mxu_tb;
     // Across a register access, in every clk cycle of it
     for (int offset = -40; offset <= 60; offset++) reset_across_access(RESET_COMPUTE, offset, 0, offset % 10 == 0);
 
+    // A held read restarted after the reset, at every release phase
+    for (int extra = 0; extra < 8; extra++) begin
+      reset_under_held_read(extra, 1'b0);
+      reset_under_held_read(extra, 1'b1);
+    end
+
     // A longer reset
     prepare_state();
     pulse_reset(RESET_COMPUTE, 45, 0, drain_command(), first_id);
@@ -1902,6 +1954,8 @@ module mxu_tb;
     access_reset_seen = 1'b0;
     access_abandon = 1'b0;
     access_start = 0.0;
+    access_taken_cycle = 0;
+    access_register_reset = 1'b0;
     access_age = 0;
     snap_commands = 0;
     snap_groups_lower = 0;
