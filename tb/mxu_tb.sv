@@ -3,6 +3,8 @@
 
 module mxu_tb;
 
+  import mxu_release_pkg::METAL_REVISION;
+
   // SIZES AND ENCODINGS
   localparam int COLUMNS = 16;
   localparam int ROWS = 8;
@@ -28,7 +30,7 @@ module mxu_tb;
   localparam bit [5:0] ADDR_ERROR = 6'h03;
   localparam bit [5:0] ADDR_GROUPS = 6'h04;
   localparam bit [5:0] ADDR_COMMANDS = 6'h05;
-  localparam bit [31:0] ID_VALUE = 32'h4D58_0000 + COLUMNS;
+  localparam bit [31:0] ID_VALUE = {16'h4D58, METAL_REVISION, 8'(COLUMNS)};
 
   localparam int RESET_COMPUTE = 0;
   localparam int RESET_REGISTER = 1;
@@ -1297,7 +1299,7 @@ module mxu_tb;
     for (int d = 0; d < FILL_DEPTH; d++)
       if (fill_match[d]) latency = d;
     $display("FIGURE mults_per_cycle %0.2f", rate);
-    $display("FIGURE columns %0d", id_value[15:0]);
+    $display("FIGURE columns %0d", id_value[7:0]);
     $display("FIGURE fill_latency_cycles %0d", latency);
   endtask
 
