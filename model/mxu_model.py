@@ -1,10 +1,12 @@
+import re
 from collections import deque
 from dataclasses import dataclass
+from pathlib import Path
 
 COLUMNS = 16
 ROWS = 8
 GROUPS = 256
-ID_BASE = 0x4D58_0000
+ID_UNIT = 0x4D58
 
 MASK32 = 0xFFFF_FFFF
 
@@ -28,6 +30,10 @@ class UndefinedBank(Exception):
     pass
 
 
+class ReleasePackageError(Exception):
+    pass
+
+
 class PortError(Exception):
     pass
 
@@ -39,6 +45,45 @@ def signed8(value):
 
 def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+# RELEASE PACKAGE
+# The metal revision is read from the RTL's own package, so that the model
+# cannot drift from the tie cells. A package that cannot be read stops the
+# model rather than leaving it at a default.
+
+RELEASE_PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mxu_release_pkg.sv"
+
+REVISION_DECLARATION = re.compile(
+    r"localparam\s+logic\s*\[\s*7\s*:\s*0\s*\]\s*METAL_REVISION\s*=\s*([^;]*);")
+REVISION_LITERAL = re.compile(r"8\s*'\s*([hHdDbB])\s*([0-9a-fA-F_]+)")
+LITERAL_BASES = {"h": 16, "d": 10, "b": 2}
+
+
+def read_metal_revision(path=RELEASE_PACKAGE):
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReleasePackageError(f"cannot read the release package {path}: {error}") from error
+    code = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    values = REVISION_DECLARATION.findall(code)
+    if len(values) != 1:
+        raise ReleasePackageError(
+            f"{path} declares METAL_REVISION as an 8-bit localparam {len(values)} times, expected once")
+    literal = REVISION_LITERAL.fullmatch(values[0].strip())
+    if literal is None:
+        raise ReleasePackageError(f"{path}: METAL_REVISION = {values[0].strip()} is not an 8-bit literal")
+    base = LITERAL_BASES[literal.group(1).lower()]
+    try:
+        value = int(literal.group(2).replace("_", ""), base)
+    except ValueError as error:
+        raise ReleasePackageError(f"{path}: METAL_REVISION = {values[0].strip()} does not parse") from error
+    if value > 0xFF:
+        raise ReleasePackageError(f"{path}: METAL_REVISION = {values[0].strip()} does not fit 8 bits")
+    return value
+
+
+METAL_REVISION = read_metal_revision()
 
 
 # COMMAND ENCODING
@@ -144,8 +189,9 @@ def b_rows(beat, columns=COLUMNS):
 class Mxu:
     """Each command takes effect once every earlier command that it waits for is done."""
 
-    def __init__(self, columns=COLUMNS):
+    def __init__(self, columns=COLUMNS, metal_revision=METAL_REVISION):
         self.columns = columns
+        self.metal_revision = metal_revision
         self.scratch = 0
         self.reset_compute()
 
@@ -203,7 +249,7 @@ class Mxu:
     def read_register(self, address):
         address &= 0x3F
         if address == ADDR_ID:
-            return ID_BASE + self.columns
+            return (ID_UNIT << 16) | (self.metal_revision << 8) | self.columns
         if address == ADDR_SCRATCH:
             return self.scratch
         if address == ADDR_STATUS:

@@ -1,4 +1,6 @@
 import random
+import re
+from pathlib import Path
 
 import pytest
 
@@ -303,19 +305,68 @@ def test_reserved_opcode_dropped_and_flagged(opcode):
 
 def test_register_map():
     model = mxu.Mxu()
-    assert model.read_register(0x00) == 0x4D58_0010
+    id_value = 0x4D58_0000 | (mxu.read_metal_revision() << 8) | COLUMNS
+    assert model.read_register(0x00) == id_value
     assert model.read_register(0x01) == 0
     model.write_register(0x01, 0xDEAD_BEEF)
     assert model.read_register(0x01) == 0xDEAD_BEEF
     assert model.read_register(mxu.ADDR_STATUS) == 0
     for address in (0x00, 0x02, 0x04, 0x05):
         model.write_register(address, 0x1234_5678)
-    assert model.read_register(0x00) == 0x4D58_0010
+    assert model.read_register(0x00) == id_value
     assert model.read_register(mxu.ADDR_GROUPS) == 0
     assert model.read_register(mxu.ADDR_COMMANDS) == 0
     for address in range(0x06, 0x40):
         model.write_register(address, MASK32)
         assert model.read_register(address) == 0
+
+
+# RELEASE PACKAGE
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mxu_release_pkg.sv"
+
+
+def package_with(tmp_path, literal):
+    text = re.sub(r"(METAL_REVISION\s*=\s*)[^;]*;", lambda match: match.group(1) + literal + ";",
+                  PACKAGE.read_text())
+    path = tmp_path / "mxu_release_pkg.sv"
+    path.write_text(text)
+    return path
+
+
+def test_revision_from_rtl_package():
+    assert mxu.RELEASE_PACKAGE == PACKAGE
+    assert mxu.METAL_REVISION == mxu.read_metal_revision(PACKAGE)
+    assert mxu.Mxu(metal_revision=0).read_register(mxu.ADDR_ID) == 0x4D58_0010
+
+
+@pytest.mark.parametrize("literal, value", [
+    ("8'h01", 0x01), ("8'hA5", 0xA5), ("8'hff", 0xFF), ("8'd200", 200), ("8'b1000_0001", 0x81),
+])
+def test_revision_follows_package(tmp_path, literal, value):
+    assert mxu.read_metal_revision(package_with(tmp_path, literal)) == value
+    id_value = mxu.Mxu(metal_revision=value).read_register(mxu.ADDR_ID)
+    assert id_value == 0x4D58_0000 | (value << 8) | COLUMNS
+
+
+@pytest.mark.parametrize("literal", ["8'hZZ", "8'h1FF", "9'h01", "8'h", "REVISION_NEXT"])
+def test_package_value_unreadable(tmp_path, literal):
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(package_with(tmp_path, literal))
+
+
+def test_package_unreadable(tmp_path):
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(tmp_path / "missing.sv")
+    (tmp_path / "empty.sv").write_text("package mxu_release_pkg;\nendpackage\n")
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(tmp_path / "empty.sv")
+    (tmp_path / "twice.sv").write_text(PACKAGE.read_text() + PACKAGE.read_text())
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(tmp_path / "twice.sv")
+    (tmp_path / "binary.sv").write_bytes(bytes(range(128, 256)))
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(tmp_path / "binary.sv")
 
 
 def test_status_at_rest_only():
