@@ -1,9 +1,9 @@
 # SPARE CLUSTER
 # One cluster holds what a small fix needs: a register bit with its scan flop,
-# an AND for its reset and an AO22 for its load enable, next-state gates, a
-# decoder term, a comparator bit, and a buffer and an inverter for a repaired
-# net. All are regular VT. Every input sits on the cluster's own tie cell and
-# every output is left open.
+# an AND for its reset, an AO22 and two inverters for its load enable (the
+# flop gives QN only), next-state gates, a decoder term, a comparator bit,
+# and a buffer for a repaired net. All are regular VT. Every input sits on the
+# cluster's own tie cell and every output is left open.
 set spare_mix {
     flop   SDFHx1_ASAP7_75t_R
     and    AND2x2_ASAP7_75t_R
@@ -16,7 +16,8 @@ set spare_mix {
     oai21  OAI21x1_ASAP7_75t_R
     nand3  NAND3x1_ASAP7_75t_R
     xnor   XNOR2x1_ASAP7_75t_R
-    inv    INVx2_ASAP7_75t_R
+    inv_0  INVx2_ASAP7_75t_R
+    inv_1  INVx2_ASAP7_75t_R
     buf    BUFx2_ASAP7_75t_R
     tie    TIELOx1_ASAP7_75t_R
 }
