@@ -287,3 +287,66 @@ way each run keeps its track.
        paths, which run through the tiles and the west column. The first
        segment meets the slew limit at sign-off (worst 243 ps).
      - Sign-off electrical and the fill run report of top run 7.
+
+Spare cells and metal revision
+------------------------------
+
+An independent review of the engineering-change section of the
+specification, the ``ID`` register of the interface note and the structure
+table worked cases through the cluster mix, the areas and places, and the
+way a metal fix would use a spare and change the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A fix uses a spare NAND2. Its inputs leave the tie, so the spare
+       check, which requires every spare as the spare step left it, fails
+       on every fix, and the not-to-be-touched mark keeps the ECO off the
+       cell. A revision flip fails the same way.
+     - high
+     - A metal fix is an ECO script on the release database. It clears the
+       mark of each spare it uses and lists those cells, and the spare
+       check takes the list: listed cells keep master and place but may
+       change their pins. A revision flip lists both cells of its pair.
+     - ``flow/check_spares.py`` with a list, run on a copy of the tile's
+       final map with one spare's pins rewired: fails without the list,
+       passes with it, fails on a listed name that is no spare.
+   * - E2
+     - A fix raises ``METAL_REVISION`` in the package. Make then rebuilds
+       the release's database from the changed RTL, so the base that the
+       ECO edits is no longer the taped-out one.
+     - medium
+     - The package change is part of the ECO's patch in ``eco/``, applied
+       to a copy. The release's RTL keeps its value, so make rebuilds the
+       release's database unchanged, and the ECO's checks run on the
+       patched copy.
+     - Specification, Engineering changes. No metal fix has been made yet.
+   * - E3
+     - A used spare flop left with ``SE`` and ``SI`` on the tie is clocked
+       but on no chain, against the full-scan target.
+     - medium
+     - Every used spare flop joins a chain of its own clock, and the scan
+       shift check runs through the longer chain.
+     - Specification, Engineering changes. No metal fix has been made yet.
+   * - E4
+     - A bit with a synchronous active-low reset and a load enable needs
+       the inverted enable and the inverted ``QN`` (``SDFHx1`` has no
+       ``Q``), two inverters, and the cluster had one.
+     - low
+     - The cluster has a second ``INVx2``: 15 cells, 6.43 um of row,
+       1.74 um2.
+     - Spare map of each level (``make spare-checks``).
+   * - E5
+     - ``mxu_seq`` and ``mxu_load`` are in no band of the top's split, so
+       neither the split nor the reach can be checked for them.
+     - low
+     - Both are units of the north band. The text names them and gives
+       each band's unit area behind the split.
+     - Spare step report of the top (``reports/4_spares.rpt``).

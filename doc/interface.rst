@@ -380,8 +380,8 @@ other.
 At revision 0, ``ID`` reads 0x4D58_0010, as it did in release 1.0. Each
 revision bit has its own pair of tie cells, a tie-high and a tie-low side by
 side, and is wired to one of them. The field changes only by a metal change
-that moves a bit to the other cell of its pair, and the release package is
-raised with that change. No write or reset changes it.
+that moves a bit to the other cell of its pair, and that change's patch
+raises the release package with it. No write or reset changes it.
 
 Fill bus
 --------

@@ -854,19 +854,20 @@ net. One cluster holds one of each such fix:
      - Use
    * - ``SDFHx1``
      - a register bit, scannable like the design's own
-   * - ``AND2x2``, ``AO22x1``
-     - its synchronous reset and its load enable ahead of ``D``
+   * - ``AND2x2``, ``AO22x1``, 2 x ``INVx2``
+     - its synchronous reset and its load enable ahead of ``D``, with
+       the inverted enable and the inverted ``QN`` for the hold term
    * - 2 x ``NAND2x1``, 2 x ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
      - next-state terms
    * - ``NAND3x1``, ``XNOR2x1``
      - a decoder term and a comparator bit
-   * - ``INVx2``, ``BUFx2``
-     - an inverted signal or a buffered net
+   * - ``BUFx2``
+     - a buffered net (a free ``INVx2`` serves for an inverted signal)
    * - ``TIELOx1``
      - the cluster's tie
 
 The cells are regular VT, like most of the design's control logic, and a
-cluster covers 6.21 um of row (1.68 um2). Every input is tied to the
+cluster covers 6.43 um of row (1.74 um2). Every input is tied to the
 cluster's own ``TIELOx1``, so every spare has a defined state and the
 spare flop's clock is held low. It draws no clock power. Every output is
 open, and spare flops are on no scan chain.
@@ -881,18 +882,20 @@ The clusters stand where fixes are likely, one to two clusters' reach
   flags and its three clock gates stand near that line (in release 1.0 the
   ten cells of each group lay 2 to 6 um from it on average).
 * At the top, 22 clusters are shared among the logic bands by the area of
-  their units: the north band (command unit, register block and bridge,
-  with fill stage 2), the feeder band, the drain logic of the east column
-  and the south strip. The south strip keeps its four rows next to the
-  stack for the fill drivers. No cluster stands in the fill repeater rows
-  or over the stack.
+  their units when the step runs (before placement, flops counted as
+  their scan twins): the north band with the command unit, the load and
+  compute engines, the register block, the bridge and fill stage 2
+  (686.1 um2, 8 clusters), the feeder band (301.4 um2, 4), the drain logic
+  of the east column (743.3 um2, 9) and the south strip (105.0 um2, 1).
+  The south strip keeps its four rows next to the stack for the fill
+  drivers, and its only units before placement are the fill flops. No
+  cluster stands in the fill repeater rows or over the stack.
 
 The counts come from about 1.5% of each level's standard-cell area in
 release 1.0 (1,702 um2 a tile, 2,463 um2 at the top), 16 and 22 clusters.
 The table gives the share of the routed cells, spares included and taps
 left out, in the build of release 1.1 (its run record names the run). The
-south strip gets one cluster, as its fill flops are its only units before
-placement. The tile's clusters stand 3 um east of the group lines: on the
+tile's clusters stand 3 um east of the group lines: on the
 lines themselves the placement's repair gave the scan enable a tree of 323
 buffers against 129 without spares, and the cause was not found.
 
@@ -905,12 +908,12 @@ buffers against 129 without spares, and the cause was not found.
      - Share of the standard-cell area
    * - ``mxu_tile``
      - 16 (4 per column group)
-     - 26.83 um2
-     - 1.52% of 1,759.5 um2
+     - TILE_AREA um2
+     - TILE_SHARE
    * - ``mxu_top``
      - 22 (north 8, feeder 4, east 9, south 1)
-     - 36.89 um2
-     - 1.50% of 2,455.3 um2
+     - TOP_AREA um2
+     - TOP_SHARE
 
 The spare step of each level (``flow/tile/spares.tcl``,
 ``flow/top/spares.tcl``) runs between the power grid and global placement.
@@ -927,8 +930,16 @@ level's final map to the views.
 Using a spare
 ~~~~~~~~~~~~~
 
-A fix cuts the spare's inputs from its tie and wires them to the signals
-that it needs, on M1 and above. A spare flop is connected as follows:
+A metal fix is an ECO on the routed database of the release, which make
+rebuilds from the release's RTL and scripts. The ECO is a script on that
+database, with its RTL and test changes as a patch in ``eco/`` that make
+applies to a copy, and it has its own sign-off configuration with a
+``[frozen]`` table that keeps the base layers. The ECO script clears the
+not-to-be-touched mark of each spare that it uses, cuts the spare's inputs
+from its tie and wires them to the signals that it needs, on M1 and above.
+It lists those spares, and the spare check is then run with that list:
+listed cells must keep their master and place, and may change their pins.
+A spare flop is connected as follows:
 
 * ``CLK`` goes to the nearest leaf net of its clock: in the tile the
   column group's gated clock of the same stage, at the top a leaf of the
@@ -938,13 +949,14 @@ that it needs, on M1 and above. A spare flop is connected as follows:
   synchronized active-low reset, or a ``NOR2x1`` with the tile group's
   active-high reset copy. An ``AO22x1`` with the ``INVx2`` holds the bit
   when it has a load enable.
-* ``SE`` and ``SI`` stay on the tie unless the bit must be scanned. It then
+* Every used spare flop joins a chain, since the design is full scan. It
   takes ``SE`` from the nearest ``scan_en`` leaf and joins a chain of its
   own clock between two neighbours, ``SI`` from the first one's ``QN`` and
-  its own ``QN`` to the second one's ``SI``.
+  its own ``QN`` to the second one's ``SI``. That chain grows by one, and
+  the scan shift check runs through it.
 
-The ECO stage then times the changed paths in both modes and routes the
-changed nets incrementally.
+The ECO then times the changed paths in both modes and routes the changed
+nets incrementally, as the ECO stage does.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -956,8 +968,11 @@ which one drives the bit. Synthesis keeps both cells of every pair, and the
 top's spare step places the eight pairs in one row beside the register
 port, bit 7 to bit 0 from west to east, fixed and not to be touched. A bit
 flips when its short net is moved from one cell of the pair to the other on
-M1 and M2. A fix that does so also sets ``METAL_REVISION`` to the new value,
-so the RTL, the model and the testbench read the revision of the layout.
+M1 and M2, and both cells of that pair go on the ECO's list of used cells.
+The ECO's patch in ``eco/`` sets ``METAL_REVISION`` in the patched copy of
+the RTL to the new value, so the ECO's equivalence check, model and
+testbench read the revision of the changed layout, while the release's RTL
+keeps its value and make rebuilds the release's database unchanged.
 Revision 0 reads 0x4D58_0010, as release 1.0 does.
 
 Verification
