@@ -2,7 +2,7 @@ Release 1.0: the release run from a clean checkout
 ==================================================
 
 We ran ``make tile top handoff signoff SIGNOFF_FLAGS=--release`` on a fresh
-clone of commit 2a9d7b5, tagged ``v1.0``, with an empty build folder and
+clone of commit 2a9d7b5, with an empty build folder and
 twelve threads. It took 15 minutes 14 seconds and ended
 ``signoff: 10 passed, 0 failed``, with the release bars of the sign-off
 command at both levels::
