@@ -885,8 +885,8 @@ The clusters stand where fixes are likely, one to two clusters' reach
   their units when the step runs (before placement, flops counted as
   their scan twins): the north band with the command unit, the load and
   compute engines, the register block, the bridge and fill stage 2
-  (686.1 um2, 8 clusters), the feeder band (301.4 um2, 4), the drain logic
-  of the east column (743.3 um2, 9) and the south strip (105.0 um2, 1).
+  (691.1 um2, 8 clusters), the feeder band (301.3 um2, 4), the drain logic
+  of the east column (747.4 um2, 9) and the south strip (105.0 um2, 1).
   The south strip keeps its four rows next to the stack for the fill
   drivers, and its only units before placement are the fill flops. No
   cluster stands in the fill repeater rows or over the stack.
@@ -894,10 +894,11 @@ The clusters stand where fixes are likely, one to two clusters' reach
 The counts come from about 1.5% of each level's standard-cell area in
 release 1.0 (1,702 um2 a tile, 2,463 um2 at the top), 16 and 22 clusters.
 The table gives the share of the routed cells, spares included and taps
-left out, in the build of release 1.1 (its run record names the run). The
-tile's clusters stand 3 um east of the group lines: on the
-lines themselves the placement's repair gave the scan enable a tree of 323
-buffers against 129 without spares, and the cause was not found.
+left out, in sign-off run 4 (commit 80d846e). The tile's clusters stand
+3 um east of the group lines: on the lines themselves the placement's
+repair gave the scan enable a tree of 323 buffers against 129 without
+spares, and the cause was not found. With the clusters of 15 cells it took
+170 in sign-off run 4.
 
 .. list-table::
    :header-rows: 1
@@ -908,12 +909,12 @@ buffers against 129 without spares, and the cause was not found.
      - Share of the standard-cell area
    * - ``mxu_tile``
      - 16 (4 per column group)
-     - TILE_AREA um2
-     - TILE_SHARE
+     - 27.76 um2
+     - 1.54% of 1,799.3 um2
    * - ``mxu_top``
      - 22 (north 8, feeder 4, east 9, south 1)
-     - TOP_AREA um2
-     - TOP_SHARE
+     - 38.17 um2
+     - 1.52% of 2,518.6 um2
 
 The spare step of each level (``flow/tile/spares.tcl``,
 ``flow/top/spares.tcl``) runs between the power grid and global placement.

@@ -34,3 +34,5 @@ top_7,mxu_top,7b3a381,signoff,62.4,0.0,12.0,81,,2500.1,fill runs on their tracks
 signoff_3,mxu_tile,3de5384,signoff,20.8,0.0,9.7,,0,1701.8,clean checkout; SIGNOFF PASS; IR 0.300%
 signoff_3,mxu_top,3de5384,signoff,40.8,0.0,12.6,,0,2463.0,clean checkout; SIGNOFF PASS; IR 1.53% VDD 2.07% VSS; worst slew 247 ps
 release_1_0,mxu_top,2a9d7b5,signoff,40.8,0.0,12.6,,0,2463.0,release run from a clean checkout with --release; SIGNOFF PASS at both levels; views equal to run 3's
+signoff_4,mxu_tile,80d846e,signoff,24.7,0.0,11.3,,0,1799.3,clean checkout; SIGNOFF PASS; 16 spare clusters; IR 0.341%
+signoff_4,mxu_top,80d846e,signoff,67.9,0.0,5.7,,0,2518.6,clean checkout; SIGNOFF PASS; 22 spare clusters and revision cells; IR 1.60% VDD 2.05% VSS
