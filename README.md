@@ -12,38 +12,40 @@ collection, the register block and a 288-bit pass-through fill bus.
 <img src="runs/mxu_top.png" alt="mxu_top after routing" height="420">
 
 Both levels are **signed off**. `make signoff` from a clean checkout of
-commit 3de5384 (sign-off run 3, `runs/signoff_3_clean_checkout.rst`) gave
+commit 80d846e (sign-off run 4, `runs/signoff_4_clean_checkout.rst`) gave
 SIGNOFF PASS for `mxu_tile` and for `mxu_top`, with every project check
-passing and nothing in `signoff/pending`. The release section below gives
-release 1.0.
+passing and nothing in `signoff/pending`. Both levels carry spare cells and
+the top a metal revision in `ID`, so that a later fix can be made in the
+metal layers alone. The release sections below give releases 1.0 and 1.1.
 
 ## Targets
 
-Figures come from sign-off run 3 at commit 3de5384, which the release run
-of release 1.0 (commit 2a9d7b5, `runs/release_1_0.rst`) repeated within its
-2% record check, unless a row says otherwise.
+Figures come from sign-off run 4 at commit 80d846e, unless a row says
+otherwise.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +20.8 ps tile, +40.8 ps top; flat +16.1 ps | sign-off `slack`, `make flat-timing` |
-| Hold at FF | no violation | +9.7 ps tile, +12.6 ps top; flat +6.9 ps | sign-off `slack`, `make flat-timing` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +24.7 ps tile, +67.9 ps top; flat +16.1 ps | sign-off `slack`, `make flat-timing` |
+| Hold at FF | no violation | +11.3 ps tile, +5.7 ps top; flat +12.9 ps | sign-off `slack`, `make flat-timing` |
 | Register clock | 250 MHz, asynchronous | met in every mode and corner | sign-off `slack`, `crossings` |
 | Scan shift | 100 MHz | met; all seven chains shift (17,462 flops) | sign-off `slack`, `make check-scan-top` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Bank read to accumulator update | at most 8 cycles | 6 | `doc/specification.rst`, Pipeline |
-| Starting utilization, tile | 58% | 58.01% (scan netlist) | `make tile-plan-check` |
-| Starting utilization, top | 52% | 51.87% (scan netlist) | `make top-plan-check` |
+| Starting utilization, tile | 58% | 58.73% without spares, spares 1.74% beside it | `make tile-plan-check` |
+| Starting utilization, top | 52% | 51.91% (scan netlist), spares 1.70% beside it | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 10.9%, top 7.2% | `make vt-check-tile vt-check-top` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.300%; top 1.53% VDD, 2.07% VSS | sign-off `ir` |
-| Slew, capacitance, fanout | library limits | clean at both levels; worst 247 ps against 320 ps at the top | sign-off `electrical` |
+| SLVT cells | at most 28% per level | tile 11.3%, top 8.7% | `make vt-check-tile vt-check-top` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.341%; top 1.60% VDD, 2.05% VSS | sign-off `ir` |
+| Slew, capacitance, fanout | library limits | clean at both levels; worst 232 ps against 320 ps at the top | sign-off `electrical` |
 | DRC | no error beyond a stock block's | none at either level (the top's deck on 107 of 533 windows) | sign-off `drc` |
 | Equivalence, final netlist to RTL | proved | both levels | sign-off `equiv`, `rtl` |
-| Power at the workload, TT | | tile 7.01 mW, top 109.7 mW with the tiles | sign-off `power` |
+| Power at the workload, TT | | tile 7.34 mW, top 112.6 mW with the tiles | sign-off `power` |
+| Spare cells | about 1.5% of the standard-cell area | tile 1.54%, top 1.52%, all as placed after routing | `make spare-checks` |
+| Metal revision in `ID` | revision 0 reads as release 1.0 | 0x4D58_0010 | bench `test=registers` |
 | Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `signoff/`, `runs/signoff_3_clean_checkout.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `signoff/`, `runs/signoff_4_clean_checkout.rst` |
 
 ## RTL freeze
 
@@ -63,7 +65,10 @@ seven chains (commit 87402cf), so that the top's own registers have chains
 of their own and the tiles' chains run port to port, because sign-off's
 `equiv` and `rtl` checks take inserted scan at ports only and failed on the
 four rewired scan inputs of `u_tile_0`. The top's own logic then
-synthesizes to 8,995 cells. Coverage of the benches (100% of lines, 99% of branches) is
+synthesizes to 8,995 cells. A second change came with release 1.1: `ID`
+has a metal revision field from tie cells that synthesis keeps (commit
+1f9e93c), because that release asks for a fix path in the metal layers
+alone. The top's own logic then synthesizes to 9,225 cells. Coverage of the benches (100% of lines, 99% of branches) is
 held in CI.
 
 ## Layout of the repository
@@ -98,17 +103,19 @@ listed in `tools/README.rst`.
 
 `make ci` runs the model's tests, the bench, coverage and mutants of both
 levels under the sign-off command, the tile and top flows through placement
-with their floorplan and scan checks, the tile's equivalence proof, the
+with their floorplan and scan checks and the spare check with its failure
+case, the tile's equivalence proof, the
 early sign-off run of each placed level, the scan shift and reset checks of
 the placed netlists with their failure cases, and every bench run in the
 simulator. It takes about nine minutes on four threads.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 15 minutes 45 seconds on eight threads from a clean
-checkout (sign-off run 3). Make `build/` a link to a roomy disk before a
+`make signoff` took 14 minutes 37 seconds on twelve threads from a clean
+checkout (sign-off run 4). Make `build/` a link to a roomy disk before a
 long run.
 
+    make spare-checks                     # each level's spare and revision cells as the spare step placed them
     make check-views check-views-faults   # the top's abstract and timing views against the routed block
     make leakage                          # each level's leakage at SS, TT and FF
     make integration-figures TOP_POWER_REPORT=build/mxu_top/signoff/report.json
@@ -117,9 +124,68 @@ The last one writes the generated tables of `doc/integration.rst` from the
 views and reports of a run. The view check is not part of CI.
 
 
+## Releases
+
+The repository holds no tags. Each release is named by its commit.
+
+| Release | Commit | Release run | Signed off in |
+|---|---|---|---|
+| 1.0 | 2a9d7b5 | `runs/release_1_0.rst` | sign-off run 3 (3de5384) |
+| 1.1 | the commit that adds this row | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
+
+Release 1.0 still builds from its commit: `make signoff` on a clean
+checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the figures of
+sign-off run 3 on this machine, as `runs/signoff_4_clean_checkout.rst`
+records.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its release run,
+`make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, is recorded in `runs/release_1_1.rst`.
+
+What changed since 1.0:
+
+- Both levels carry fixed clusters of spare cells for a fix in the metal
+  and via layers alone: 16 clusters of 15 cells in each tile and 22 at the
+  top, about 1.5% of each level's standard-cell area. A spare step places
+  them before global placement, and `make spare-checks` holds them as
+  placed. `make handoff` adds each level's spare map to the views.
+- `ID` has an 8-bit metal revision in bits 15:8 (0 in this release), set by
+  eight tie pairs beside the register port. It reads 0x4D58_0010 as
+  before. The RTL carries it as `METAL_REVISION` in `mxu_release_pkg`, from
+  which the bench and the model take it.
+- The bench now checks how soon a compute-register access is acknowledged
+  after a reset of the bridge's register end, which kills the last
+  surviving mutant of the top's control draw (`idle` of the bridge with its
+  register-end reset held at 1).
+- The specification has a section on engineering changes, and the design
+  review has its cases E1 to E5.
+
+What is signed off: both levels, with SIGNOFF PASS in sign-off run 4 and
+in the release run, every project check passing, and nothing in
+`signoff/pending`.
+
+Given away against 1.0: hold at FF at the top fell from +12.6 to +5.7 ps,
+on the fill input `fill_in[145]`, whose stage 1 flop stands 60 um from its
+pin in both releases (the run record gives the detail). The tile's leakage
+at SS rose by 38%, from a larger setup repair at routing. Every other
+timing margin grew or stayed.
+
+Open and weak points, beyond those of 1.0:
+
+- No metal fix has been made yet, so the ECO flow that uses a spare (its
+  patch in `eco/`, its own sign-off configuration and the list of used
+  spares for the spare check) is described in the specification but not
+  exercised.
+- The cause of the larger scan enable tree with the tile's clusters on
+  the group lines was not found; the clusters stand 3 um east of them.
+- Whether the top's south cluster moved the hold buffer of `fill_in[145]`
+  was not traced.
+
 ## Release 1.0
 
-Release 1.0 is commit 2a9d7b5, tagged `v1.0`. Its release run,
+Release 1.0 is commit 2a9d7b5. Its release run,
 `make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit, is recorded in `runs/release_1_0.rst`, and its
 hand-off views are described in `doc/integration.rst`.
@@ -130,7 +196,8 @@ passing (flat timing of the hierarchy, scan shift through every chain,
 four-state reset, plan checks, SLVT shares, slice sites and pin pairs).
 Nothing is open in `signoff/pending`.
 
-Known weak points:
+Known weak points of release 1.0, which release 1.1 keeps unless its
+section says otherwise:
 
 - Mutant survivors without a test that can reach them: bit 3 of the two
   4-bit command counters (`u_load.ahead_q[3]`, `u_cmd.loads_open_now[3]`),
