@@ -8,14 +8,15 @@ the views below. Its ports and their behaviour are given in the interface
 note (Pollucite-MXU interface), its structure and budgets in the
 specification (Pollucite-MXU specification).
 
-Both levels are signed off: sign-off run 3 (``make signoff`` from a clean
-checkout of commit 3de5384) gave SIGNOFF PASS for ``mxu_tile`` and
-``mxu_top``, and every view is written from those routed databases.
+Both levels are signed off: sign-off run 4 (``make signoff`` from a clean
+checkout of commit 80d846e, release 1.1) gave SIGNOFF PASS for
+``mxu_tile`` and ``mxu_top``, and every view is written from those routed
+databases.
 
 Tables that say they are generated are written by
 ``make integration-figures`` from the views and reports of one run, which
 each of them names. They and the figures written out below come from the
-build of sign-off run 3, with the views written by ``make handoff`` on it.
+build of sign-off run 4, with the views written by ``make handoff`` on it.
 
 Hand-off views
 --------------
@@ -52,6 +53,10 @@ No view is committed.
    * - Constraints
      - ``mxu_top_func.sdc``, ``mxu_top_shift.sdc``
      - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``
+   * - Spare map
+     - ``mxu_top_spares.tsv``: every spare cell and the 16 revision tie
+       cells, with master, place, orientation and the net on each pin
+     - ``mxu_tile_spares.tsv``: every spare cell of one tile
 
 The kit has one set of extraction rules, so there is one extraction corner.
 Sign-off writes ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` for each
@@ -133,17 +138,17 @@ the top. The block's measured drop and what it leaves to the parent:
      - Block's drop
      - Left to the parent
    * - VDD
-     - 0.30%
-     - 1.53%
-     - 1.83%
-     - 1.17%
+     - 0.34%
+     - 1.60%
+     - 1.94%
+     - 1.06%
    * - VSS
-     - 0.30%
-     - 2.07%
-     - 2.37%
-     - 0.63%
+     - 0.34%
+     - 2.05%
+     - 2.39%
+     - 0.61%
 
-These figures are from sign-off run 3 (``ir`` of both levels, worst rail of
+These figures are from sign-off run 4 (``ir`` of both levels, worst rail of
 the tile). The top's worst VDD point is at ``u_tile_0`` and its worst VSS
 point in the south strip. Each level's own drop is within its share, so the
 parent may add up to the figure in the last column on each rail.
@@ -169,7 +174,7 @@ within 30 ps of that mean at every corner. A parent that plans with the
 budgets alone must allow that 30 ps of skew and the block's 30 ps setup and
 8 ps hold uncertainty. The mean arrival is measured with the SDC's BUFx2
 driver on the clock pin: the flow's final report of the same layout gives
-296.4 ps for ``clk`` at SS and 192.8 ps at FF, and 79.3 ps and 45.9 ps for
+246.0 ps for ``clk`` at SS and 161.9 ps at FF, and 80.1 ps and 46.4 ps for
 ``reg_clk``.
 
 ``reg_clk`` is asynchronous to ``clk``. The register bridge carries every
@@ -315,10 +320,28 @@ worse than the block's by up to the skew among those registers.
 ``cmd_valid`` moved by 1.08 um and on a slow view without the setup arc of
 ``cmd_valid``, and both fail. The check is not part of CI.
 
+Spares and metal revision
+-------------------------
+
+The block is ready for a fix in the metal and via layers alone (M1 to M9,
+V1 to V8). Each tile carries 16 clusters of 15 spare cells and the top 22,
+fixed in place, with every input on the cluster's own tie and every output
+open. The spare maps give each cell's place in its level's coordinates, a
+tile's relative to its own origin. A fix leaves the outline, the pins, the
+supply pins and every layer below M1 as they are, so the parent's
+floorplan and grid need no change. It does change the block's GDS,
+netlist, parasitics and timing views, which the fix's own run writes
+again.
+
+Bits 15:8 of ``ID`` hold the metal revision, 0x00 in release 1.1, so
+``ID`` reads 0x4D58_0010 as in release 1.0. Software can read it to tell
+metal revisions apart. Its 16 tie cells stand in one row of the north band,
+from x 16.092 um at y 400.14 um, beside the register port.
+
 Sign-off status
 ---------------
 
-Nothing is open. Sign-off run 3 gave SIGNOFF PASS at both levels, with
+Nothing is open. Sign-off run 4 gave SIGNOFF PASS at both levels, with
 these margins:
 
 .. list-table::
@@ -328,20 +351,20 @@ these margins:
      - ``mxu_tile``
      - ``mxu_top``
    * - Worst setup slack, SS
-     - +20.8 ps
-     - +40.8 ps
+     - +24.7 ps
+     - +67.9 ps
    * - Worst hold slack, FF
-     - +9.7 ps
-     - +12.6 ps
+     - +11.3 ps
+     - +5.7 ps
    * - Flat timing of the hierarchy, setup SS and hold FF
      - within the top's figure
-     - +16.1 ps and +6.9 ps
+     - +16.1 ps and +12.9 ps
    * - Static IR drop, worst rail
-     - 0.30%
-     - 2.07%
+     - 0.34%
+     - 2.05%
    * - Worst slew (limit 320 ps)
      - within limit
-     - 247 ps
+     - 232 ps
 
 The DRC deck ran on 107 of the top's 533 windows, as the sign-off command
 draws them. Every figure that includes the SRAM macros rests on their
