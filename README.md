@@ -131,7 +131,7 @@ The repository holds no tags. Each release is named by its commit.
 | Release | Commit | Release run | Signed off in |
 |---|---|---|---|
 | 1.0 | 2a9d7b5 | `runs/release_1_0.rst` | sign-off run 3 (3de5384) |
-| 1.1 | the commit that adds this row | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
+| 1.1 | 4499d2f | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
 
 Release 1.0 still builds from its commit: `make signoff` on a clean
 checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the figures of
@@ -140,9 +140,11 @@ records.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its release run,
+Release 1.1 is commit 4499d2f. Its release run,
 `make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, is recorded in `runs/release_1_1.rst`.
+checkout of that commit, is recorded in `runs/release_1_1.rst`: SIGNOFF
+PASS at both levels, the figures of sign-off run 4, and views equal byte
+for byte to those built on run 4's layout. CI passed on the same commit.
 
 What changed since 1.0:
 
