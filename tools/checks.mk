@@ -7,6 +7,7 @@ CHECK_TOP_NETLIST ?= build/mxu_top/5_place.v
 CHECK_TILE_CHAINS ?= build/mxu_tile/reports/scan_chains.rpt
 CHECK_TOP_CHAINS ?= build/mxu_top/reports/scan_chains.rpt
 CHECK_THREADS ?= 2
+CHECK_PACKAGE ?= rtl/mxu_release_pkg.sv
 
 CHECK_SIM = poppy sim -f tools/checks/cells.f -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 
@@ -33,7 +34,7 @@ scan_top_run = rm -rf $(3) && mkdir -p $(3) && \
 # $(call reset_top_run,TILE NETLIST,TOP NETLIST,FOLDER)
 reset_top_run = rm -rf $(3) && mkdir -p $(3) && \
     $(call check_copy,$(1),$(3)/mxu_tile.v) && $(call check_copy,$(2),$(3)/mxu_top.v) && \
-    $(CHECK_SIM) --top top_reset_tb rtl/mxu_release_pkg.sv $(3)/mxu_tile.v $(3)/mxu_top.v \
+    $(CHECK_SIM) --top top_reset_tb $(CHECK_PACKAGE) $(3)/mxu_tile.v $(3)/mxu_top.v \
         tests/reset/top_reset_tb.sv > $(3)/sim.log 2>&1
 
 # A check passes when the simulator exits 0 and the bench prints its pass
