@@ -170,11 +170,13 @@ module top_reset_tb;
     reg_addr = '0;
   endtask
 
+  // From metal revision 1 on, a DRAIN with no COMPUTE since reset sets
+  // ERROR.empty_drain.
   task automatic read_registers(int commands);
     expect_register(6'h00, "ID", ID_VALUE);
     expect_register(6'h01, "SCRATCH", 32'h0);
     expect_register(6'h02, "STATUS", 32'h0);
-    expect_register(6'h03, "ERROR", 32'h0);
+    expect_register(6'h03, "ERROR", (commands > 0 && mxu_release_pkg::METAL_REVISION >= 8'h01) ? 32'h2 : 32'h0);
     expect_register(6'h04, "GROUPS", 32'h0);
     expect_register(6'h05, "COMMANDS", 32'(commands));
   endtask

@@ -19,16 +19,22 @@ proc read_report {path} {
     return $chains
 }
 
-# Every scan flop but the spares must be on a chain, or shifting would never
-# reach it
+# Every scan flop but the unused spares must be on a chain, or shifting would
+# never reach it. A spare flop is in use once its clock leaves its tie.
 proc check_count {report chains netlist} {
     set total 0
     dict for {chain entry} $chains {
         incr total [lindex $entry 0]
     }
     set file [open $netlist]
-    set flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_\w+ (?!spare_)} [read $file]]
+    set text [read $file]
     close $file
+    set flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_\w+ (?!spare_)} $text]
+    foreach {match cluster clock} [regexp -all -inline {SDF[HL]x\d+_ASAP7_75t_\w+ (spare_\d+)_flop \((?:[^;]*?)\.CLK\(([^)]+)\)} $text] {
+        if {$clock ne "${cluster}_low"} {
+            incr flops
+        }
+    }
     if {$flops != $total} {
         error "the chains of $report hold $total flops, and $netlist has $flops scan flops"
     }
