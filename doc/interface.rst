@@ -337,7 +337,10 @@ as well.
      - ``ERROR``
      - read, write 1 to clear
      - clk
-     - bit 0 (``reserved``): a command with a reserved opcode was dropped
+     - bit 0 (``reserved``): a command with a reserved opcode was dropped;
+       bit 1 (``empty_drain``): a ``DRAIN`` started with no group issued
+       since reset or since the previous ``DRAIN`` started (metal revision
+       1 and later)
    * - 0x04
      - ``GROUPS``
      - read
@@ -355,11 +358,44 @@ as well.
      - reg_clk
      - reads give 0 and writes are ignored; acknowledged like ``SCRATCH``
 
-Writes to read-only registers are acknowledged and ignored. If
-``ERROR.reserved`` is set by a dropped command in the same ``clk`` cycle in
-which a write of 1 clears it, it stays set. A compute-domain register is
-read in one ``clk`` cycle, so the bits of one read are consistent with each
-other.
+Writes to read-only registers are acknowledged and ignored. Each ``ERROR``
+bit is cleared by a write with a 1 in that bit, and a 0 leaves it as it is,
+so a write of 0x1 clears ``reserved`` alone and a write of 0x2 clears
+``empty_drain`` alone. If a bit is set in the same ``clk`` cycle in which a
+write of 1 clears it, it stays set. A compute-domain register is read in one
+``clk`` cycle, so the bits of one read are consistent with each other.
+``STATUS`` does not show ``ERROR``, and reading ``ERROR`` changes nothing.
+
+``ERROR.empty_drain`` tells software that a drain returned accumulators that
+no group has updated since they were last cleared. A group of a
+``COMPUTE`` counts as issued when the compute engine decides its slot for
+good, which is the cycle in which it reads the A banks for that group (a
+group 0 issued early and cancelled is issued again). The compute engine
+takes a command from the queue once the command before it has decided its
+last slot, and every ``COMPUTE`` issues at least one group, so the rule
+comes down to the order in which the engine takes commands:
+
+* The bit is set at the ``clk`` edge that ends the cycle in which the
+  compute engine takes a ``DRAIN`` from the queue, if the engine has taken
+  no ``COMPUTE`` since the compute domain left reset or since it took the
+  previous ``DRAIN``. A read that reaches the compute domain after that edge
+  sees it.
+* A ``DRAIN`` taken behind a ``COMPUTE`` does not set it, even while that
+  ``COMPUTE``'s last groups are still on their way to the accumulators.
+  The test is made when the engine takes the ``DRAIN``, not when the
+  ``DRAIN`` transfers on the command port, so a ``COMPUTE`` and a ``DRAIN``
+  sent back to back never set it, however long the queue holds them.
+* Loads, dropped commands and register accesses neither set the bit nor
+  count as a ``COMPUTE``.
+
+A busy engine takes the next command at the earliest in the cycle in which
+the command before it decides its last slot, and an idle engine takes it in
+the cycle after it transfers on the command port. The first shift of a
+``DRAIN`` is issued in the cycle after the engine takes it, or later if the
+drain buffer is full. ``rst_n`` clears ``empty_drain`` and the record of a ``COMPUTE`` taken,
+so a ``DRAIN`` that is the first compute-engine command after a reset sets
+it. At metal revision 0 (release 1.1) bit 1 reads 0 and writes to it are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -372,12 +408,13 @@ other.
      - 0x4D58
    * - 15:8
      - metal revision
-     - ``METAL_REVISION`` of ``mxu_release_pkg``, 0x00 in this release
+     - ``METAL_REVISION`` of ``mxu_release_pkg``, 0x01 in release 1.2
    * - 7:0
      - columns
      - ``COLUMNS`` (0x10)
 
-At revision 0, ``ID`` reads 0x4D58_0010, as it did in release 1.0. Each
+At revision 0 (releases 1.0 and 1.1), ``ID`` reads 0x4D58_0010, and at
+revision 1 (release 1.2) it reads 0x4D58_0110. Each
 revision bit has its own pair of tie cells, a tie-high and a tie-low side by
 side, and is wired to one of them. The field changes only by a metal change
 that moves a bit to the other cell of its pair, and that change's patch
