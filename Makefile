@@ -14,6 +14,7 @@ include tools/sim.mk
 include flow/tile.mk
 include flow/top/top.mk
 include flow/handoff.mk
+include flow/top/eco.mk
 include tools/checks.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
@@ -30,8 +31,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
-CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top tile-ci ci-early-mxu_tile top-ci ci-early-mxu_top \
-    checks check-faults spare-checks-placed sim sim-start
+CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-model-eco ci-bench-mxu_top_eco tile-ci ci-early-mxu_tile \
+    top-ci ci-early-mxu_top checks check-faults spare-checks-placed sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
@@ -48,6 +49,13 @@ ci-model:
 ci-bench-mxu_tile ci-bench-mxu_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
 
+# The same on release 1.2's patched copy
+ci-model-eco: $(ECO_SOURCE)/applied
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model
+
+ci-bench-mxu_top_eco: $(ECO_SOURCE)/applied
+	signoff run signoff/mxu_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
+
 # Constraints and taps of each placed level
 ci-early-mxu_tile: $(TILE)/5_place.def
 	signoff run signoff/mxu_tile.toml --early $< --out $(CI)/$@
@@ -58,19 +66,22 @@ ci-early-mxu_top: $(TOP)/5_place.def
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Every level from the sources to GDS, the sign-off command on each, tile
-# first, then the project's own checks of the final layouts. A failure stops
+# first, then release 1.2's metal ECO of the top on the frozen top, then the
+# project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.
 FLAT = build/flat
-FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks
+FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks \
+    eco-checks
+SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff eco-base-check eco-handoff eco-signoff $(FINAL_CHECKS)
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
 signoff:
 	@failed=0; \
-	for step in tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \
 	done; \
-	echo "signoff: $$(( $(words tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS)) - failed )) passed, $$failed failed"; \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 final-checks: $(FINAL_CHECKS)
