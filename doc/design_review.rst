@@ -350,3 +350,71 @@ way a metal fix would use a spare and change the revision.
      - Both are units of the north band. The text names them and gives
        each band's unit area behind the split.
      - Spare step report of the top (``reports/4_spares.rpt``).
+
+Release 1.2 metal fix
+---------------------
+
+An independent review of release 1.2's change worked the new bit through
+the ordering rules, reset, the register write and read paths, the metal
+patch gate by gate against the patched RTL (exhaustively for each used
+cluster), scan, the clock leaves, the timing of the new paths and the
+frozen layers. It found no fault in the new logic or its gates. The faults
+it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The reviewed patch in ``eco/`` changed the RTL alone. After reset a
+       ``DRAIN`` makes ``ERROR`` read 0x2 and ``ID`` 0x4D58_0110, which the
+       bench and model of release 1.1 do not expect, and the new logic had
+       no test to kill its mutants.
+     - medium
+     - The patch carries the bench and model of release 1.2 with tests of
+       the new bit (after reset, after a drain, after a compute, behind a
+       queued compute, set and clear in one cycle, each bit's clear alone).
+     - ``make ci-bench-mxu_top_eco``, ``make ci-model-eco``
+   * - F2
+     - The interface note had the first shift of every ``DRAIN`` one cycle
+       after the take. A ``DRAIN`` that finds the engine idle is taken in
+       cycle 5 and shifts first in cycle 7.
+     - low
+     - The note gives both cases.
+     - Interface note, Register port
+   * - F3
+     - The note tied an issued group to the A bank read, which a cancelled
+       early group 0 also makes.
+     - low
+     - An issued group is one that enters the stage after the A read
+       uncancelled, as ``GROUPS`` counts. The bit is unaffected, since it
+       is decided at the take of a ``COMPUTE``.
+     - Interface note, Register port
+   * - F4
+     - The fix's sign-off configuration had no goal for ``ID`` and
+       ``ERROR``, so a layout with revision bit 0 left on its tie-low
+       failed only through equivalence.
+     - low
+     - Goals on the bench's figures: ``ID`` reads 0x4D58_0110 and
+       ``ERROR`` reads 0x2 after a ``DRAIN`` that follows reset.
+     - ``signoff/mxu_top_eco.toml``, goals
+   * - F5
+     - The fix renews no metal fill around its new wires.
+     - low
+     - The frozen top has no metal fill in its database; the flow places
+       filler cells only, which stay. The GDS is streamed anew from the
+       fixed database.
+     - Sign-off ``drc`` and ``frozen`` of the fix
+   * - F6
+     - Chains 4 and 6 each gain one flop, and every flop inverts, so their
+       end-to-end inversion changes. A tester's chain description of
+       release 1.1 would then expect the wrong polarity.
+     - low
+     - The integration note gives each chain's length and inversion after
+       the fix.
+     - ``make eco-scan-check``, integration note

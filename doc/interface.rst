@@ -368,12 +368,13 @@ write of 1 clears it, it stays set. A compute-domain register is read in one
 
 ``ERROR.empty_drain`` tells software that a drain returned accumulators that
 no group has updated since they were last cleared. A group of a
-``COMPUTE`` counts as issued when the compute engine decides its slot for
-good, which is the cycle in which it reads the A banks for that group (a
-group 0 issued early and cancelled is issued again). The compute engine
-takes a command from the queue once the command before it has decided its
-last slot, and every ``COMPUTE`` issues at least one group, so the rule
-comes down to the order in which the engine takes commands:
+``COMPUTE`` counts as issued when it enters the pipeline stage after the A
+bank read without being cancelled, which is also what ``GROUPS`` counts. A
+group 0 issued early reads the A banks in the cycle in which it may be
+cancelled, and a cancelled one is issued again. The compute engine takes a
+command from the queue once the command before it has decided its last
+slot, and every ``COMPUTE`` issues at least one group, so the rule comes
+down to the order in which the engine takes commands:
 
 * The bit is set at the ``clk`` edge that ends the cycle in which the
   compute engine takes a ``DRAIN`` from the queue, if the engine has taken
@@ -391,8 +392,9 @@ comes down to the order in which the engine takes commands:
 A busy engine takes the next command at the earliest in the cycle in which
 the command before it decides its last slot, and an idle engine takes it in
 the cycle after it transfers on the command port. The first shift of a
-``DRAIN`` is issued in the cycle after the engine takes it, or later if the
-drain buffer is full. ``rst_n`` clears ``empty_drain`` and the record of a ``COMPUTE`` taken,
+``DRAIN`` that a busy engine takes is issued in the cycle after the take,
+and that of a ``DRAIN`` that finds the engine idle two cycles after it, or
+later if the drain buffer is full. ``rst_n`` clears ``empty_drain`` and the record of a ``COMPUTE`` taken,
 so a ``DRAIN`` that is the first compute-engine command after a reset sets
 it. At metal revision 0 (release 1.1) bit 1 reads 0 and writes to it are
 ignored.

@@ -976,6 +976,75 @@ testbench read the revision of the changed layout, while the release's RTL
 keeps its value and make rebuilds the release's database unchanged.
 Revision 0 reads 0x4D58_0010, as release 1.0 does.
 
+Release 1.2 fix
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``ERROR.empty_drain`` and metal revision 1 as a metal fix
+of release 1.1's final top (``eco/``, ``flow/top/metal_eco.tcl``). The
+patched RTL keeps two new registers in the command block, a record of a
+``COMPUTE`` taken since reset or the last ``DRAIN`` (``computed_q``) and
+the bit itself (``empty_drain_q``). Release 1.1's netlist has no write data
+bit 1 beyond the register port, because no register of 1.1 reads it, so
+synthesis removed ``wdata_hold_q[31:1]`` and ``creg_wdata_q[31:1]``. The
+fix therefore needs four flops, the two held copies of bit 1 as well.
+
+The patch taps the frozen logic where it already computes what the new
+logic needs. The compute engine's ``take`` and its inverse come from their
+buffered copies, and the next state of ``u_seq.drain_q`` is the queue's
+``DRAIN`` flag at a take, since that register loads on ``take`` alone. The
+decode of the ``ERROR`` address, the write strobe's ``QN`` and the register
+end's reset as seen on ``clk`` come from the cone of ``reserved_q``, and
+the read strobe and the old bit 1 of the read mux from that of
+``rdata_hold_q[1]``. The accept and hold terms of bit 1's load enables are
+those of bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Function
+   * - ``spare_02`` (north band, x = 37 um)
+     - flop, 2 x ``NAND2``, ``NAND3``, ``OAI21``, ``INVx2``
+     - ``wdata_hold_q[1]`` on ``reg_clk``, loaded on accept from
+       ``reg_wdata[1]`` by a NAND mux
+   * - ``spare_02``
+     - 2 x ``NOR2``, the ``NAND2`` left
+     - the clear of ``empty_drain``: write strobe, ``ERROR`` address,
+       register end out of reset and write data bit 1
+   * - ``spare_02``
+     - ``AOI21``, ``AO22``
+     - read data bit 1: ``empty_drain`` at the ``ERROR`` address, ORed
+       into the frozen mux at the read strobe
+   * - ``spare_03`` (x = 52 um)
+     - flop, ``AO22``, ``INVx2``
+     - ``creg_wdata_q[1]`` on ``clk``, loaded with bit 0's enable
+   * - ``spare_06`` (x = 97 um)
+     - flop
+     - ``computed_q``
+   * - ``spare_07`` (x = 112 um)
+     - flop, ``AO22``, ``NOR2``, ``NAND3``, ``NAND2``, ``AOI21``,
+       ``INVx2``
+     - next state of ``computed_q`` and ``empty_drain_q`` with their
+       synchronous reset, and ``empty_drain_q``
+   * - ``u_regs.g_revision[0]``
+     - tie-high instead of tie-low
+     - ``ID`` bit 8, metal revision 1
+
+The clusters at x = 97 and 112 um stand next to the compute engine, whose
+``take`` is the late input of the new next-state logic, and the one at
+x = 37 um next to the bridge. Each flop takes its clock from the nearest
+leaf of its clock, its scan enable from its chain neighbour's, and joins
+the chain of its clock next to that neighbour: chain 4 grows to 110 flops,
+chain 5 to 1,947 and chain 6 to 1,945. The crossing of
+``wdata_hold_q[1]`` to ``creg_wdata_q[1]`` is qualified by the bridge's
+request synchronizer, as for bit 0.
+
+After the fix the top keeps 18 of its 22 clusters untouched, 4 of the 8
+in the north band among them, and 18 of its 22 spare flops. The four used
+clusters keep 5, 12, 14 and 8 of their 15 cells. The spare check runs on
+the fix with the used cells listed.
+
 Verification
 ------------
 
@@ -1031,9 +1100,28 @@ it:
   functional run and are exercised by the scan shift check of the netlists
   instead.
 
+Release 1.2's bench, in the patch of ``eco/``, adds to ``registers`` the
+cases of ``ERROR.empty_drain``: a ``DRAIN`` after reset, after a
+``DRAIN``, after a ``COMPUTE``, queued behind a ``DRAIN`` or a ``COMPUTE``
+that a full drain buffer holds back (the bit follows the take, not the
+transfer), loads and a dropped command between two ``DRAIN`` commands,
+each bit's write-1 clear alone with both set, and a set and a clear in one
+``clk`` cycle. For the last, a ``DRAIN`` is sent 0 to 15 cycles after a
+read and then after a write of 0x2 that start at one ``reg_clk`` phase;
+the reads must turn from 1 to 0 within the sweep and the writes leave the
+complement, so the offset at which they meet keeps the bit set. The
+bench's own expectation of ``ERROR`` knows both bits in every run. The
+default mutant draw of the patched top lands no mutant in the new lines.
+Three draws aimed at the command block alone (``[[mutants.keep]]`` on
+every other module, seeds 0 to 2, in a scratch configuration) put three
+mutants on the new logic (``!computed_q``, the ``ERROR`` address of the
+clear and the ``DRAIN`` flag of the set, each stuck at 1), and the
+``registers`` run killed all three.
+
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``
 edge, resets shorter than the minimum, the 2^32 wrap of ``GROUPS`` and
-``COMMANDS``, or an ``ERROR`` set and cleared in one cycle. ``STATUS``,
+``COMMANDS``, or, in release 1.1's bench, an ``ERROR`` set and cleared in
+one cycle. ``STATUS``,
 ``GROUPS`` and ``COMMANDS`` are checked exactly only while the unit is idle,
 and within bounds during traffic.

@@ -38,6 +38,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+[[goal]]
+figure = "bench_id_register"
+min = 0x4D580110
+max = 0x4D580110
+
+[[goal]]
+figure = "bench_error_after_empty_drain"
+min = 2
+max = 2
+
 [[macro]]
 name = "fakeram_256x128"
 
