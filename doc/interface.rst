@@ -363,8 +363,11 @@ bit is cleared by a write with a 1 in that bit, and a 0 leaves it as it is,
 so a write of 0x1 clears ``reserved`` alone and a write of 0x2 clears
 ``empty_drain`` alone. If a bit is set in the same ``clk`` cycle in which a
 write of 1 clears it, it stays set. A compute-domain register is read in one
-``clk`` cycle, so the bits of one read are consistent with each other.
-``STATUS`` does not show ``ERROR``, and reading ``ERROR`` changes nothing.
+``clk`` cycle, so the bits of one read are consistent with each other. A
+write acts at one ``clk`` edge too, and a read and a write that the bridge
+takes at the same ``reg_clk`` phase reach the compute domain in the same
+``clk`` cycle. ``STATUS`` does not show ``ERROR``, and reading ``ERROR``
+changes nothing.
 
 ``ERROR.empty_drain`` tells software that a drain returned accumulators that
 no group has updated since they were last cleared. A group of a
