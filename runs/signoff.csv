@@ -33,3 +33,23 @@ mxu_top,setup_slack_ns,0.067866
 mxu_top,synth_cells,9225
 mxu_top,timed_endpoints,27408
 mxu_top,wire_length_um,381912
+mxu_top-eco,bench_columns,16
+mxu_top-eco,bench_cycles,6443
+mxu_top-eco,bench_error_after_empty_drain,2
+mxu_top-eco,bench_fill_latency_cycles,2
+mxu_top-eco,bench_id_register,1.29761e+09
+mxu_top-eco,bench_mults_per_cycle,256
+mxu_top-eco,cell_area_um2,2518.62
+mxu_top-eco,core_area_um2,48453.5
+mxu_top-eco,die_area_um2,49590.9
+mxu_top-eco,excepted_endpoints,296
+mxu_top-eco,exceptions,10
+mxu_top-eco,hold_slack_ns,0.00547
+mxu_top-eco,max_delays_ns,1
+mxu_top-eco,mults_per_column_cycle,2
+mxu_top-eco,period_ns,1
+mxu_top-eco,power_mw,112.565
+mxu_top-eco,setup_slack_ns,0.065648
+mxu_top-eco,synth_cells,9016
+mxu_top-eco,timed_endpoints,27424
+mxu_top-eco,wire_length_um,382253

@@ -156,7 +156,12 @@ $(HANDOFF_ECO)/MANIFEST: $(HANDOFF_ECO_FILES) flow/manifest.py
 	python3 flow/manifest.py $(HANDOFF_ECO) $@
 	@cat $@
 
-eco-handoff: $(HANDOFF_ECO)/MANIFEST $(TOP_ECO)/8_final.png runs/mxu_top_eco.png eco-timing
+eco-handoff: $(HANDOFF_ECO)/MANIFEST $(TOP_ECO)/8_final.png runs/mxu_top_eco.png runs/mxu_top_eco_fix.png eco-timing
+
+# The north band with the fix's new wires
+runs/mxu_top_eco_fix.png: $(TOP_ECO)/8_final.def flow/top/eco_picture.tcl
+	DEF=$< IMAGE=$(abspath $@) WIDTH=1200 TILE_VIEWS=$(TOP_TILE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	    flow/top/eco_picture.tcl > $(TOP_ECO)/logs/eco_picture.log 2>&1 || { tail -20 $(TOP_ECO)/logs/eco_picture.log; exit 1; }
 
 runs/mxu_top_eco.png: $(TOP_ECO)/8_final.def flow/top/final_picture.tcl
 	DEF=$< IMAGE=$(abspath $@) WIDTH=240 TILE_VIEWS=$(TOP_TILE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
