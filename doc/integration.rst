@@ -11,7 +11,8 @@ specification (Pollucite-MXU specification).
 Both levels are signed off: sign-off run 4 (``make signoff`` from a clean
 checkout of commit 80d846e, release 1.1) gave SIGNOFF PASS for
 ``mxu_tile`` and ``mxu_top``, and every view is written from those routed
-databases.
+databases. Release 1.2 changes the top by a metal fix; its section below
+gives what changed for the parent.
 
 Tables that say they are generated are written by
 ``make integration-figures`` from the views and reports of one run, which
@@ -334,14 +335,60 @@ netlist, parasitics and timing views, which the fix's own run writes
 again.
 
 Bits 15:8 of ``ID`` hold the metal revision, 0x00 in release 1.1, so
-``ID`` reads 0x4D58_0010 as in release 1.0. Software can read it to tell
+``ID`` reads 0x4D58_0010 as in release 1.0, and 0x01 in release 1.2. Software can read it to tell
 metal revisions apart. Its 16 tie cells stand in one row of the north band,
 from x 16.092 um at y 400.14 um, beside the register port.
+
+Release 1.2
+-----------
+
+Release 1.2's top is release 1.1's top with a metal fix. Only the top
+changes, and only in metal and vias: its outline, pins, supply pins,
+abstract and every cell stay as in release 1.1, and the tile's views are
+those of release 1.1, byte for byte. ``make eco`` writes the fixed top's
+views into ``build/handoff_eco/mxu_top`` with their own manifest, under the
+same names as above. Against release 1.1 the abstract is equal, and the
+GDS, netlist, parasitics, the six timing views, both constraint files and
+the spare map are new. A parent laid out with release 1.1's top needs only
+the new GDS and views.
+
+What software sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1 (revision 0)
+     - Release 1.2 (revision 1)
+   * - ``ID``
+     - 0x4D58_0010
+     - 0x4D58_0110
+   * - ``ERROR`` bit 1
+     - reads 0, writes ignored
+     - ``empty_drain``: set by a ``DRAIN`` with no ``COMPUTE`` since reset
+       or the previous ``DRAIN``, write 1 to clear
+
+The fix uses 21 spare cells of clusters ``spare_02``, ``spare_03``,
+``spare_06`` and ``spare_07`` of the north band (4 flops, 17 gates) and
+revision pair 0. The fixed top's spare map lists their new connections,
+and the other 18 clusters and 18 spare flops stay free for a later fix.
+
+The four new flops are on the top's own chains, so chain 4 holds 110 flops,
+chain 5 1,947 and chain 6 1,945 in the fixed top. Every flop inverts, so
+chains 4 and 6 change their polarity from scan input to scan output
+against release 1.1, and chain 5 keeps it. The tile chains 0 to 3 are
+unchanged.
+
+The fixed top's margins (sign-off run 5): setup at SS +65.6 ps, hold at FF
++5.5 ps, worst slew 245 ps against 320 ps, drop 1.60% on VDD and 2.05% on
+VSS, power 112.6 mW at the workload, flat timing +16.1 ps setup and
++12.8 ps hold. Its sign-off is open on two goals that the frozen check
+miscounts, as the README says.
 
 Sign-off status
 ---------------
 
-Nothing is open. Sign-off run 4 gave SIGNOFF PASS at both levels, with
+For release 1.1's two levels nothing is open. Sign-off run 4 gave SIGNOFF PASS at both levels, with
 these margins:
 
 .. list-table::

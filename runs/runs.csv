@@ -37,3 +37,6 @@ release_1_0,mxu_top,2a9d7b5,signoff,40.8,0.0,12.6,,0,2463.0,release run from a c
 signoff_4,mxu_tile,80d846e,signoff,24.7,0.0,11.3,,0,1799.3,clean checkout; SIGNOFF PASS; 16 spare clusters; IR 0.341%
 signoff_4,mxu_top,80d846e,signoff,67.9,0.0,5.7,,0,2518.6,clean checkout; SIGNOFF PASS; 22 spare clusters and revision cells; IR 1.60% VDD 2.05% VSS
 release_1_1,mxu_top,4499d2f,signoff,67.9,0.0,5.7,,0,2518.6,release run from a clean checkout with --release; SIGNOFF PASS at both levels; views equal to run 4's
+signoff_5,mxu_tile,7f19cb6,signoff,24.7,0.0,11.3,,0,1799.3,clean checkout with the ECO; SIGNOFF PASS; views equal release 1.1's
+signoff_5,mxu_top,7f19cb6,signoff,67.9,0.0,5.7,,0,2518.6,clean checkout with the ECO; SIGNOFF PASS; release 1.1's top rebuilt unchanged
+signoff_5,mxu_top-eco,7f19cb6,signoff,65.6,0.0,5.5,,0,2518.6,metal ECO of release 1.1's top; SIGNOFF OPEN on two goals that frozen miscounts (tool); 0 cells changed; 52 nets rerouted

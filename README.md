@@ -12,23 +12,33 @@ collection, the register block and a 288-bit pass-through fill bus.
 <img src="runs/mxu_top.png" alt="mxu_top after routing" height="420">
 
 Both levels are **signed off**. `make signoff` from a clean checkout of
-commit 80d846e (sign-off run 4, `runs/signoff_4_clean_checkout.rst`) gave
-SIGNOFF PASS for `mxu_tile` and for `mxu_top`, with every project check
-passing and nothing in `signoff/pending`. Both levels carry spare cells and
-the top a metal revision in `ID`, so that a later fix can be made in the
-metal layers alone. The release sections below give releases 1.0 and 1.1.
+commit 7f19cb6 (sign-off run 5, `runs/signoff_5_eco_1_2.rst`) gave SIGNOFF
+PASS for `mxu_tile` and for `mxu_top`, as sign-off run 4 did for release
+1.1. Release 1.2's top is release 1.1's final top with a metal fix that adds
+`ERROR.empty_drain` and metal revision 1, made with spare cells and the
+metal and via layers alone. Its configuration (`mxu_top-eco`) passed every
+check of the command but two goals, no cell added and no cell removed,
+which the frozen check miscounts: it counts revision bit 0's tie cells,
+whose output is open before or after the fix, as added and removed, while
+it finds no change in placement or base layers. The two goals stand in
+`signoff/pending` with a `tool:` reason, and the ECO stage's own count from
+the database (0 cells added, removed, resized and moved) stands in. So the
+fixed top is SIGNOFF OPEN, not signed off by the command. The release
+sections below give releases 1.0 to 1.2.
 
 ## Targets
 
-Figures come from sign-off run 4 at commit 80d846e, unless a row says
-otherwise.
+Figures come from sign-off run 5 at commit 7f19cb6, whose tile and frozen
+top equal release 1.1's (sign-off run 4), unless a row says otherwise.
+Where the two tops differ, the row gives release 1.1's top first and
+release 1.2's fixed top after it.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +24.7 ps tile, +67.9 ps top; flat +16.1 ps | sign-off `slack`, `make flat-timing` |
-| Hold at FF | no violation | +11.3 ps tile, +5.7 ps top; flat +12.9 ps | sign-off `slack`, `make flat-timing` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +24.7 ps tile, +67.9 ps top, +65.6 ps fixed top; flat +16.1 ps both | sign-off `slack`, `make flat-timing eco-flat-timing` |
+| Hold at FF | no violation | +11.3 ps tile, +5.7 ps top, +5.5 ps fixed top; flat +12.9 ps, +12.8 ps | sign-off `slack`, `make flat-timing eco-flat-timing` |
 | Register clock | 250 MHz, asynchronous | met in every mode and corner | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | met; all seven chains shift (17,462 flops) | sign-off `slack`, `make check-scan-top` |
+| Scan shift | 100 MHz | met; all seven chains shift (17,462 flops, 17,466 in the fixed top) | sign-off `slack`, `make check-scan-top eco-scan-check` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Bank read to accumulator update | at most 8 cycles | 6 | `doc/specification.rst`, Pipeline |
@@ -36,16 +46,18 @@ otherwise.
 | Starting utilization, top | 52% | 51.91% (scan netlist), spares 1.70% beside it | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | `make top-plan-check` |
 | SLVT cells | at most 28% per level | tile 11.3%, top 8.7% | `make vt-check-tile vt-check-top` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.341%; top 1.60% VDD, 2.05% VSS | sign-off `ir` |
-| Slew, capacitance, fanout | library limits | clean at both levels; worst 232 ps against 320 ps at the top | sign-off `electrical` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.341%; top 1.60% VDD, 2.05% VSS, the same in the fixed top | sign-off `ir` |
+| Slew, capacitance, fanout | library limits | clean at both levels; worst 232 ps against 320 ps at the top, 245 ps in the fixed top | sign-off `electrical` |
 | DRC | no error beyond a stock block's | none at either level (the top's deck on 107 of 533 windows) | sign-off `drc` |
-| Equivalence, final netlist to RTL | proved | both levels | sign-off `equiv`, `rtl` |
+| Equivalence, final netlist to RTL | proved | both levels, and the fixed top to the patched RTL | sign-off `equiv`, `rtl` |
 | Power at the workload, TT | | tile 7.34 mW, top 112.6 mW with the tiles | sign-off `power` |
 | Spare cells | about 1.5% of the standard-cell area | tile 1.54%, top 1.52%, all as placed after routing | `make spare-checks` |
-| Metal revision in `ID` | revision 0 reads as release 1.0 | 0x4D58_0010 | bench `test=registers` |
+| Metal revision in `ID` | revision 0 reads as release 1.0; revision 1 after the fix | 0x4D58_0010; 0x4D58_0110 in the fixed top | bench `test=registers`, goal `bench_id_register` |
+| `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2) | `ERROR` reads 0x2 | patched bench, goal `bench_error_after_empty_drain` |
+| Metal-only fix | no cell added, removed, moved or resized | 0, 0, 0, 0 by the ECO stage; frozen keeps base layers and placement with 0 changes, and miscounts 1 added and 1 removed (open, `tool:`) | `build/mxu_top_eco/reports/eco.rpt`, sign-off `frozen` |
 | Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `signoff/`, `runs/signoff_4_clean_checkout.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS; fixed top OPEN on the two miscounted goals | `signoff/`, `runs/signoff_5_eco_1_2.rst` |
 
 ## RTL freeze
 
@@ -82,7 +94,8 @@ held in CI.
 | `flow/` | one script per layout stage for each level, driven by make |
 | `tools/` | the synthesis script, the tool hooks and the note on which tool runs each step |
 | `tests/` | the scan shift and four-state reset benches of the gate-level netlists, the view check and the failure cases of each check |
-| `signoff/` | the sign-off configuration and limits of each level, and the list of open items (empty) |
+| `signoff/` | the sign-off configuration and limits of each level and of release 1.2's fixed top, and the list of open items |
+| `eco/` | release 1.2's metal fix: the patch of the RTL, bench and model, the metal patch, and release 1.1's view manifest |
 | `doc/` | the specification, the interface note, the integration note and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -110,10 +123,13 @@ the placed netlists with their failure cases, and every bench run in the
 simulator. It takes about nine minutes on four threads.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
+    make eco             # release 1.2's metal fix of the top, its views and timing reports
 
-`make signoff` took 14 minutes 37 seconds on twelve threads from a clean
-checkout (sign-off run 4). Make `build/` a link to a roomy disk before a
-long run.
+`make signoff` took 25 minutes 12 seconds on twelve threads from a clean
+checkout (sign-off run 5), release 1.2's fix and its sign-off included.
+Make `build/` a link to a roomy disk before a long run. `make ci` also runs
+the bench, coverage and mutants and the model's tests on release 1.2's
+patched copy.
 
     make spare-checks                     # each level's spare and revision cells as the spare step placed them
     make check-views check-views-faults   # the top's abstract and timing views against the routed block
@@ -137,6 +153,59 @@ Release 1.0 still builds from its commit: `make signoff` on a clean
 checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the figures of
 sign-off run 3 on this machine, as `runs/signoff_4_clean_checkout.rst`
 records.
+
+## Release 1.2
+
+Release 1.2 is a change of function of the top made in metal only, on
+release 1.1's routed top, which make rebuilds unchanged from the frozen
+`rtl/`, `tb/`, `model/` and scripts. Its release run is recorded in
+`runs/release_1_2.rst`.
+
+What changed since 1.1:
+
+- `ERROR` bit 1, `empty_drain`, is set when the compute engine takes a
+  `DRAIN` with no `COMPUTE` taken since reset or the previous `DRAIN`, and
+  a write of 1 to bit 1 clears it alone. The metal revision is 1, so `ID`
+  reads 0x4D58_0110. The interface note gives the rule and its cycle.
+- The change of RTL, bench and model is `eco/release_1_2_rtl.patch`, which
+  make applies to a copy in `build/eco/src`. The metal patch
+  `eco/release_1_2_metal.tcl` rewires 4 spare flops and 17 spare gates of
+  four north-band clusters and revision bit 0, one connection a line, and
+  the ECO stage (`flow/top/metal_eco.tcl`) routes the changed nets anew on
+  release 1.1's final database. Release 1.1's netlist had no write data
+  bit 1 beyond the port, so two of the four flops carry it to the compute
+  domain.
+- The fixed top has its own sign-off configuration
+  (`signoff/mxu_top_eco.toml`) with the locked limits, a frozen table from
+  release 1.1's final layout and its own goals. The tile is unchanged, and
+  its views and release 1.1's top's are equal byte for byte to release
+  1.1's (`make eco-base-check`). The fixed top's views are in
+  `build/handoff_eco`: its abstract is unchanged, and its GDS, netlist,
+  parasitics, timing views, constraints and spare map are new.
+
+What is signed off: the tile and release 1.1's top, with SIGNOFF PASS in
+sign-off run 5. The fixed top passed every check of the command (29) but
+the two goals that the frozen check miscounts, which stand in
+`signoff/pending` as `tool:` rows, and every project check on it passed
+(spare check with the used cells, scan shift through the longer chains,
+four-state reset, flat timing, SLVT share).
+
+Given away against 1.1 in the fixed top: 2.2 ps of shift setup on the path
+into `addr_hold_q[3]`, 0.6 ps on `dr_valid`, 0.4 ps of setup and 0.2 ps of
+hold on fill inputs that the fix does not touch, and 13 ps of worst slew,
+on the unbuffered 75 um net from `empty_drain_q`'s flop to its read gate.
+The run record gives each with its cause.
+
+Open and weak points, beyond those of 1.1:
+
+- The two goal rows of the frozen check's count (`tool:`).
+- The default mutant draw of the patched top lands no mutant on the new
+  lines; three draws aimed at the command block did, and the bench killed
+  all three, but those ran in scratch configurations.
+- Chains 4 and 6 each gained one inverting flop, so a tester's description
+  of release 1.1's chains no longer holds for them (integration note).
+- The two margins given away in 1.1, top hold at FF on `fill_in[145]` and
+  the tile's leakage at SS, need a new placement and stay as they were.
 
 ## Release 1.1
 
@@ -176,10 +245,8 @@ timing margin grew or stayed.
 
 Open and weak points, beyond those of 1.0:
 
-- No metal fix has been made yet, so the ECO flow that uses a spare (its
-  patch in `eco/`, its own sign-off configuration and the list of used
-  spares for the spare check) is described in the specification but not
-  exercised.
+- No metal fix had been made yet, so the ECO flow that uses a spare was
+  described but not exercised. Release 1.2 exercised it.
 - The cause of the larger scan enable tree with the tile's clusters on
   the group lines was not found; the clusters stand 3 um east of them.
 - Whether the top's south cluster moved the hold buffer of `fill_in[145]`
