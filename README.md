@@ -148,6 +148,7 @@ The repository holds no tags. Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 2a9d7b5 | `runs/release_1_0.rst` | sign-off run 3 (3de5384) |
 | 1.1 | 4499d2f | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
+| 1.2 | d74d215 | `runs/release_1_2.rst` | sign-off run 5 (7f19cb6); fixed top open on two `tool:` goals |
 
 Release 1.0 still builds from its commit: `make signoff` on a clean
 checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the figures of
@@ -156,10 +157,15 @@ records.
 
 ## Release 1.2
 
-Release 1.2 is a change of function of the top made in metal only, on
-release 1.1's routed top, which make rebuilds unchanged from the frozen
-`rtl/`, `tb/`, `model/` and scripts. Its release run is recorded in
-`runs/release_1_2.rst`.
+Release 1.2 is commit d74d215, a change of function of the top made in
+metal only, on release 1.1's routed top, which make rebuilds unchanged from
+the frozen `rtl/`, `tb/`, `model/` and scripts. Its release run,
+`make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, is recorded in `runs/release_1_2.rst`: SIGNOFF
+PASS for the tile and release 1.1's top, the fixed top failing the release
+bars only on the two goals that the frozen check miscounts, every project
+check passing, and the views of all three equal to those of sign-off run 5.
+CI passed on the same commit.
 
 What changed since 1.1:
 
