@@ -14,7 +14,6 @@ include tools/sim.mk
 include flow/tile.mk
 include flow/top/top.mk
 include flow/handoff.mk
-include flow/top/eco.mk
 include tools/checks.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
@@ -31,7 +30,7 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
-CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-model-eco ci-bench-mxu_top_eco tile-ci ci-early-mxu_tile \
+CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-mxu_tile \
     top-ci ci-early-mxu_top checks check-faults spare-checks-placed sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
@@ -49,12 +48,19 @@ ci-model:
 ci-bench-mxu_tile ci-bench-mxu_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
 
-# The same on release 1.2's patched copy
-ci-model-eco: $(ECO_SOURCE)/applied
-	/usr/bin/python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model
-
-ci-bench-mxu_top_eco: $(ECO_SOURCE)/applied
-	signoff run signoff/mxu_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
+# A mutant draw aimed at the command engine, which must put mutants on the
+# empty-drain logic and catch them, and the draw check on a table without them
+CMD_DRAW = $(CI)/ci-mutants-cmd
+ci-mutants-cmd:
+	signoff run signoff/mxu_top_cmd.toml --only mutants --out $(CMD_DRAW)
+	python3 tests/mutants/check_draw.py $(CMD_DRAW)/mutants/mutants.csv rtl/mxu_cmd.sv
+	@grep -v 'computed_q\|empty_drain\|empty_clear\|drain_start\|compute_start' $(CMD_DRAW)/mutants/mutants.csv \
+	    > $(CMD_DRAW)/mutants_without_new.csv
+	@if python3 tests/mutants/check_draw.py $(CMD_DRAW)/mutants_without_new.csv rtl/mxu_cmd.sv; then \
+	  echo "draw check: a draw without the new logic NOT DETECTED"; exit 1; \
+	else \
+	  echo "draw check: a draw without the new logic detected"; \
+	fi
 
 # Constraints and taps of each placed level
 ci-early-mxu_tile: $(TILE)/5_place.def
@@ -66,13 +72,11 @@ ci-early-mxu_top: $(TOP)/5_place.def
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Every level from the sources to GDS, the sign-off command on each, tile
-# first, then release 1.2's metal ECO of the top on the frozen top, then the
-# project's own checks of the final layouts. A failure stops
+# first, then the project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.
 FLAT = build/flat
-FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks \
-    eco-checks
-SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff eco-base-check eco-handoff eco-signoff $(FINAL_CHECKS)
+FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks
+SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS)
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
 signoff:

@@ -320,7 +320,7 @@ as well.
      - ``ID``
      - read
      - reg_clk
-     - unit, metal revision and ``COLUMNS``, laid out below
+     - unit, layout revision and ``COLUMNS``, laid out below
    * - 0x01
      - ``SCRATCH``
      - read, write
@@ -339,8 +339,8 @@ as well.
      - clk
      - bit 0 (``reserved``): a command with a reserved opcode was dropped;
        bit 1 (``empty_drain``): a ``DRAIN`` started with no group issued
-       since reset or since the previous ``DRAIN`` started (metal revision
-       1 and later)
+       since reset or since the previous ``DRAIN`` started (release 1.2
+       and later)
    * - 0x04
      - ``GROUPS``
      - read
@@ -399,8 +399,9 @@ the cycle after it transfers on the command port. The first shift of a
 and that of a ``DRAIN`` that finds the engine idle two cycles after it, or
 later if the drain buffer is full. ``rst_n`` clears ``empty_drain`` and the record of a ``COMPUTE`` taken,
 so a ``DRAIN`` that is the first compute-engine command after a reset sets
-it. At metal revision 0 (release 1.1) bit 1 reads 0 and writes to it are
-ignored.
+it. In releases 1.0 and 1.1 (layout revision 0x00) bit 1 reads 0 and
+writes to it are ignored. Release 1.2 added the bit by a metal fix, and
+release 1.3 has it in the RTL, with the same behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -411,19 +412,27 @@ ignored.
    * - 31:16
      - unit
      - 0x4D58
-   * - 15:8
+   * - 15:12
+     - base-layer revision
+     - ``METAL_REVISION[7:4]`` of ``mxu_release_pkg``, 1 in release 1.3
+   * - 11:8
      - metal revision
-     - ``METAL_REVISION`` of ``mxu_release_pkg``, 0x01 in release 1.2
+     - ``METAL_REVISION[3:0]`` of ``mxu_release_pkg``, 0 in release 1.3
    * - 7:0
      - columns
      - ``COLUMNS`` (0x10)
 
-At revision 0 (releases 1.0 and 1.1), ``ID`` reads 0x4D58_0010, and at
-revision 1 (release 1.2) it reads 0x4D58_0110. Each
-revision bit has its own pair of tie cells, a tie-high and a tie-low side by
-side, and is wired to one of them. The field changes only by a metal change
-that moves a bit to the other cell of its pair, and that change's patch
-raises the release package with it. No write or reset changes it.
+Bits 15:8 tell the layouts apart. A metal-only fix raises the metal
+nibble; a new layout of the base layers raises the base nibble and clears
+the metal one. So ``ID`` reads 0x4D58_0010 in releases 1.0 and 1.1,
+0x4D58_0110 in release 1.2 (a metal fix of release 1.1's layout) and
+0x4D58_1010 in release 1.3 (base-layer revision 1). The package constant
+keeps the name ``METAL_REVISION`` for the whole byte, since the bench
+imports it under that name. Each of the eight bits has its own pair of tie
+cells, a tie-high and a tie-low side by side, and is wired to one of them, so
+that a metal change can move a bit to the other cell of its pair; that
+change's patch raises the release package with it. No write or reset
+changes the field.
 
 Fill bus
 --------

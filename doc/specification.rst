@@ -959,91 +959,42 @@ A spare flop is connected as follows:
 The ECO then times the changed paths in both modes and routes the changed
 nets incrementally, as the ECO stage does.
 
-Metal revision
-~~~~~~~~~~~~~~
+Layout revision
+~~~~~~~~~~~~~~~
 
-Bits 15:8 of ``ID`` hold an 8-bit metal revision. Each bit comes from a
-``mxu_revision_bit`` wrapper with a ``TIEHIx1`` and a ``TIELOx1`` side by
-side, and the RTL's ``METAL_REVISION`` (in ``mxu_release_pkg``) selects
-which one drives the bit. Synthesis keeps both cells of every pair, and the
-top's spare step places the eight pairs in one row beside the register
-port, bit 7 to bit 0 from west to east, fixed and not to be touched. A bit
-flips when its short net is moved from one cell of the pair to the other on
-M1 and M2, and both cells of that pair go on the ECO's list of used cells.
-The ECO's patch in ``eco/`` sets ``METAL_REVISION`` in the patched copy of
-the RTL to the new value, so the ECO's equivalence check, model and
-testbench read the revision of the changed layout, while the release's RTL
-keeps its value and make rebuilds the release's database unchanged.
-Revision 0 reads 0x4D58_0010, as release 1.0 does.
+Bits 15:8 of ``ID`` hold the layout revision: the base-layer revision in
+bits 15:12 and the metal revision in bits 11:8. A metal-only fix raises the
+metal nibble. A new layout of the base layers raises the base nibble and
+clears the metal one. Releases 1.0 and 1.1 read 0x00, release 1.2 (a metal
+fix of release 1.1) 0x01 and release 1.3 (base-layer revision 1) 0x10, so
+``ID`` reads 0x4D58_1010 in release 1.3. The RTL's ``METAL_REVISION`` (in
+``mxu_release_pkg``) carries the whole byte, and the testbench and the
+model take the expected ``ID`` from it.
+
+Each bit comes from a ``mxu_revision_bit`` wrapper with a ``TIEHIx1`` and a
+``TIELOx1`` side by side, and ``METAL_REVISION`` selects which one drives
+the bit. Synthesis keeps both cells of every pair, and the top's spare step
+places the eight pairs in one row beside the register port, bit 7 to bit 0
+from west to east, fixed and not to be touched. A bit flips when its short
+net is moved from one cell of the pair to the other on M1 and M2, and both
+cells of that pair go on the ECO's list of used cells. The ECO's patch in
+``eco/`` sets ``METAL_REVISION`` in the patched copy of the RTL to the new
+value, so the ECO's equivalence check, model and testbench read the
+revision of the changed layout, while the release's RTL keeps its value
+and make rebuilds the release's database unchanged.
 
 Release 1.2 fix
 ~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``ERROR.empty_drain`` and metal revision 1 as a metal fix
-of release 1.1's final top (``eco/``, ``flow/top/metal_eco.tcl``). The
-patched RTL keeps two new registers in the command block, a record of a
-``COMPUTE`` taken since reset or the last ``DRAIN`` (``computed_q``) and
-the bit itself (``empty_drain_q``). Release 1.1's netlist has no write data
-bit 1 beyond the register port, because no register of 1.1 reads it, so
-synthesis removed ``wdata_hold_q[31:1]`` and ``creg_wdata_q[31:1]``. The
-fix therefore needs four flops, the two held copies of bit 1 as well.
-
-The patch taps the frozen logic where it already computes what the new
-logic needs. The compute engine's ``take`` and its inverse come from their
-buffered copies, and the next state of ``u_seq.drain_q`` is the queue's
-``DRAIN`` flag at a take, since that register loads on ``take`` alone. The
-decode of the ``ERROR`` address, the write strobe's ``QN`` and the register
-end's reset as seen on ``clk`` come from the cone of ``reserved_q``, and
-the read strobe and the old bit 1 of the read mux from that of
-``rdata_hold_q[1]``. The accept and hold terms of bit 1's load enables are
-those of bit 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Cells used
-     - Function
-   * - ``spare_02`` (north band, x = 37 um)
-     - flop, 2 x ``NAND2``, ``NAND3``, ``OAI21``, ``INVx2``
-     - ``wdata_hold_q[1]`` on ``reg_clk``, loaded on accept from
-       ``reg_wdata[1]`` by a NAND mux
-   * - ``spare_02``
-     - 2 x ``NOR2``, the ``NAND2`` left
-     - the clear of ``empty_drain``: write strobe, ``ERROR`` address,
-       register end out of reset and write data bit 1
-   * - ``spare_02``
-     - ``AOI21``, ``AO22``
-     - read data bit 1: ``empty_drain`` at the ``ERROR`` address, ORed
-       into the frozen mux at the read strobe
-   * - ``spare_03`` (x = 52 um)
-     - flop, ``AO22``, ``INVx2``
-     - ``creg_wdata_q[1]`` on ``clk``, loaded with bit 0's enable
-   * - ``spare_06`` (x = 97 um)
-     - flop
-     - ``computed_q``
-   * - ``spare_07`` (x = 112 um)
-     - flop, ``AO22``, ``NOR2``, ``NAND3``, ``NAND2``, ``AOI21``,
-       ``INVx2``
-     - next state of ``computed_q`` and ``empty_drain_q`` with their
-       synchronous reset, and ``empty_drain_q``
-   * - ``u_regs.g_revision[0]``
-     - tie-high instead of tie-low
-     - ``ID`` bit 8, metal revision 1
-
-The clusters at x = 97 and 112 um stand next to the compute engine, whose
-``take`` is the late input of the new next-state logic, and the one at
-x = 37 um next to the bridge. Each flop takes its clock from the nearest
-leaf of its clock, its scan enable from its chain neighbour's, and joins
-the chain of its clock next to that neighbour: chain 4 grows to 110 flops,
-chain 5 to 1,947 and chain 6 to 1,945. The crossing of
-``wdata_hold_q[1]`` to ``creg_wdata_q[1]`` is qualified by the bridge's
-request synchronizer, as for bit 0.
-
-After the fix the top keeps 18 of its 22 clusters untouched, 4 of the 8
-in the north band among them, and 18 of its 22 spare flops. The four used
-clusters keep 5, 12, 14 and 8 of their 15 cells. The spare check runs on
-the fix with the used cells listed.
+Release 1.2 (commit d74d215) added ``ERROR.empty_drain`` and metal revision
+1 as a metal fix of release 1.1's final top, with four spare flops and 17
+spare gates of four north-band clusters. Its patch, metal script, ECO stage
+and sign-off configuration are in that commit, which builds release 1.2.
+Release 1.3 carries the same function in the RTL: the command block's
+``computed_q`` records a ``COMPUTE`` taken since reset or the last
+``DRAIN``, and ``empty_drain_q`` is the bit. Both levels are laid out anew
+from that RTL, so release 1.3 uses no spare cell and all of its clusters
+stand as the spare step placed them.
 
 Verification
 ------------
@@ -1100,23 +1051,46 @@ it:
   functional run and are exercised by the scan shift check of the netlists
   instead.
 
-Release 1.2's bench, in the patch of ``eco/``, adds to ``registers`` the
-cases of ``ERROR.empty_drain``: a ``DRAIN`` after reset, after a
-``DRAIN``, after a ``COMPUTE``, queued behind a ``DRAIN`` or a ``COMPUTE``
-that a full drain buffer holds back (the bit follows the take, not the
-transfer), loads and a dropped command between two ``DRAIN`` commands,
-each bit's write-1 clear alone with both set, and a set and a clear in one
-``clk`` cycle. For the last, a ``DRAIN`` is sent 0 to 15 cycles after a
-read and then after a write of 0x2 that start at one ``reg_clk`` phase;
-the reads must turn from 1 to 0 within the sweep and the writes leave the
-complement, so the offset at which they meet keeps the bit set. The
-bench's own expectation of ``ERROR`` knows both bits in every run. The
-default mutant draw of the patched top lands no mutant in the new lines.
-Three draws aimed at the command block alone (``[[mutants.keep]]`` on
-every other module, seeds 0 to 2, in a scratch configuration) put three
-mutants on the new logic (``!computed_q``, the ``ERROR`` address of the
-clear and the ``DRAIN`` flag of the set, each stuck at 1), and the
-``registers`` run killed all three.
+The bench of release 1.2, which release 1.3 keeps unchanged, adds to
+``registers`` the cases of ``ERROR.empty_drain``: a ``DRAIN`` after reset,
+after a ``DRAIN``, after a ``COMPUTE``, queued behind a ``DRAIN`` or a
+``COMPUTE`` that a full drain buffer holds back (the bit follows the take,
+not the transfer), loads and a dropped command between two ``DRAIN``
+commands, each bit's write-1 clear alone with both set, and a set and a
+clear in one ``clk`` cycle. For the last, a ``DRAIN`` is sent 0 to 15 cycles
+after a read and then after a write of 0x2 that start at one ``reg_clk``
+phase; the reads must turn from 1 to 0 within the sweep and the writes
+leave the complement, so the offset at which they meet keeps the bit set.
+The bench's own expectation of ``ERROR`` knows both bits in every run.
+
+The default mutant draw of the top lands no mutant on the new lines.
+``make ci-mutants-cmd`` (in CI) runs a draw aimed at the command block
+(``signoff/mxu_top_cmd.toml``, ``[[mutants.keep]]`` on every other module
+under the top, default seed), and ``tests/mutants/check_draw.py`` requires
+at least one of its mutants on the lines of the new logic, each caught. It
+also fails on the draw's table with those rows taken out. On the RTL of
+release 1.3 the draw caught 26 of 30 mutants over all modules and 20 of 20 in
+control logic, and one landed on the new logic (``!computed_q``
+stuck at 1 in the set of ``empty_drain_q``, caught by ``registers``). Its
+four survivors:
+
+* ``u_cmd.loads_open_now[3]`` and ``u_cmd.ahead_now[3]`` stuck at 0, which
+  count commands of the other engine and never pass 7, as above.
+* ``a_enable[0]`` of the top stuck at 1, which keeps A bank 0 enabled while
+  idle. Such a read drives only the bank's data outputs, which no stage
+  takes unless it issued the read, so it changes power and no port.
+* Bit 5 of ``u_cmd.load_next_last``'s default inverted. The default is
+  taken only when no load command waits, and the load engine reads
+  ``load_next_last`` only when it takes a waiting command.
+
+The same draw with ``--seed 1`` and ``--seed 2`` was run once outside CI.
+Each put one mutant on the new logic (the ``ERROR`` address of the clear
+stuck at 1, and the ``DRAIN`` flag of the set stuck at 1), and
+``registers`` caught both. Their other survivors were not analysed:
+``load_next_valid`` stuck at 1 in ``load_leaves``, ``compute_oldest[0]``
+stuck at 1 in two of the queue's selects, bit 3 of ``load_pos_now`` stuck at
+0, ``rst_n`` stuck at 1 in the reset of ``ready_q`` and ``a_read[1]`` stuck
+at 1.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``

@@ -24,6 +24,19 @@ ADDR_GROUPS = 0x04
 ADDR_COMMANDS = 0x05
 
 ERROR_RESERVED = 0x1
+ERROR_EMPTY_DRAIN = 0x2
+# ID[15:8] is the layout revision: base-layer revision in its high nibble,
+# metal revision in its low one. ERROR.empty_drain came with release 1.2's
+# metal fix (0x01) and is in the RTL of every later base layout (0x10 on).
+EMPTY_DRAIN_REVISION = 0x01
+
+
+def base_revision(revision):
+    return (revision >> 4) & 0xF
+
+
+def metal_fix(revision):
+    return revision & 0xF
 
 
 class UndefinedBank(Exception):
@@ -202,6 +215,7 @@ class Mxu:
         self.drain_out = deque()
         self.c = [[0] * self.columns for _ in range(ROWS)]
         self.error = 0
+        self.computed = False       # a COMPUTE taken since reset or the last DRAIN
         self.groups = 0
         self.commands = 0
         # Bank contents are kept by the macros but not guaranteed.
@@ -313,9 +327,15 @@ class Mxu:
             for offset, beat in enumerate(beats):
                 self.b_bank[(command.base + offset) % GROUPS] = b_rows(beat, self.columns)
         elif command.kind == COMPUTE:
+            self.computed = True
             for offset in range(command.count):
                 self._group((command.base + offset) % GROUPS, (command.b_base + offset) % GROUPS, command.bank)
         elif command.kind == DRAIN:
+            # The compute engine runs COMPUTE and DRAIN in command order, so
+            # this is the order in which it takes them.
+            if not self.computed and self.metal_revision >= EMPTY_DRAIN_REVISION:
+                self.error |= ERROR_EMPTY_DRAIN
+            self.computed = False
             for beat in self._drain_order():
                 self.drain_out.append(beat)
             self.c = [[0] * self.columns for _ in range(ROWS)]

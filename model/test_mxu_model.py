@@ -321,6 +321,118 @@ def test_register_map():
         assert model.read_register(address) == 0
 
 
+# EMPTY DRAIN
+
+def drained(model):
+    model.command(mxu.encode(DRAIN))
+    for _ in range(2 * COLUMNS):
+        model.take_drain_beat()
+
+
+def error(model):
+    return model.read_register(mxu.ADDR_ERROR)
+
+
+def computed_model(seed=61):
+    rng = random.Random(seed)
+    model = mxu.Mxu(metal_revision=1)
+    run_block(model, sparse_a(rng, 2), dense_b(rng, 2), 2)
+    return model
+
+
+def test_drain_after_reset_sets_empty_drain():
+    model = mxu.Mxu(metal_revision=1)
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_drain_after_drain_sets_empty_drain():
+    model = computed_model()
+    drained(model)
+    assert error(model) == 0
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_drain_behind_queued_compute_does_not_set():
+    model = computed_model()
+    drained(model)
+    model.command(mxu.encode(LOAD_A, bank=1, count=2))
+    model.command(mxu.encode(COMPUTE, bank=1, count=2))
+    model.command(mxu.encode(DRAIN))
+    assert model.drain_offered() == 0
+    assert error(model) == 0
+    model.load(0)
+    model.load(0)
+    assert model.drain_offered() == 2 * COLUMNS
+    assert error(model) == 0
+
+
+def test_drain_behind_queued_drain_sets_when_taken():
+    model = computed_model()
+    model.command(mxu.encode(LOAD_A, bank=0, count=1))
+    model.command(mxu.encode(COMPUTE, bank=0, count=1))
+    model.command(mxu.encode(DRAIN))
+    model.command(mxu.encode(DRAIN))
+    assert error(model) == 0
+    model.load(0)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_loads_and_dropped_commands_are_no_compute():
+    model = computed_model()
+    drained(model)
+    model.command(mxu.encode(LOAD_B, count=1))
+    model.load(0)
+    model.command(0xF << 60)
+    assert error(model) == mxu.ERROR_RESERVED
+    drained(model)
+    assert error(model) == mxu.ERROR_RESERVED | mxu.ERROR_EMPTY_DRAIN
+
+
+@pytest.mark.parametrize("value, left", [
+    (0x0, 0x3), (0xFFFF_FFFC, 0x3), (0x1, 0x2), (0x2, 0x1), (0x3, 0x0), (MASK32, 0x0),
+])
+def test_error_bits_clear_alone(value, left):
+    model = mxu.Mxu(metal_revision=1)
+    model.command(0)
+    drained(model)
+    assert error(model) == 0x3
+    for address in (mxu.ADDR_SCRATCH, mxu.ADDR_STATUS, mxu.ADDR_GROUPS, mxu.ADDR_COMMANDS):
+        model.write_register(address, MASK32)
+    assert error(model) == 0x3
+    model.write_register(mxu.ADDR_ERROR, value)
+    assert error(model) == left
+
+
+def test_compute_reset_clears_empty_drain_and_compute_record():
+    model = computed_model()
+    drained(model)
+    drained(model)
+    model.command(mxu.encode(COMPUTE, count=1))
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+    model.reset_compute()
+    assert error(model) == 0
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_register_reset_keeps_empty_drain():
+    model = mxu.Mxu(metal_revision=1)
+    drained(model)
+    model.reset_register()
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_no_empty_drain_at_revision_0():
+    model = mxu.Mxu(metal_revision=0)
+    drained(model)
+    drained(model)
+    assert error(model) == 0
+    model.write_register(mxu.ADDR_ERROR, 0x2)
+    assert error(model) == 0
+
+
 # RELEASE PACKAGE
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mxu_release_pkg.sv"
@@ -338,6 +450,33 @@ def test_revision_from_rtl_package():
     assert mxu.RELEASE_PACKAGE == PACKAGE
     assert mxu.METAL_REVISION == mxu.read_metal_revision(PACKAGE)
     assert mxu.Mxu(metal_revision=0).read_register(mxu.ADDR_ID) == 0x4D58_0010
+
+
+def test_release_revision_and_id():
+    # Release 1.3: base-layer revision 1, metal revision 0
+    assert mxu.METAL_REVISION == 0x10
+    assert mxu.base_revision(mxu.METAL_REVISION) == 1
+    assert mxu.metal_fix(mxu.METAL_REVISION) == 0
+    model = mxu.Mxu()
+    assert model.read_register(mxu.ADDR_ID) == 0x4D58_1010
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+@pytest.mark.parametrize("revision, release_id, base, metal", [
+    (0x00, 0x4D58_0010, 0, 0), (0x01, 0x4D58_0110, 0, 1), (0x10, 0x4D58_1010, 1, 0), (0x11, 0x4D58_1110, 1, 1),
+])
+def test_revision_nibbles(revision, release_id, base, metal):
+    assert mxu.base_revision(revision) == base
+    assert mxu.metal_fix(revision) == metal
+    assert mxu.Mxu(metal_revision=revision).read_register(mxu.ADDR_ID) == release_id
+
+
+@pytest.mark.parametrize("revision", [0x01, 0x10, 0x11])
+def test_empty_drain_from_release_1_2_on(revision):
+    model = mxu.Mxu(metal_revision=revision)
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
 
 
 @pytest.mark.parametrize("literal, value", [

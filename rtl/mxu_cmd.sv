@@ -284,17 +284,32 @@ module mxu_cmd (
 
   // ERROR AND COMMANDS
   logic        reserved_q;
+  logic        empty_drain_q;
+  logic        computed_q;      // a COMPUTE was taken since reset or the last DRAIN
   logic [31:0] commands_q;
   logic        error_clear;
+  logic        empty_clear;
+  logic        compute_start;
+  logic        drain_start;
 
-  assign error_clear = creg_write && (creg_addr == ADDR_ERROR) && creg_wdata[0];
+  assign error_clear   = creg_write && (creg_addr == ADDR_ERROR) && creg_wdata[0];
+  assign empty_clear   = creg_write && (creg_addr == ADDR_ERROR) && creg_wdata[1];
+  assign compute_start = compute_leaves && !compute_next_drain;
+  assign drain_start   = compute_leaves && compute_next_drain;
 
+  // The engine takes a command only after the one before it has decided
+  // its last slot, and every COMPUTE issues at least one group, so a DRAIN
+  // that finds computed_q clear drains accumulators that no group updated.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved_q <= 1'b0;
-      commands_q <= '0;
+      reserved_q    <= 1'b0;
+      empty_drain_q <= 1'b0;
+      computed_q    <= 1'b0;
+      commands_q    <= '0;
     end else begin
-      reserved_q <= dropped || (reserved_q && !error_clear);
+      reserved_q    <= dropped || (reserved_q && !error_clear);
+      empty_drain_q <= (drain_start && !computed_q) || (empty_drain_q && !empty_clear);
+      computed_q    <= compute_start || (computed_q && !drain_start);
       if (accept) begin
         commands_q <= commands_q + 1'b1;
       end
@@ -309,7 +324,7 @@ module mxu_cmd (
   always_comb begin
     case (creg_addr)
       ADDR_STATUS:   creg_rdata = status;
-      ADDR_ERROR:    creg_rdata = {31'd0, reserved_q};
+      ADDR_ERROR:    creg_rdata = {30'd0, empty_drain_q, reserved_q};
       ADDR_GROUPS:   creg_rdata = groups;
       ADDR_COMMANDS: creg_rdata = commands_q;
       default:       creg_rdata = '0;

@@ -1,9 +1,13 @@
 // Release constants shared by the RTL, the testbench and the model.
 package mxu_release_pkg;
 
-  // Metal revision read in ID[15:8]. A metal-only fix rewires the tie cells
-  // of u_regs.g_revision and must raise this value with them, so that the
-  // RTL and the layout read the same ID.
-  localparam logic [7:0] METAL_REVISION = 8'h00;
+  // Layout revision read in ID[15:8]: bits 7:4 are the base-layer revision
+  // and bits 3:0 the metal revision. A metal-only fix rewires the tie cells
+  // of u_regs.g_revision and raises the metal nibble with them; a new base
+  // layout raises the base nibble and clears the metal one, so that the RTL
+  // and the layout read the same ID. Release 1.0 and 1.1 read 8'h00,
+  // release 1.2 (metal fix) 8'h01, release 1.3 (base layout 1) 8'h10. The
+  // name is the one the testbench imports.
+  localparam logic [7:0] METAL_REVISION = 8'h10;
 
 endpackage

@@ -18,6 +18,7 @@ module mxu_tb;
   localparam int FILL_DEPTH = 5;
   localparam int SETTLE_CYCLES = 16;
   localparam int ERROR_MARGIN_CYCLES = 16;
+  localparam int RACE_OFFSETS = 16;          // DRAIN offsets swept against one ERROR access
 
   localparam bit [3:0] OP_LOAD_A = 4'd1;
   localparam bit [3:0] OP_LOAD_B = 4'd2;
@@ -117,6 +118,11 @@ module mxu_tb;
   realtime    last_reserved;                 // negative when no reserved command since rst_n
   realtime    last_clear_start;
   realtime    last_clear_ack;
+  int         empty_drain_id;                // latest DRAIN with no COMPUTE before it, -1 when none since rst_n
+  realtime    empty_drain_taken;
+  realtime    empty_drain_seen;              // first beat of that DRAIN, negative until it leaves
+  realtime    last_empty_clear_start;
+  realtime    last_empty_clear_ack;
   int         data_mode;                     // 0: random, 1: extreme values, 2: -128 and -127 only
 
   // Generator's view of the banks, kept apart from the model because it runs ahead of the port
@@ -396,6 +402,11 @@ module mxu_tb;
     drain_beat_t beat;
     int column;
     drain_groups[id] = model_groups;
+    if (!pending_compute) begin
+      empty_drain_id = id;
+      empty_drain_taken = $realtime;
+      empty_drain_seen = -1.0;
+    end
     pending_compute = 1'b0;
     for (int j = 0; j < COLUMNS; j++) begin
       column = COLUMNS - 1 - j;
@@ -491,6 +502,11 @@ module mxu_tb;
     last_reserved = -1.0;
     last_clear_start = $realtime;
     last_clear_ack = $realtime;
+    empty_drain_id = -1;
+    empty_drain_taken = -1.0;
+    empty_drain_seen = -1.0;
+    last_empty_clear_start = $realtime;
+    last_empty_clear_ack = $realtime;
     hold_due = 1'b0;
     note("compute domain in reset");
   endfunction
@@ -619,6 +635,7 @@ module mxu_tb;
     if (beat.index == 0 && !first_beat_cycle.exists(beat.drain)) begin
       first_beat_cycle[beat.drain] = cycle;
       groups_lower = drain_groups[beat.drain];
+      if (beat.drain == empty_drain_id) empty_drain_seen = $realtime;
     end
     column = COLUMNS - 1 - beat.index / 2;
     if (dr_data !== beat.data)
@@ -693,16 +710,26 @@ module mxu_tb;
   endfunction
 
   // A dropped command may take a few cycles to set ERROR, so only settled cases are judged.
+  // An empty DRAIN sets its bit when the engine takes it, which the ports bound by the DRAIN's
+  // transfer and its first beat.
   function automatic void check_error(bit [31:0] value);
     realtime margin = ERROR_MARGIN_CYCLES * period_ns;
     bit must_clear;
     bit must_set;
-    if (value[31:1] != 0) fail($sformatf("ERROR read %h, with unused bits set", value));
+    if (value[31:2] != 0) fail($sformatf("ERROR read %h, with unused bits set", value));
     if (compute_resets != snap_compute_resets || compute_reset) return;
     must_clear = last_reserved < 0.0 || last_reserved + margin < last_clear_start;
     must_set = last_reserved >= 0.0 && last_reserved > last_clear_ack && last_reserved + margin < access_start;
     if (must_clear && value[0]) fail("ERROR.reserved is set with no reserved command since it was cleared");
     if (must_set && !value[0]) fail("ERROR.reserved is clear after a reserved command was dropped");
+
+    must_clear = empty_drain_id < 0 || (empty_drain_seen >= 0.0 && empty_drain_seen < last_empty_clear_start);
+    must_set = empty_drain_id >= 0 && empty_drain_taken > last_empty_clear_ack && empty_drain_seen >= 0.0 &&
+               empty_drain_seen < access_start;
+    if (must_clear && value[1])
+      fail("ERROR.empty_drain is set with no DRAIN behind a DRAIN or rst_n since it was cleared");
+    if (must_set && !value[1])
+      fail($sformatf("ERROR.empty_drain is clear after DRAIN #%0d found no COMPUTE before it", empty_drain_id));
   endfunction
 
   function automatic void complete_access();
@@ -727,6 +754,10 @@ module mxu_tb;
           if (access.wdata[0]) begin
             if (access_start > last_clear_start) last_clear_start = access_start;
             last_clear_ack = $realtime;
+          end
+          if (access.wdata[1]) begin
+            if (access_start > last_empty_clear_start) last_empty_clear_start = access_start;
+            last_empty_clear_ack = $realtime;
           end
         end
         default: ;
@@ -1074,12 +1105,15 @@ module mxu_tb;
     wait_idle();
   endtask
 
-  // Accumulators left non-zero, ERROR set and the clock gates closed, for a reset to act on
+  // Accumulators left non-zero, both ERROR bits set, a COMPUTE taken since the last DRAIN and the
+  // clock gates closed, for a reset to act on. The second DRAIN sets empty_drain whatever came before.
   task automatic prepare_state();
     int bank = int'($urandom % 2);
     int a_base = random_group();
     int b_base = random_group();
     int count = 1 + int'($urandom % 3);
+    void'(send(drain_command()));
+    void'(send(drain_command()));
     void'(send(load_a_command(bank, a_base, count)));
     void'(send(load_b_command(b_base, count)));
     void'(send(compute_command(bank, a_base, b_base, count)));
@@ -1253,20 +1287,25 @@ module mxu_tb;
     check_registers();
   endtask
 
-  // ERROR must stay set across a reset that no access to it overlaps. One or two earlier writes of 1
+  // ERROR must stay set across a reset that no access to it overlaps. One or two earlier writes of 3
   // leave the bridge's toggles and write data in either state, which a stray replay would reuse.
+  // After rst_n a DRAIN that is the first compute-engine command sets empty_drain again.
   task automatic stray_write_check(int kind, int writes);
     int first_id;
-    for (int i = 0; i < writes; i++) reg_write(ADDR_ERROR, 32'd1);
+    for (int i = 0; i < writes; i++) reg_write(ADDR_ERROR, 32'd3);
     void'(send(reserved_command(random_reserved_opcode())));
+    void'(send(drain_command()));
+    void'(send(drain_command()));
     wait_idle();
     pulse_reset(kind, 0, 0, reserved_command(random_reserved_opcode()), first_id);
     wait_out_of_reset();
+    if (kind != RESET_REGISTER) void'(send(drain_command()));
+    wait_idle();
     cycles(30 * 4);
     check_first_command(first_id);
-    expect_reg(ADDR_ERROR, 32'd1);
+    expect_reg(ADDR_ERROR, 32'd3);
     expect_reg(ADDR_COMMANDS, model_commands);
-    reg_write(ADDR_ERROR, 32'd1);
+    reg_write(ADDR_ERROR, 32'd3);
   endtask
 
   // RUNS
@@ -1300,6 +1339,7 @@ module mxu_tb;
       if (fill_match[d]) latency = d;
     $display("FIGURE mults_per_cycle %0.2f", rate);
     $display("FIGURE columns %0d", id_value[7:0]);
+    $display("FIGURE id_register %0d", id_value);
     $display("FIGURE fill_latency_cycles %0d", latency);
   endtask
 
@@ -1558,7 +1598,7 @@ module mxu_tb;
     wait_idle();
     expect_reg(ADDR_COMMANDS, model_commands);
     expect_reg(ADDR_GROUPS, model_groups);
-    reg_write(ADDR_ERROR, 32'd1);
+    reg_write(ADDR_ERROR, 32'd3);
 
     // The queue holds four commands behind a load that gets no beats
     ld_hold = 1'b1;
@@ -1722,6 +1762,185 @@ module mxu_tb;
     reg_idle();
     wait_idle();
     reg_gap_pct = 0;
+
+    empty_drain_checks();
+  endtask
+
+  // EMPTY DRAIN
+  // The access starts at a fixed reg_clk phase, so the bridge acts on it in the same clk cycle each
+  // time, and the DRAIN follows it by `offset` cycles. The engine is idle and took a DRAIN last, so it
+  // takes the new DRAIN in the cycle after the transfer and sets empty_drain at the edge ending it.
+  task automatic drain_behind_access(bit we, int offset, output bit [31:0] value);
+    int id;
+    @(posedge reg_clk);
+    @(negedge clk);
+    id = reg_start(we, ADDR_ERROR, 32'd2);
+    cycles(offset);
+    void'(send(drain_command()));
+    reg_wait(id, value);
+    wait_idle();
+    if (we) reg_read(ADDR_ERROR, value);
+    reg_write(ADDR_ERROR, 32'd2);
+    expect_reg(ADDR_ERROR, 32'd0);
+  endtask
+
+  // A read and a write of ERROR are carried out in the same clk cycle after the bridge takes them.
+  // The reads place that cycle between two DRAIN offsets: the first offset whose read misses the set
+  // is the DRAIN that sets the bit at the very edge at which the write clears it.
+  task automatic empty_drain_race();
+    bit [31:0] value;
+    bit read_saw [RACE_OFFSETS];
+    bit kept [RACE_OFFSETS];
+    string read_text = "";
+    string kept_text = "";
+    int coincide = -1;
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      drain_behind_access(1'b0, offset, value);
+      read_saw[offset] = value[1];
+      drain_behind_access(1'b1, offset, value);
+      kept[offset] = value[1];
+      read_text = {read_text, read_saw[offset] ? "1" : "0"};
+      kept_text = {kept_text, kept[offset] ? "1" : "0"};
+      if (coincide < 0 && !read_saw[offset]) coincide = offset;
+    end
+    $display("empty_drain race, DRAIN offsets 0 to %0d: read saw %s, left after a write of 0x2 %s",
+             RACE_OFFSETS - 1, read_text, kept_text);
+    if (coincide <= 0) fail($sformatf("the DRAIN offsets do not straddle the cycle of a read of ERROR: %s", read_text));
+    for (int offset = coincide; offset < RACE_OFFSETS; offset++)
+      if (read_saw[offset]) fail($sformatf("a read of ERROR saw a DRAIN sent later than one it missed: %s", read_text));
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      if (offset == coincide && !kept[offset])
+        fail($sformatf("ERROR.empty_drain set and cleared in one cycle (DRAIN offset %0d) reads 0, the set must win",
+                       offset));
+      if (offset != coincide && kept[offset] == read_saw[offset])
+        fail($sformatf("ERROR.empty_drain after a write of 0x2 at DRAIN offset %0d is %b, the read there saw %b",
+                       offset, kept[offset], read_saw[offset]));
+    end
+    $display("empty_drain race: set and clear at one edge with the DRAIN at offset %0d, bit kept", coincide);
+  endtask
+
+  task automatic empty_drain_checks();
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] status;
+    int first_id;
+    reg_write(ADDR_ERROR, 32'd3);
+    expect_reg(ADDR_ERROR, 32'd0);
+
+    // Behind a COMPUTE and behind a DRAIN, each sent to an idle engine
+    void'(send(compute_command(0, random_group(), random_group(), 8)));
+    wait_idle();
+    void'(send(drain_command()));
+    wait_idle();
+    reg_read(ADDR_ERROR, first);
+    void'(send(drain_command()));
+    wait_idle();
+    reg_read(ADDR_ERROR, second);
+    $display("empty_drain: DRAIN after a COMPUTE reads ERROR %h, DRAIN after that DRAIN %h", first, second);
+    if (first != 32'd0) fail($sformatf("ERROR read %h after a DRAIN behind a COMPUTE, expected 0", first));
+    if (second != 32'd2) fail($sformatf("ERROR read %h after a DRAIN behind a DRAIN, expected 2", second));
+    reg_write(ADDR_ERROR, 32'd2);
+    expect_reg(ADDR_ERROR, 32'd0);
+
+    // A DRAIN held in the queue behind a DRAIN that a full drain buffer stops sets nothing until taken
+    dr_hold = 1'b1;
+    void'(send(compute_command(1, random_group(), random_group(), 4)));
+    void'(send(drain_command()));
+    cycles(60);
+    void'(send(drain_command()));
+    cycles(8);
+    reg_read(ADDR_ERROR, first);
+    reg_read(ADDR_STATUS, status);
+    dr_hold = 1'b0;
+    wait_idle();
+    reg_read(ADDR_ERROR, second);
+    $display("empty_drain: DRAIN queued behind a held DRAIN reads ERROR %h with STATUS %h, %h once taken",
+             first, status, second);
+    if (status[6:4] != 3'd1 || !status[2] || !status[3])
+      fail($sformatf("STATUS read %h with a DRAIN queued behind a DRAIN held by the drain buffer", status));
+    if (first != 32'd0) fail($sformatf("ERROR read %h with the DRAIN still in the queue, expected 0", first));
+    if (second != 32'd2) fail($sformatf("ERROR read %h once the engine took the DRAIN, expected 2", second));
+    reg_write(ADDR_ERROR, 32'd2);
+    expect_reg(ADDR_ERROR, 32'd0);
+
+    // A COMPUTE and a DRAIN sent back to back, both held in the queue behind a held DRAIN
+    dr_hold = 1'b1;
+    void'(send(compute_command(0, random_group(), random_group(), 4)));
+    void'(send(drain_command()));
+    cycles(60);
+    void'(send(compute_command(1, random_group(), random_group(), 4)));
+    void'(send(drain_command()));
+    cycles(8);
+    reg_read(ADDR_ERROR, first);
+    reg_read(ADDR_STATUS, status);
+    dr_hold = 1'b0;
+    wait_idle();
+    reg_read(ADDR_ERROR, second);
+    $display("empty_drain: COMPUTE and DRAIN queued behind a held DRAIN read ERROR %h with STATUS %h, %h once done",
+             first, status, second);
+    if (status[6:4] != 3'd2 || !status[2] || !status[3])
+      fail($sformatf("STATUS read %h with a COMPUTE and a DRAIN queued behind a DRAIN held by the drain buffer", status));
+    if (first != 32'd0 || second != 32'd0)
+      fail($sformatf("ERROR read %h and %h for a DRAIN behind a queued COMPUTE, expected 0", first, second));
+
+    // Set and clear in one cycle
+    empty_drain_race();
+
+    // Loads and dropped commands count as no COMPUTE, and each bit clears alone
+    void'(send(load_b_command(random_group(), 2)));
+    void'(send(reserved_command(random_reserved_opcode())));
+    void'(send(drain_command()));
+    wait_idle();
+    expect_reg(ADDR_ERROR, 32'd3);
+    reg_write(ADDR_ERROR, 32'd0);
+    expect_reg(ADDR_ERROR, 32'd3);
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFC);
+    for (int addr = ADDR_STATUS; addr <= ADDR_COMMANDS; addr++)
+      if (addr != ADDR_ERROR) reg_write(6'(addr), 32'hFFFF_FFFF);
+    expect_reg(ADDR_ERROR, 32'd3);
+    reg_write(ADDR_ERROR, 32'd1);
+    reg_read(ADDR_ERROR, first);
+    void'(send(reserved_command(random_reserved_opcode())));
+    wait_idle();
+    expect_reg(ADDR_ERROR, 32'd3);
+    reg_write(ADDR_ERROR, 32'd2);
+    reg_read(ADDR_ERROR, second);
+    void'(send(drain_command()));
+    wait_idle();
+    expect_reg(ADDR_ERROR, 32'd3);
+    reg_write(ADDR_ERROR, 32'd3);
+    reg_read(ADDR_ERROR, status);
+    $display("empty_drain: with both bits set, writes of 0x0 and 0xFFFFFFFC leave 3, 0x1 leaves %h, 0x2 %h, 0x3 %h",
+             first, second, status);
+    if (first != 32'd2 || second != 32'd1 || status != 32'd0)
+      fail($sformatf("ERROR read %h, %h and %h after writes of 0x1, 0x2 and 0x3 with both bits set, expected 2, 1 and 0",
+                     first, second, status));
+
+    // rst_n clears both bits and the record of a COMPUTE taken
+    prepare_state();
+    expect_reg(ADDR_ERROR, 32'd3);
+    pulse_reset(RESET_COMPUTE, 0, 0, load_b_command(random_group(), 1), first_id);
+    wait_out_of_reset();
+    wait_idle();
+    check_first_command(first_id);
+    reg_read(ADDR_ERROR, first);
+    void'(send(drain_command()));
+    wait_idle();
+    reg_read(ADDR_ERROR, second);
+    $display("empty_drain: after rst_n behind a COMPUTE, ERROR reads %h, %h after a DRAIN", first, second);
+    if (first != 32'd0) fail($sformatf("ERROR read %h after rst_n, expected 0", first));
+    if (second != 32'd2) fail($sformatf("ERROR read %h after the first DRAIN since rst_n, expected 2", second));
+
+    // A DRAIN offered in the first cycle after rst_n
+    prepare_state();
+    pulse_reset(RESET_COMPUTE, 0, 0, drain_command(), first_id);
+    wait_out_of_reset();
+    wait_idle();
+    check_first_command(first_id);
+    reg_read(ADDR_ERROR, first);
+    $display("empty_drain: DRAIN in the first cycle after rst_n, ERROR reads %h", first);
+    $display("FIGURE error_after_empty_drain %0d", first);
+    if (first != 32'd2) fail($sformatf("ERROR read %h after a DRAIN in the first cycle after rst_n, expected 2", first));
   endtask
 
   task automatic run_reset_compute();
@@ -1788,7 +2007,7 @@ module mxu_tb;
     wait_out_of_reset();
     reg_idle();
     expect_reg(ADDR_SCRATCH, 32'd0);
-    expect_reg(ADDR_ERROR, 32'd1);
+    expect_reg(ADDR_ERROR, 32'd3);
     expect_reg(ADDR_GROUPS, model_groups);
     void'(send(drain_command()));
     wait_idle();
@@ -1936,6 +2155,11 @@ module mxu_tb;
     last_reserved = -1.0;
     last_clear_start = 0.0;
     last_clear_ack = 0.0;
+    empty_drain_id = -1;
+    empty_drain_taken = -1.0;
+    empty_drain_seen = -1.0;
+    last_empty_clear_start = 0.0;
+    last_empty_clear_ack = 0.0;
     data_mode = 0;
     for (int m = 0; m < ROWS; m++)
       for (int n = 0; n < COLUMNS; n++)

@@ -170,7 +170,7 @@ module top_reset_tb;
     reg_addr = '0;
   endtask
 
-  // From metal revision 1 on, a DRAIN with no COMPUTE since reset sets
+  // From release 1.2 on, a DRAIN with no COMPUTE since reset sets
   // ERROR.empty_drain.
   task automatic read_registers(int commands);
     expect_register(6'h00, "ID", ID_VALUE);

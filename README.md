@@ -26,6 +26,11 @@ the database (0 cells added, removed, resized and moved) stands in. So the
 fixed top is SIGNOFF OPEN, not signed off by the command. The release
 sections below give releases 1.0 to 1.2.
 
+Main now carries release 1.2's fix in the RTL, with `ID` 0x4D58_1010
+(base-layer revision 1), on the way to release 1.3, whose two levels are
+laid out anew from it. Until its sign-off run is recorded, the figures
+below are those of releases 1.1 and 1.2.
+
 ## Targets
 
 Figures come from sign-off run 5 at commit 7f19cb6, whose tile and frozen
@@ -94,8 +99,7 @@ held in CI.
 | `flow/` | one script per layout stage for each level, driven by make |
 | `tools/` | the synthesis script, the tool hooks and the note on which tool runs each step |
 | `tests/` | the scan shift and four-state reset benches of the gate-level netlists, the view check and the failure cases of each check |
-| `signoff/` | the sign-off configuration and limits of each level and of release 1.2's fixed top, and the list of open items |
-| `eco/` | release 1.2's metal fix: the patch of the RTL, bench and model, the metal patch, and release 1.1's view manifest |
+| `signoff/` | the sign-off configuration and limits of each level, the mutant draw aimed at the command block, and the list of open items |
 | `doc/` | the specification, the interface note, the integration note and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -123,13 +127,12 @@ the placed netlists with their failure cases, and every bench run in the
 simulator. It takes about nine minutes on four threads.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
-    make eco             # release 1.2's metal fix of the top, its views and timing reports
 
 `make signoff` took 25 minutes 12 seconds on twelve threads from a clean
 checkout (sign-off run 5), release 1.2's fix and its sign-off included.
 Make `build/` a link to a roomy disk before a long run. `make ci` also runs
-the bench, coverage and mutants and the model's tests on release 1.2's
-patched copy.
+a mutant draw aimed at the command block (`make ci-mutants-cmd`), which
+must land on the logic of `ERROR.empty_drain` and catch every mutant there.
 
     make spare-checks                     # each level's spare and revision cells as the spare step placed them
     make check-views check-views-faults   # the top's abstract and timing views against the routed block
@@ -150,10 +153,14 @@ The repository holds no tags. Each release is named by its commit.
 | 1.1 | 4499d2f | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
 | 1.2 | d74d215 | `runs/release_1_2.rst` | sign-off run 5 (7f19cb6); fixed top open on two `tool:` goals |
 
-Release 1.0 still builds from its commit: `make signoff` on a clean
-checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the figures of
-sign-off run 3 on this machine, as `runs/signoff_4_clean_checkout.rst`
-records.
+Each release builds from its own commit: `make signoff` on a clean
+checkout of it rebuilds its layouts, its views and, for release 1.2, the
+metal fix with its own sign-off configuration (`make eco` builds the fix
+alone there). Release 1.0 did so on this machine (`make signoff` on a
+clean checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the
+figures of sign-off run 3, as `runs/signoff_4_clean_checkout.rst`
+records). Main holds none of release 1.2's ECO build, since its patch
+applies to release 1.1's RTL, which main no longer holds.
 
 ## Release 1.2
 
