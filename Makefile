@@ -31,7 +31,7 @@ FORCE:
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
 CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-mxu_tile \
-    top-ci ci-early-mxu_top checks check-faults spare-checks-placed sim sim-start
+    top-ci ci-early-mxu_top checks check-faults spare-checks-placed leakage-check-fault sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
@@ -75,7 +75,8 @@ ci-early-mxu_top: $(TOP)/5_place.def
 # first, then the project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.
 FLAT = build/flat
-FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top flat-timing final-netlist-checks spare-checks
+FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
+    spare-checks
 SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS)
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
@@ -95,6 +96,22 @@ vt-check-tile: $(TILE)/8_final.def
 
 vt-check-top: $(TOP)/8_final.def
 	python3 flow/check_vt.py $< 28
+
+# LEAKAGE
+# The tile's leakage at SS, held to release 1.0's figure. The failure case
+# runs the check on a report above the bound.
+TILE_LEAKAGE_MAX_MW = 0.102
+
+.PHONY: leakage-check leakage-check-fault
+leakage-check: $(TILE)/reports/leakage_SS.rpt
+	python3 flow/check_leakage.py $< $(TILE_LEAKAGE_MAX_MW)
+
+leakage-check-fault:
+	@if python3 flow/check_leakage.py tests/cases/leakage_over_SS.rpt $(TILE_LEAKAGE_MAX_MW); then \
+	  echo "leakage check: a report over the bound NOT DETECTED"; exit 1; \
+	else \
+	  echo "leakage check: a report over the bound detected"; \
+	fi
 
 # Both modes at the slow and fast corners, on the flow's final parasitics
 FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_$(corner).rpt))

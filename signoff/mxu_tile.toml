@@ -49,3 +49,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# RELEASE 1.3 TARGETS
+# Hold at FF no worse than release 1.2's, and setup no worse than release
+# 1.0's, the floor to which leakage recovery may take it from 1.2's +24.7 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0208
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0113

@@ -93,6 +93,33 @@ ports = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_out[4]", "scan_out[5]",
 stage = "layout"
 reason = "the top's own flops are swapped for scan flops after the floorplan and stitched between the ports of chains 4 to 6 after global placement; chains 0 to 3 run through the tiles as the RTL connects them"
 
+# RELEASE 1.3 TARGETS
+# Setup no worse than release 1.2's worst mode (shift), and hold at FF and
+# power at the workload back at release 1.0's figures.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0656
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0126
+
+[[goal]]
+figure = "power_mw"
+max = 109.69
+
+# Base-layer revision 1, metal revision 0
+[[goal]]
+figure = "bench_id_register"
+min = 0x4D581010
+max = 0x4D581010
+
+# ERROR reads empty_drain alone after a DRAIN that follows reset
+[[goal]]
+figure = "bench_error_after_empty_drain"
+min = 2
+max = 2
+
 # SUPPLY BUMPS
 # Each rail has a bump every 50 um in both directions, on grids centred on
 # the die and offset from each other by 25 um. A bump is modelled as the
