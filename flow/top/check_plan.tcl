@@ -21,6 +21,7 @@ set top_layer M7
 set supply_layers {M8 M9}
 set target_chain_clocks {{} {} {} {} reg_clk clk clk}
 set max_chain_length 3360          ;# the shortest chain through the stack, 8 x 420
+set max_stage1_distance 5.4        ;# flop rows from the die edge, 4.05, and one flop width
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -245,6 +246,38 @@ if {[info exists ::env(START_DEF)]} {
     }
     result "fill pins aligned" [expr {![llength $fill_faults]}] \
         [expr {[llength $fill_faults] ? [lrange $fill_faults 0 4] : "$fill_bits bits on $fill_layer in order"}]
+
+    # FILL STAGE 1
+    # Every stage 1 flop stands at its fill_in pin: its D pin within the
+    # distance above of the pin, along x and y.
+    set stage1 {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_fill_south\.fill_q\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+            dict set stage1 $bit $inst
+        }
+    }
+    set far {}
+    set worst 0.0
+    set worst_bit ""
+    for {set bit 0} {$bit < $fill_bits} {incr bit} {
+        if {![dict exists $stage1 $bit]} {
+            lappend far "bit $bit has no stage 1 flop"
+            continue
+        }
+        set pin [[lindex [[$block findBTerm fill_in\[$bit\]] getBPins] 0] getBBox]
+        lassign [[[dict get $stage1 $bit] findITerm D] getAvgXY] found x y
+        set distance [microns [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_bit $bit
+        }
+        if {$distance > $max_stage1_distance} {
+            lappend far [format "bit %d at %.2f um" $bit $distance]
+        }
+    }
+    result "fill stage 1 at its pins" [expr {![llength $far]}] \
+        [format "%d of %d over %.1f um, worst %.2f um (bit %s) %s" [llength $far] $fill_bits \
+            $max_stage1_distance $worst $worst_bit [lrange $far 0 4]]
 
     # LAYERS
     # No signal pin above the top routing layer, and supply straps on the layers

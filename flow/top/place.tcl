@@ -28,6 +28,7 @@ proc driver_of {net} {
 }
 
 set fill_loads [dict create]
+set fill_flops [dict create]
 set fill_cells {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_fill_north\.fill_q\\\[(\d+)\\\]} [$inst getName] -> bit]} continue
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
     $driver swapMaster [$db findMaster $fill_driver]
     [$block findGroup south] addInst $driver
     dict set fill_loads $bit $load
+    dict set fill_flops $bit $source
     lappend fill_cells [$driver getName]
 }
 if {[dict size $fill_loads] != $fill_bits} {
@@ -98,11 +100,11 @@ proc fixed_spans {box} {
     return $taken
 }
 
-proc place_on_track {inst pin track_x rows spans_name bit} {
+proc place_on_track {inst pin track_x rows spans_name bit {reserve 0}} {
     upvar $spans_name taken
     set row_ys [lsort -integer [dict keys $rows]]
     set count [llength $row_ys]
-    set width [[$inst getMaster] getWidth]
+    set width [expr {max([[$inst getMaster] getWidth], $reserve)}]
     set bar [pin_bar [$inst getMaster] $pin]
     for {set offset 0} {$offset <= 40} {incr offset} {
         set step [expr {$offset % 2 ? ($offset + 1) / 2 : -$offset / 2}]
@@ -190,6 +192,31 @@ foreach bit [lsort -integer [dict keys $fill_loads]] {
     set load [dict get $fill_loads $bit]
     set driver [driver_of [$load getNet]]
     place_on_track $driver Y [fill_track $bit] $rows spans $bit
+}
+
+# STAGE 1 FLOPS AT THEIR PINS
+# Each stage 1 flop stands with its D pin on its bit's track in the strip's
+# rows below the drivers, bit n in the nth of these rows counted from the
+# south edge, modulo their number, so that the flops of one row stand that
+# many bits apart. Left to global placement, the flops of the middle bits
+# spread along the strip to its free ends, up to 75 um from their pins,
+# where their hold no longer matched that of their neighbours. Each flop
+# keeps the width of the largest scan flop, so that repair can size it up
+# in place, and the room between the flops of a row takes the hold buffers.
+set flop_box [odb::Rect [$strip xMin] [$strip yMin] [$strip xMax] [$driver_box yMin]]
+move_taps_to_gaps $flop_box $fill_gaps
+set rows [rows_in $flop_box]
+set spans [fixed_spans $flop_box]
+set flop_reserve 0
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match SDFH* [$master getName]]} {
+            set flop_reserve [expr {max($flop_reserve, [$master getWidth])}]
+        }
+    }
+}
+foreach bit [lsort -integer [dict keys $fill_flops]] {
+    place_on_track [dict get $fill_flops $bit] D [fill_track $bit] $rows spans $bit $flop_reserve
 }
 
 # The repeaters take the reserved rows north of the stack.

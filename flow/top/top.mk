@@ -41,7 +41,6 @@ top-place: $(TOP)/5_place.def
 top-timing: $(TOP)/reports/5_place_func.rpt $(TOP)/reports/5_place_shift.rpt
 top-flat: $(TOP)/reports/5_place_flat.rpt
 top-picture: $(TOP)/5_place.png
-top-plan-check: $(TOP)/reports/plan_check.rpt
 
 $(TOP)/%: export BUILD = $(TOP)
 $(TOP)/%: export TILE_VIEWS := $(TOP_TILE_VIEWS)
@@ -145,6 +144,27 @@ $(TOP)/reports/plan_check.rpt: $(TOP)/4_pdn.def $(TOP)/5_place.def $(TOP_TILE_VI
 	START_DEF=$(TOP)/4_pdn.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check_start.log)
 	DEF=$(TOP)/5_place.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check.log)
 	@mv $@.new $@ && cat $@
+
+# The check runs once more on a copy of the placed DEF with one stage 1 flop
+# moved 20 um east, where it must fail.
+top-plan-check: $(TOP)/reports/plan_check.rpt $(TOP)/reports/plan_check_moved.rpt
+	@tail -n 1 $(TOP)/reports/plan_check_moved.rpt
+
+$(TOP)/reports/plan_check_moved.rpt: $(TOP)/5_place.def $(TOP_TILE_VIEWS)/mxu_tile.lef flow/top/check_plan.tcl \
+        flow/top/settings.tcl
+	@awk '!moved && /^ *- u_fill_south\.fill_q/ && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    $$0 = substr($$0, 1, RSTART + 1) (x + 20000) substr($$0, RSTART + RLENGTH - 1); moved = 1 } 1' \
+	    $(TOP)/5_place.def > $(TOP)/5_place_moved.def
+	@rm -f $@.new
+	@if (DEF=$(TOP)/5_place_moved.def REPORT=$@.new \
+	    $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check_moved.log)) > /dev/null; then \
+	  cat $@.new; echo "plan check: a moved stage 1 flop NOT DETECTED"; exit 1; \
+	elif grep -q '^FAIL  fill stage 1 at its pins' $@.new; then \
+	  echo "plan check: a moved stage 1 flop detected, $$(grep -m 1 '^FAIL' $@.new)" >> $@.new; mv $@.new $@; \
+	else \
+	  tail -n 5 $(TOP)/logs/plan_check_moved.log; echo "plan check: the moved case did not run"; exit 1; \
+	fi
 
 # LAYOUT FROM THE CLOCK TREE ON
 TOP_LAYOUT = flow/top/corners.tcl flow/top/stage_report.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE_VIEW_FILES)
