@@ -21,11 +21,14 @@ set_global_routing_layer_adjustment $max_routing_layer 0
 global_route -verbose -congestion_report_file $build/reports/7_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Hold aims at 20 ps. At 10 ps, inputs of the load port and scan paths in the
+# drain unit kept 9.6 to 12.5 ps at FF in sign-off, about 2 ps below the
+# flow's own reading after routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 # Hold repair's delay cells are weak, and one far from its load breaks the
 # slew limit, so the limits are repaired once more.
 repair_design
@@ -116,8 +119,8 @@ route_in_detail
 # about three times as much at SS as it gives at FF. After routing, sign-off
 # read 31 to 70 ps of hold slack at FF on these inputs, while their setup
 # slack at SS fell to -1.1 ps in flat timing. On extracted wires, delay cells
-# are taken out again, the slowest first, as long as each input keeps the
-# margin below at FF, and their nets are routed again. The first cell after
+# are taken out again, the slowest first, or sized down, as long as each input
+# keeps the margin below at FF, and their nets are routed again. The first cell after
 # the port stays, as the port's buffer.
 extract_routed_parasitics $build/7_route.spef
 
@@ -146,12 +149,14 @@ proc fill_delay_cells {port} {
     return $cells
 }
 
-# The margin is 40 ps, because this session, with both corners loaded, reads
-# these inputs' hold at FF up to 20 ps better than sign-off, which loads one
-# corner, and because a cell's own delay on the path understated what its
-# removal cost by up to 10 ps.
-set hold_margin 40
+# The margin is 30 ps. With each stage 1 flop at its pin, this session reads
+# these inputs' hold at FF at most 6.2 ps better than sign-off, and a cell's
+# own delay on the path understated what its removal cost by up to 10 ps.
+# While the flops stood up to 75 um from their pins, the session read them up
+# to 20 ps better, and the margin was 40 ps.
+set hold_margin 30
 set removals {}
+set resized {}
 for {set bit 0} {$bit < $fill_bits} {incr bit} {
     set port fill_in\[$bit\]
     set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_ports $port]] 0]
@@ -171,12 +176,43 @@ for {set bit 0} {$bit < $fill_bits} {incr bit} {
             set slack [expr {$slack - $delay}]
         }
     }
-}
-puts "[llength $removals] delay cells taken out of the fill inputs"
 
-if {[llength $removals]} {
+    # The cells that stay are sized down a step at a time while the input
+    # keeps the margin, the removals above counted in. A removal alone is too
+    # coarse: fill_in[131] kept 50.8 ps of hold at FF and +105.9 ps of setup
+    # at SS in sign-off, because taking out its slowest cell would have left
+    # it below the margin.
+    set removed [expr {[get_property $path slack] - $slack}]
+    foreach entry [lsort -real -decreasing -index 1 $delays] {
+        set cell [lindex $entry 0]
+        if {$cell in $removals} continue
+        while {[regexp {^HB([2-4])xp67_(.+)$} [get_property [get_cells $cell] ref_name] -> size flavour]} {
+            set master [get_property [get_cells $cell] ref_name]
+            replace_cell [get_cells $cell] [lindex [get_lib_cells */HB[expr {$size - 1}]xp67_$flavour] 0]
+            set path_after [lindex [find_timing_paths -path_delay min -corner fast -from [get_ports $port]] 0]
+            if {[get_property $path_after slack] - $removed < $hold_margin} {
+                replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+                break
+            }
+            if {$cell ni $resized} {
+                lappend resized $cell
+            }
+        }
+    }
+}
+puts "[llength $removals] delay cells taken out of the fill inputs, [llength $resized] sized down"
+
+if {[llength $removals] || [llength $resized]} {
     set block [ord::get_db_block]
     global_route -start_incremental
+    foreach cell $resized {
+        foreach iterm [[$block findInst $cell] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     foreach cell $removals {
         set output [[$block findInst $cell] findITerm Y]
         set load [lindex [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
