@@ -409,6 +409,36 @@ the stack. The bits run in bit order in groups of 32, four M7 tracks apart,
 with gaps between the groups that carry the supply straps and their via
 stacks down to the tiles.
 
+Stage 1 stands at its pins. The south strip has 15 rows (4.05 um). The
+drivers take the four rows next to the stack and the stage 1 flops the 11
+rows below them. The bits stand 0.256 um apart, while a scan flop is
+1.35 um wide (``SDFHx1``) and up to 1.674 um once repair sizes it up
+(``SDFHx4``), so a row can hold a flop at its pin for only one bit in six or
+seven. Bit n therefore goes into row n mod 11, counted from the south edge,
+with its D pin on the bit's track. The flops of one row then stand 11 bits
+(2.816 um) apart, which leaves at least 1.14 um beside each flop for its
+hold delay cells (release 1.1 gave a fill input up to four, 1.03 um of
+row). The placement script fixes the flops before global placement and
+moves the taps of these rows into the supply gaps, as in the driver rows.
+Where a spare cluster takes a flop's site (the south cluster covers two of
+these rows at x 59 to 63 um), the flop takes the nearest free site in
+another row or up to 1.08 um along its own.
+
+Every stage 1 flop's D pin must lie within 5.4 um of its ``fill_in`` pin,
+counted along x and y. The flop rows end 4.05 um above the die edge (the
+1.08 um core margin and 11 rows), and a flop that gives way to a spare or a
+tap moves by less than its own width of 1.35 um. The top's plan check holds
+this for every bit. The reason is hold at the fast corner. Each fill input
+has a minimum input delay of 0 and needs delay cells ahead of its flop.
+With the flop at its pin, the wire ahead of it is a few microns long for
+every bit, so each input's hold rests on its delay cells alone, and the
+flow's own extraction reads it within 6.2 ps of sign-off. In releases 1.0
+and 1.1 global placement spread the flops of the middle bits along the strip
+to its ends, where no driver stands, up to 75 um from their pins (56 and 63
+flops beyond 10 um). Such an input then took whatever buffer setup repair
+put on its long wire, and in release 1.1 ``fill_in[145]``, 60 um from its
+flop, had the top's worst hold at FF in sign-off (+5.7 ps).
+
 Each run must keep its own track over the stack. A neighbour one track away
 adds about 35 fF of coupling, and before top run 7 such pairs reached
 483 ps.
