@@ -412,14 +412,16 @@ stacks down to the tiles.
 Stage 1 stands at its pins. The south strip has 15 rows (4.05 um). The
 drivers take the four rows next to the stack and the stage 1 flops the 11
 rows below them. The bits stand 0.256 um apart, while a scan flop is
-1.35 um wide (``SDFHx1``) and up to 1.674 um once repair sizes it up
-(``SDFHx4``), so a row can hold a flop at its pin for only one bit in six or
-seven. Bit n therefore goes into row n mod 11, counted from the south edge,
-with its D pin on the bit's track. The flops of one row then stand 11 bits
-(2.816 um) apart, which leaves at least 1.14 um beside each flop for its
-hold delay cells (release 1.1 gave a fill input up to four, 1.03 um of
-row). The placement script fixes the flops before global placement and
-moves the taps of these rows into the supply gaps, as in the driver rows.
+1.35 um wide (``SDFHx1``) and 1.674 um at its largest (``SDFHx4``), so a
+row can hold a flop at its pin for only one bit in six or seven. Bit n
+therefore goes into row n mod 11, counted from the south edge, with its D
+pin on the bit's track. The flops of one row then stand 11 bits (2.816 um)
+apart, which leaves at least 1.14 um beside each flop, even at its largest
+size, for its hold delay cells (release 1.1 gave a fill input up to four,
+1.03 um of row). The placement script fixes the flops before global
+placement and moves the taps of these rows into the supply gaps, as in the
+driver rows. Repair does not size a fixed flop, so the flops stay at
+``SDFHx1``, and each keeps the room of ``SDFHx4`` for a later change.
 Where a spare cluster takes a flop's site (the south cluster covers two of
 these rows at x 59 to 63 um), the flop takes the nearest free site in
 another row or up to 1.08 um along its own.
@@ -435,7 +437,7 @@ every bit, so each input's hold rests on its delay cells alone, and the
 flow's own extraction reads it within 6.2 ps of sign-off. In releases 1.0
 and 1.1 global placement spread the flops of the middle bits along the strip
 to its ends, where no driver stands, up to 75 um from their pins (56 and 63
-flops beyond 10 um). Such an input then took whatever buffer setup repair
+flops beyond 10 um along x). Such an input then took whatever buffer setup repair
 put on its long wire, and in release 1.1 ``fill_in[145]``, 60 um from its
 flop, had the top's worst hold at FF in sign-off (+5.7 ps).
 

@@ -199,10 +199,11 @@ foreach bit [lsort -integer [dict keys $fill_loads]] {
 # rows below the drivers, bit n in the nth of these rows counted from the
 # south edge, modulo their number, so that the flops of one row stand that
 # many bits apart. Left to global placement, the flops of the middle bits
-# spread along the strip to its free ends, up to 75 um from their pins,
-# where their hold no longer matched that of their neighbours. Each flop
-# keeps the width of the largest scan flop, so that repair can size it up
-# in place, and the room between the flops of a row takes the hold buffers.
+# spread along the strip to its free ends, up to 75 um from their pins, and
+# the flow read the hold of such long inputs better than sign-off. Repair does
+# not size a fixed flop, so each keeps the room of the largest scan flop for
+# a later change, and the room between the flops of a row takes the hold
+# buffers.
 set flop_box [odb::Rect [$strip xMin] [$strip yMin] [$strip xMax] [$driver_box yMin]]
 move_taps_to_gaps $flop_box $fill_gaps
 set rows [rows_in $flop_box]
