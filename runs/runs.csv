@@ -41,3 +41,4 @@ signoff_5,mxu_tile,7f19cb6,signoff,24.7,0.0,11.3,,0,1799.3,clean checkout with t
 signoff_5,mxu_top,7f19cb6,signoff,67.9,0.0,5.7,,0,2518.6,clean checkout with the ECO; SIGNOFF PASS; release 1.1's top rebuilt unchanged
 signoff_5,mxu_top-eco,7f19cb6,signoff,65.6,0.0,5.5,,0,2518.6,metal ECO of release 1.1's top; SIGNOFF OPEN on two goals that frozen miscounts (tool); 0 cells changed; 52 nets rerouted
 release_1_2,mxu_top-eco,d74d215,signoff,65.6,0.0,5.5,,0,2518.6,release run from a clean checkout with --release; tile and frozen top SIGNOFF PASS; fixed top fails the release bars on two tool-miscounted goals only; views equal to run 5's
+top_8,mxu_top,b15e7db,signoff,67.0,0.0,13.1,91,,2500.7,release 1.3 top with fill stage 1 at its pins (worst 3.9 um); sign-off slack electrical power ir only; func setup +133.8 ps; flat func setup +8.5 ps in u_tile_2; 112.88 mW with tiles
