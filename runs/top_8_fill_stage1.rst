@@ -255,16 +255,20 @@ Flat timing
 
 Flat setup at SS in functional mode fell to +8.5 ps (+16.1 ps in releases
 1.0 to 1.2), inside ``u_tile_2``, from ``acc_q[1]`` to ``acc_q[30]`` of
-column 15, where the launch clock arrives 40 ps after the capture clock
-inside the tile. The next tile is ``u_tile_4`` at +15.6 ps on the same
-path (+16.1 ps in release 1.1), and the other six keep +18.8 ps. The
-clock tree now drives ``u_tile_2`` and ``u_tile_5`` alone from a ``BUFx6f``
-leaf each, where every other tile shares a ``BUFx12f`` leaf with its
-neighbour, as all tiles did in release 1.1, so their clock pins see 19.7
-and 19.5 ps of slew against about 30 ps. Since ``u_tile_5`` keeps +18.8 ps,
-the sharper edge alone does not explain the path, and the cause was not
-found. The tile's own sign-off gives its worst path +24.7 ps. Flat hold at
-FF is +13.5 ps and shift setup +53.5 ps. We did not change the tree for it.
+column 15. The next tile is ``u_tile_4`` at +15.6 ps on the same path
+(+16.1 ps in release 1.1), ``u_tile_5`` has +24.2 ps and ``u_tile_0``
++38.1 ps. The clock paths of ``u_tile_2`` and ``u_tile_5`` are alike to
+within 4 ps. The difference is the tile's port buffer of ``dr_word[1]``
+(``port_buffer804``), which drives both the output pin and the tile's own
+adder on this path, so the top's wire on that pin slows an internal path
+that the tile's timing view does not show. In ``u_tile_2`` that pin drives
+101.8 um of wire straight to ``u_drain.words_q[33]``, where release 1.1
+had 60.5 um to a delay cell. The buffer then takes 49.3 ps against
+41.3 ps in ``u_tile_5`` (72.0 um to a buffer), and the adder after it
+7 ps more. The drain flops stand where placement put them, and nothing in
+the top's flow limits the load on a tile's output pins. A buffer at each
+``dr_word`` pin of the tiles, or such a limit, is the fix that we did not
+make in the time. Flat hold at FF is +13.5 ps and shift setup +53.5 ps.
 
 Not checked
 -----------
