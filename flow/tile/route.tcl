@@ -18,10 +18,16 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The worst ends here are the B feedthroughs, one SLVT buffer from b_in to
+# b_out, which no repair of the data path can speed up and which this timer
+# reads 14 to 24 ps below sign-off. Setup repair leaves out its closing of
+# near misses, which would otherwise take them for a miss of a few tenths of
+# a percent of the period and buy a picosecond there with hundreds of
+# buffers and resized cells across the tile.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental
