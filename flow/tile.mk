@@ -11,7 +11,7 @@ TILE_VIEW_SDC = constraints/mxu_top_tile_view.sdc
 TILE_VIEWS = $(TILE)/views/mxu_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/mxu_tile_$(corner).lib)
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-spares tile-place tile-equivalence tile-plan-check tile-ci \
-    tile-cts tile-route tile-eco tile-final tile-gds tile-picture tile-views tile-handoff tile-slice-check \
+    tile-cts tile-route tile-eco tile-leakage-recovery tile-final tile-gds tile-picture tile-views tile-handoff tile-slice-check \
     tile-pin-check tile-checks tile-signoff
 tile: tile-handoff tile-checks
 tile-ci: tile-place tile-equivalence tile-plan-check
@@ -26,6 +26,7 @@ tile-plan-check: $(TILE)/reports/plan_check.rpt
 tile-cts: $(TILE)/6_cts.odb
 tile-route: $(TILE)/7_route.odb
 tile-eco: $(TILE)/7_eco.odb
+tile-leakage-recovery: $(TILE)/7_leakage.odb
 tile-final: $(TILE)/8_final.def
 tile-gds: $(TILE)/8_final.gds
 tile-picture: $(TILE)/8_final.png
@@ -138,13 +139,24 @@ $(TILE)/7_eco.odb: $(TILE)/7_eco.inputs
 	LEF_FILES="$(TILE_CELL_LEF)" $(call layout,flow/tile/eco.tcl,$(TILE)/logs/7_eco.log)
 	@grep -v '^\(added\|removed\|resized\|moved\|rerouted\) ' $(TILE)/reports/7_eco.rpt
 
+# LEAKAGE RECOVERY
+# Cells move to a higher threshold voltage where every corner and mode keeps
+# its margin. The report lists every swap.
+$(TILE)/7_leakage.inputs: $(TILE)/7_eco.odb flow/tile/leakage_recovery.tcl flow/leakage_recovery.tcl \
+        flow/extract.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
+	$(hash_inputs)
+
+$(TILE)/7_leakage.odb: $(TILE)/7_leakage.inputs
+	LEF_FILES="$(TILE_CELL_LEF)" $(call layout,flow/tile/leakage_recovery.tcl,$(TILE)/logs/7_leakage.log)
+	@grep -v '^swapped ' $(TILE)/reports/7_leakage.rpt
+
 # FINISH
-$(TILE)/8_final.inputs: $(TILE)/7_eco.odb flow/tile/finish.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
+$(TILE)/8_final.inputs: $(TILE)/7_leakage.odb flow/tile/finish.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
 	$(hash_inputs)
 
 $(TILE)/8_final.odb $(TILE)/8_final.def $(TILE)/8_final.v $(TILE)/8_final.spef $(TILE)/8_final.sdc &: \
         $(TILE)/8_final.inputs
-	ROUTED=7_eco $(call layout,flow/tile/finish.tcl,$(TILE)/logs/8_final.log)
+	ROUTED=7_leakage $(call layout,flow/tile/finish.tcl,$(TILE)/logs/8_final.log)
 
 $(TILE)/8_final.gds: $(TILE)/8_final.def flow/tile/stream.py
 	klayout -zz -r flow/tile/stream.py -rd design=mxu_tile -rd def_file=$< -rd gds_file=$@ \
