@@ -779,6 +779,26 @@ clean build before the change and of top run 6.
 Closure
 -------
 
+Repair at routing
+~~~~~~~~~~~~~~~~~
+
+The tile's routing stage repairs slew, load, setup and hold on the global
+routes before detailed routing, setup with 10 ps of margin and hold with
+8 ps. Its worst setup ends there are the 512 B feedthroughs, each one SLVT
+buffer from ``b_in`` to ``b_out``. Their slack is set by the clock latency
+at the register that the port budgets count from, no repair of the data
+path can move it, and the layout timer reads it 24.3 ps below sign-off.
+
+In release 1.1 these ends stood 1.2 ps inside the margin (8.8 ps, 0.12% of
+the period). The repair took that for a near miss and closed it at the price
+it allows a near miss, up to 81% of area for 1% of the period: 512 buffers
+(2.1% of the cell area) for 1.4 ps on those ends, and about 0.33 mW at the
+workload. In release 1.0 the same ends stood 5.3 ps inside the margin, too
+far for that price, and the closing added nothing. The setup repair at routing
+therefore leaves out the closing of near misses (``-skip_last_gasp``). It
+still sizes cells, 620 of them on the same tile, most to a higher threshold
+voltage, with no change at the worst end.
+
 ECO stage
 ~~~~~~~~~
 
@@ -820,6 +840,53 @@ The stage's timer reads the port paths of the tile 14 to 25 ps worse than
 sign-off, so it can repair a port path that sign-off passes. It cannot
 mend the fill runs over the slew limit, since each is driven by the
 strongest inverter and has no rows over the stack, and lists them as open.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The tile has a leakage recovery stage between the ECO stage and finish,
+which turns ``7_eco.odb`` into ``7_leakage.odb``. It moves cells one
+threshold voltage up, SLVT to LVT and then LVT to RVT, by a swap of the
+master. A swap keeps the footprint, the pins and the place, so no wire is
+routed again. The spares and the drivers of clock nets keep their flavour.
+The slice registers take part: their dont_touch mark only keeps repairs from
+resizing them off their sites.
+
+The stage times both modes at SS and FF on the layout that OpenROAD
+extracts from the DEF, as the ECO stage does. Cells are swapped in batches
+of 200, those with the most setup slack first. A batch is timed as a whole,
+and every cell of it that leaves a path through it under its margin goes
+back, until none does. A batch that leaves a mode under the lower margin,
+or adds a slew, load or fanout violation, goes back whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Margin
+     - Reason
+   * - Setup at SS, paths through a cell
+     - 25.0 ps
+     - keeps sign-off at +24.7 ps, the figure of release 1.1; the stage
+       reads register ends at most 0.13 ps above sign-off
+   * - Setup at SS, the B feedthrough buffers
+     - 1.0 ps
+     - the stage reads ``b_out`` 24.33 to 24.38 ps below sign-off, so
+       sign-off stays above +25 ps
+   * - Hold at SS and FF, paths through a cell
+     - 12.0 ps, or the cell's own slack where that was lower
+     - keeps sign-off at +11.3 ps; the stage reads register ends at most
+       0.54 ps above sign-off
+
+The stage's reading against sign-off was measured on release 1.1's routed
+tile, on its 3,378 register ends and 532 port ends. On these margins the B feedthrough
+buffers go from SLVT to RVT. A tile's feedthrough then takes about 12 ps
+more, and ``b_out`` keeps +25.3 ps at sign-off, inside the 75 ps that the
+top budgets for each tile.
+
+``reports/7_leakage.rpt`` gives the worst slack of each mode and corner
+before and after, the limit violations, the leakage at SS before and after,
+and every swap with the slack through the cell and the leakage it saves.
 
 Engineering changes
 -------------------
@@ -895,10 +962,21 @@ The counts come from about 1.5% of each level's standard-cell area in
 release 1.0 (1,702 um2 a tile, 2,463 um2 at the top), 16 and 22 clusters.
 The table gives the share of the routed cells, spares included and taps
 left out, in sign-off run 4 (commit 80d846e). The tile's clusters stand
-3 um east of the group lines: on the lines themselves the placement's
-repair gave the scan enable a tree of 323 buffers against 129 without
-spares, and the cause was not found. With the clusters of 15 cells it took
-170 in sign-off run 4.
+3 um east of the group lines.
+
+The scan enable's tree is built by the placement's repair of slew and load,
+after global placement and stitching. It took 129 buffers without spares,
+170 with the clusters 3 um east of the lines and 323 with the clusters on
+them. The clusters act through the global placement alone: the same repair
+on the same placement gives 170 buffers with the clusters' nets free of
+their dont_touch mark, or with the clusters deleted, and on the placement
+without spares it gives 153 once only the 159 flops and clock gates that
+the placer moves stand where they stood with the spares (0.7 um away at
+the median). The repair builds the tree from where the enable's loads
+stand, and its branches change with them. Most of the difference is
+buffers that drive a single slice register each (83 without spares, 103
+with them). A place of the clusters cannot mend this, so they stay 3 um
+east of the lines.
 
 .. list-table::
    :header-rows: 1
