@@ -41,3 +41,4 @@ signoff_5,mxu_tile,7f19cb6,signoff,24.7,0.0,11.3,,0,1799.3,clean checkout with t
 signoff_5,mxu_top,7f19cb6,signoff,67.9,0.0,5.7,,0,2518.6,clean checkout with the ECO; SIGNOFF PASS; release 1.1's top rebuilt unchanged
 signoff_5,mxu_top-eco,7f19cb6,signoff,65.6,0.0,5.5,,0,2518.6,metal ECO of release 1.1's top; SIGNOFF OPEN on two goals that frozen miscounts (tool); 0 cells changed; 52 nets rerouted
 release_1_2,mxu_top-eco,d74d215,signoff,65.6,0.0,5.5,,0,2518.6,release run from a clean checkout with --release; tile and frozen top SIGNOFF PASS; fixed top fails the release bars on two tool-miscounted goals only; views equal to run 5's
+tile_5,mxu_tile,e667370,signoff-partial,25.3,0.0,10.1,,,1761.8,routing without closing of near misses and leakage recovery; slack electrical power ir only; leakage SS 0.0672 mW; power 7.068 mW; hold FF misses +11.3 ps
