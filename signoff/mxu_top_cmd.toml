@@ -1,8 +1,8 @@
 # A mutant draw aimed at the command engine. Every module under the top but
 # mxu_cmd is simulated as written, so the draws land in mxu_cmd, where
 # ERROR.empty_drain and its COMPUTE-taken flag live, and in the top's own
-# glue, which cannot be kept. make ci-mutants-cmd runs it with a fixed seed
-# and flow/check_mutant_draw.py checks that the draw reached the new logic.
+# glue, which cannot be kept. make ci-mutants-cmd runs it with the default seed
+# and tests/mutants/check_draw.py checks that the draw reached the new logic.
 include = "signoff/mxu_top.limits.toml"
 name = "mxu_top-cmd"
 design = "designs/mxu_top.json"
