@@ -10,6 +10,26 @@ unset_case_analysis [get_ports $scan_enable]
 source $platform/setRC.tcl
 tool_settings route
 
+# FILL STAGE 1 FLOPS
+# Each stage 1 flop drives its bit's fill driver (INVx13) alone. Repair does
+# not size these fixed flops, and at SDFHx1 the driver's slow input edge cost
+# the 288 drivers 0.25 mW more at TT than behind the SDFHx2 that repair gave
+# the loose flops of release 1.1. They are sized up here, once the tree and
+# its repairs are done, so that both stay as they were, and the legalizer
+# moves the neighbours that stand in the room that placement kept for them.
+set block [ord::get_db_block]
+set stage1_master [[ord::get_db] findMaster SDFHx2_ASAP7_75t_R]
+set stage1_count 0
+foreach inst [$block getInsts] {
+    if {![string match {u_fill_south.fill_q\\\[*} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} continue
+    $inst swapMaster $stage1_master
+    incr stage1_count
+}
+puts "$stage1_count fill stage 1 flops sized up to SDFHx2"
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 # The clock keeps to M4 to M7, the layers that the tree was sized for. M7 keeps
 # all its tracks, because over the stack the fill bus takes its planned share
