@@ -222,6 +222,56 @@ for {set bit 0} {$bit < $fill_bits} {incr bit} {
 }
 puts "[llength $removals] delay cells taken out of the fill inputs, [llength $resized] sized down"
 
+# REGISTER BRIDGE DELAY CELLS
+# The hold registers of the register bridge take the register port's inputs
+# through a mux that the reset also passes. Hold repair pads that mux's
+# output for the port's hold at FF, which delays the reset's bounded path
+# of 1 ns in shift mode as well, a mode that this stage does not time. Two
+# HB1xp67 there left addr_hold_q[2] +45.4 ps of shift setup at SS in
+# sign-off, and +32.7 ps of hold at FF. Delay cells between the mux and the
+# register are taken out, the slowest first, while the register keeps the
+# hold aim of the repair above at FF.
+proc delay_cells_before {pin_name} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    while {1} {
+        set driver {}
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]] || [$driver isDoNotTouch]
+            || [llength [[$iterm getNet] getITerms]] != 2} break
+        lappend cells [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+    return $cells
+}
+
+set bridge_removals {}
+foreach register [get_cells -filter "ref_name =~ SDFH*" u_reg_bridge.*_hold_q*] {
+    set data_pin [get_full_name $register]/D
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $data_pin]] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    set text [report_text report_checks -path_delay min -corner fast -to [get_pins $data_pin] -digits 1]
+    set delays {}
+    foreach cell [delay_cells_before $data_pin] {
+        if {![regexp "\n +(\[0-9.\]+) +\[0-9.\]+ \[v^\] $cell/Y " $text -> delay]} continue
+        lappend delays [list $cell $delay]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $delays] {
+        lassign $entry cell delay
+        if {$slack - $delay >= 20} {
+            lappend bridge_removals $cell
+            set slack [expr {$slack - $delay}]
+        }
+    }
+}
+puts "[llength $bridge_removals] delay cells taken out ahead of the register bridge's hold registers: [join $bridge_removals {, }]"
+lappend removals {*}$bridge_removals
+
 if {[llength $removals] || [llength $resized]} {
     set block [ord::get_db_block]
     global_route -start_incremental
