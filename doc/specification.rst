@@ -420,8 +420,12 @@ apart, which leaves at least 1.14 um beside each flop, even at its largest
 size, for its hold delay cells (release 1.1 gave a fill input up to four,
 1.03 um of row). The placement script fixes the flops before global
 placement and moves the taps of these rows into the supply gaps, as in the
-driver rows. Repair does not size a fixed flop, so the flops stay at
-``SDFHx1``, and each keeps the room of ``SDFHx4`` for a later change.
+driver rows. Repair does not size a fixed flop, and each flop keeps the room
+of ``SDFHx4`` for a later change. Each flop drives its bit's driver alone,
+and behind ``SDFHx1`` the driver's slow input edge took 0.28 mW more at TT
+over the 288 drivers. The routing stage therefore sizes every stage 1 flop
+up to ``SDFHx2`` in place before global routing, once the clock tree and its
+repairs are done, and the legalizer moves the cells that stand in the room.
 Where a spare cluster takes a flop's site (the south cluster covers two of
 these rows at x 59 to 63 um), the flop takes the nearest free site in
 another row or up to 1.08 um along its own.
@@ -872,6 +876,25 @@ The stage's timer reads the port paths of the tile 14 to 25 ps worse than
 sign-off, so it can repair a port path that sign-off passes. It cannot
 mend the fill runs over the slew limit, since each is driven by the
 strongest inverter and has no rows over the stack, and lists them as open.
+
+Delay cells at the top's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's routing stage repairs hold with 20 ps of margin on the global
+routes, in functional mode alone. After detailed routing it times the
+extracted wires at FF and takes delay cells out again, the slowest first,
+in two places:
+
+* On each fill input, down to 30 ps of hold, because there a delay cell
+  costs about three times as much setup at SS as it gives hold at FF.
+* Between the register bridge's input mux and its hold registers
+  (``addr_hold_q``, ``wdata_hold_q``, ``write_hold_q``), down to 20 ps.
+
+The reset passes the same mux, and its path to these registers is bounded
+at 1 ns from ``rst_n`` in shift mode, which the routing stage does not
+time. In top run 9 two ``HB1xp67`` ahead of ``addr_hold_q[2]`` left that
+path +45.4 ps of setup at SS in sign-off, with +32.7 ps of hold at FF.
+With one of them taken out, sign-off reads +74.5 ps and +21.3 ps.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
