@@ -43,3 +43,4 @@ signoff_5,mxu_top-eco,7f19cb6,signoff,65.6,0.0,5.5,,0,2518.6,metal ECO of releas
 release_1_2,mxu_top-eco,d74d215,signoff,65.6,0.0,5.5,,0,2518.6,release run from a clean checkout with --release; tile and frozen top SIGNOFF PASS; fixed top fails the release bars on two tool-miscounted goals only; views equal to run 5's
 top_8,mxu_top,b15e7db,signoff,67.0,0.0,13.1,91,,2500.7,release 1.3 top with fill stage 1 at its pins (worst 3.9 um); sign-off slack electrical power ir only; func setup +133.8 ps; flat func setup +8.5 ps in u_tile_2; 112.88 mW with tiles
 tile_5,mxu_tile,e667370,signoff-partial,25.3,0.0,10.1,,,1761.8,routing without closing of near misses and leakage recovery; slack electrical power ir only; leakage SS 0.0672 mW; power 7.068 mW; hold FF misses +11.3 ps
+top_9,mxu_top,36ea360,signoff,74.5,0.0,15.1,79,,2507.5,release 1.3 top on the tile of tile run 5; fill stage 1 flops at SDFHx2 and one register bridge delay cell out; sign-off slack electrical power ir only; func setup +136.0 ps; flat func setup +14.3 ps inside the tiles; B broadcast flat +211.8 ps; 110.31 mW with tiles; VSS drop 2.02% with tiles
