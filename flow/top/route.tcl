@@ -10,6 +10,26 @@ unset_case_analysis [get_ports $scan_enable]
 source $platform/setRC.tcl
 tool_settings route
 
+# FILL STAGE 1 FLOPS
+# Each stage 1 flop drives its bit's fill driver (INVx13) alone. Repair does
+# not size these fixed flops, and at SDFHx1 the driver's slow input edge cost
+# the 288 drivers 0.25 mW more at TT than behind the SDFHx2 that repair gave
+# the loose flops of release 1.1. They are sized up here, once the tree and
+# its repairs are done, so that both stay as they were, and the legalizer
+# moves the neighbours that stand in the room that placement kept for them.
+set block [ord::get_db_block]
+set stage1_master [[ord::get_db] findMaster SDFHx2_ASAP7_75t_R]
+set stage1_count 0
+foreach inst [$block getInsts] {
+    if {![string match {u_fill_south.fill_q\\\[*} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} continue
+    $inst swapMaster $stage1_master
+    incr stage1_count
+}
+puts "$stage1_count fill stage 1 flops sized up to SDFHx2"
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 # The clock keeps to M4 to M7, the layers that the tree was sized for. M7 keeps
 # all its tracks, because over the stack the fill bus takes its planned share
@@ -201,6 +221,56 @@ for {set bit 0} {$bit < $fill_bits} {incr bit} {
     }
 }
 puts "[llength $removals] delay cells taken out of the fill inputs, [llength $resized] sized down"
+
+# REGISTER BRIDGE DELAY CELLS
+# The hold registers of the register bridge take the register port's inputs
+# through a mux that the reset also passes. Hold repair pads that mux's
+# output for the port's hold at FF, which delays the reset's bounded path
+# of 1 ns in shift mode as well, a mode that this stage does not time. Two
+# HB1xp67 there left addr_hold_q[2] +45.4 ps of shift setup at SS in
+# sign-off, and +32.7 ps of hold at FF. Delay cells between the mux and the
+# register are taken out, the slowest first, while the register keeps the
+# hold aim of the repair above at FF.
+proc delay_cells_before {pin_name} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    while {1} {
+        set driver {}
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]] || [$driver isDoNotTouch]
+            || [llength [[$iterm getNet] getITerms]] != 2} break
+        lappend cells [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+    return $cells
+}
+
+set bridge_removals {}
+foreach register [get_cells -filter "ref_name =~ SDFH*" u_reg_bridge.*_hold_q*] {
+    set data_pin [get_full_name $register]/D
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $data_pin]] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    set text [report_text report_checks -path_delay min -corner fast -to [get_pins $data_pin] -digits 1]
+    set delays {}
+    foreach cell [delay_cells_before $data_pin] {
+        if {![regexp "\n +(\[0-9.\]+) +\[0-9.\]+ \[v^\] $cell/Y " $text -> delay]} continue
+        lappend delays [list $cell $delay]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $delays] {
+        lassign $entry cell delay
+        if {$slack - $delay >= 20} {
+            lappend bridge_removals $cell
+            set slack [expr {$slack - $delay}]
+        }
+    }
+}
+puts "[llength $bridge_removals] delay cells taken out ahead of the register bridge's hold registers: [join $bridge_removals {, }]"
+lappend removals {*}$bridge_removals
 
 if {[llength $removals] || [llength $resized]} {
     set block [ord::get_db_block]
