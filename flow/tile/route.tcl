@@ -28,7 +28,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 8
+
+# Hold is repaired to 13 ps, the leakage recovery's 12 ps margin and about a
+# picosecond that these wires read above the extracted ones on the B inputs
+# to the operand registers. At 8 ps those paths came out near 10 ps at
+# sign-off, and no later stage repairs a hold slack that is positive.
+repair_timing -hold -hold_margin 13
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
