@@ -86,11 +86,50 @@ proc check_pairs {source pins height} {
 check_pairs "DEF" $design_pins [[$block getDieArea] yMax]
 check_pairs "LEF" $abstract_pins [$tile getHeight]
 
+# OUTPUT PORT NETS
+# Each output's net holds its driver and the port alone, so that the wire
+# outside the tile loads no path inside it.
+set shared {}
+set outputs 0
+set alone 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    incr outputs
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        lappend shared "[$bterm getName] has no net"
+        continue
+    }
+    set drivers 0
+    set faults [llength $shared]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            lappend shared "[$bterm getName] also loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$drivers != 1 || [llength [$net getBTerms]] != 1} {
+        lappend shared "[$bterm getName] has $drivers drivers and [llength [$net getBTerms]] ports on its net"
+    }
+    if {[llength $shared] == $faults} {
+        incr alone
+    }
+}
+lappend results [format "%-5s %d of %d output nets drive their port alone" \
+    [expr {[llength $shared] ? "FAIL" : "PASS"}] $alone $outputs]
+foreach fault [lrange $shared 0 9] {
+    lappend results "      $fault"
+}
+if {[llength $shared]} {
+    incr failures
+}
+
 # REPORT
 set report [open $::env(REPORT) w]
 puts $report [join $results \n]
 close $report
 puts [join $results \n]
 if {$failures} {
-    error "b_out or scan_out pins stand apart from their inputs"
+    error "$failures pin checks failed"
 }

@@ -41,6 +41,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Output port nets
+# A buffer inserted on a net drives all of its loads, so where an output's
+# driver also feeds logic inside the tile, that logic is moved back to the
+# buffer's input. The port's wire outside the tile then loads no internal
+# path, which the tile's timing views could not show.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match port_buffer* [$driver getName]] || ![llength $loads]} continue
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+}
+
 # B feedthrough buffers at the north edge
 # The tile's own buffer then drives the wire across the tile, and the weak
 # driver outside a short one.
