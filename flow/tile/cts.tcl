@@ -18,7 +18,10 @@ proc is_buffer {iterm} {
     get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer
 }
 
+# A B input's buffer drives two select inputs of one column within 10 um,
+# so it takes the smallest strength, which halves its internal power.
 set port_buffer BUFx4f_ASAP7_75t_R
+set b_port_buffer BUFx2_ASAP7_75t_R
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
@@ -33,7 +36,8 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
     if {[$bterm getIoType] eq "INPUT" && [llength $others] < [llength [$net getITerms]]} {
-        insert_buffer -load_pins $others -buffer_cell $port_buffer -location [list $x $y] \
+        set cell [expr {[string match b_in* [$bterm getName]] ? $b_port_buffer : $port_buffer}]
+        insert_buffer -load_pins $others -buffer_cell $cell -location [list $x $y] \
             -buffer_name port_buffer -net_name port_net
     } else {
         insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
@@ -72,12 +76,19 @@ foreach bterm [$block getBTerms] {
 
 # B feedthrough buffers at the north edge
 # The tile's own buffer then drives the wire across the tile, and the weak
-# driver outside a short one.
+# driver outside a short one. Each buffer is set to x3 SLVT and kept from the
+# repairs, because the layout timer reads b_out about 24 ps below sign-off and
+# setup repair otherwise takes the buffers to x6 for slack that sign-off
+# already has. The leakage recovery still chooses their threshold voltage.
+set feedthrough_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 foreach bterm [$block getBTerms] {
     if {![string match b_out* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
+            $inst swapMaster $feedthrough_buffer
+            $inst setDoNotTouch 1
+            [$bterm getNet] setDoNotTouch 1
             set pin [[lindex [$bterm getBPins] 0] getBBox]
             $inst setLocation [expr {[$pin xCenter] - [[$inst getMaster] getWidth] / 2}] \
                 [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
