@@ -811,12 +811,40 @@ clean build before the change and of top run 6.
 Closure
 -------
 
+Port buffers
+~~~~~~~~~~~~
+
+The tile's clock tree stage gives every switching port a buffer of its own
+before the tree is built:
+
+* an output's buffer (``BUFx4f``) drives the port alone. Where the output's
+  driver also feeds logic inside the tile (``dr_word[1]`` and ``dr_word[15]``
+  each feed an adder input), that logic stays on the buffer's input net, so
+  the wire that the top attaches to the port slows no path inside the tile.
+  The tile's timing views cannot show such a path, and in release 1.3's first
+  routed tile the top's flat timing gave the ``dr_word[1]`` adder path
+  +8.5 ps in ``u_tile_2``.
+* a B input's buffer (``BUFx2``) drives the two select inputs of one column,
+  all within 10 um of the pin. The other inputs keep ``BUFx4f``.
+* a B feedthrough is one ``BUFx3`` from ``b_in`` to ``b_out``, placed at the
+  north edge. It and its ``b_out`` net are kept from the repairs of the later
+  stages, which read ``b_out`` about 24 ps below sign-off and otherwise take
+  the buffer to ``BUFx6f`` (releases 1.1 and 1.3's first tile). The leakage
+  recovery still chooses its threshold voltage.
+
+The tile's pin check fails when an output port's net holds any pin besides
+its driver and the port.
+
 Repair at routing
 ~~~~~~~~~~~~~~~~~
 
 The tile's routing stage repairs slew, load, setup and hold on the global
 routes before detailed routing, setup with 10 ps of margin and hold with
-8 ps. Its worst setup ends there are the 512 B feedthroughs, each one SLVT
+13 ps. The hold margin is the leakage recovery's 12 ps and about 1 ps that
+the global routes read above the extracted wires on the B inputs to the
+operand registers. With 8 ps those paths were left near 10 ps, which no
+later stage raises, and sign-off read +10.1 ps at FF (``b_in[50]`` to
+``g_column[6]`` ``operand_b1_q[2]``). Its worst setup ends there are the 512 B feedthroughs, each one SLVT
 buffer from ``b_in`` to ``b_out``. Their slack is set by the clock latency
 at the register that the port budgets count from, no repair of the data
 path can move it, and the layout timer reads it 24.3 ps below sign-off.
@@ -912,9 +940,9 @@ or adds a slew, load or fanout violation, goes back whole.
 
 The stage's reading against sign-off was measured on release 1.1's routed
 tile, on its 3,378 register ends and 532 port ends. On these margins the B feedthrough
-buffers go from SLVT to RVT. A tile's feedthrough then takes about 12 ps
-more, and ``b_out`` keeps +25.3 ps at sign-off, inside the 75 ps that the
-top budgets for each tile.
+buffers go from SLVT to LVT or RVT (506 LVT and 6 RVT in tile run 6), and
+``b_out`` keeps +25.0 ps at sign-off, inside the 75 ps that the top budgets
+for each tile.
 
 ``reports/7_leakage.rpt`` gives the worst slack of each mode and corner
 before and after, the limit violations, the leakage at SS before and after,
