@@ -43,4 +43,4 @@ signoff_5,mxu_top-eco,7f19cb6,signoff,65.6,0.0,5.5,,0,2518.6,metal ECO of releas
 release_1_2,mxu_top-eco,d74d215,signoff,65.6,0.0,5.5,,0,2518.6,release run from a clean checkout with --release; tile and frozen top SIGNOFF PASS; fixed top fails the release bars on two tool-miscounted goals only; views equal to run 5's
 top_8,mxu_top,b15e7db,signoff,67.0,0.0,13.1,91,,2500.7,release 1.3 top with fill stage 1 at its pins (worst 3.9 um); sign-off slack electrical power ir only; func setup +133.8 ps; flat func setup +8.5 ps in u_tile_2; 112.88 mW with tiles
 tile_5,mxu_tile,e667370,signoff-partial,25.3,0.0,10.1,,,1761.8,routing without closing of near misses and leakage recovery; slack electrical power ir only; leakage SS 0.0672 mW; power 7.068 mW; hold FF misses +11.3 ps
-tile_6,mxu_tile,HEAD,signoff-partial,25.0,0.0,13.0,,,1711.4,hold repair to 13 ps at routing; output port buffers drive their port alone; feedthrough held at x3 and B input port buffers x2; slack electrical power ir only; power 6.874 mW; leakage SS 0.0641 mW
+tile_6,mxu_tile,0adb9bc,signoff-partial,25.0,0.0,13.0,,,1711.4,hold repair to 13 ps at routing; output port buffers drive their port alone; feedthrough held at x3 and B input port buffers x2; slack electrical power ir only; power 6.874 mW; leakage SS 0.0641 mW
