@@ -246,11 +246,12 @@ proc write_eco_report {file title repairs before after changes rerouted violatio
 
 # What the stage leaves failing, with the pins over a limit
 proc report_open {figures file} {
+    global setup_floor hold_floor
     set open {}
-    foreach check {setup hold} {
+    foreach check {setup hold} floor [list $setup_floor $hold_floor] {
         set worst [worst_of $figures $check]
-        if {$worst < 0} {
-            lappend open [format "%s %.1f ps" $check $worst]
+        if {$worst < $floor} {
+            lappend open [format "%s %.1f ps against a floor of %.1f ps" $check $worst $floor]
         }
     }
     if {[limit_violations $figures] > 0} {
@@ -275,15 +276,24 @@ set before [eco_figures]
 set title "ECO of $design on the routed database"
 
 # REPAIRS
-# Only what fails on the extracted wires is repaired. A repair aims a little
-# past zero, because the new wires are estimated until they are routed.
-set setup_margin 2
-set hold_margin 2
+# Only what fails on the extracted wires is repaired. A level may set a floor
+# above zero (setup_floor, hold_floor, in ps) where its release keeps a
+# margin at sign-off. A repair aims a little past the floor, because the new
+# wires are estimated until they are routed.
+if {![info exists setup_floor]} {
+    set setup_floor 0
+}
+if {![info exists hold_floor]} {
+    set hold_floor 0
+}
+set setup_margin [expr {$setup_floor + 2}]
+set hold_margin [expr {$hold_floor + 2}]
 set repairs {}
 set snapshot [placement_snapshot]
 set pins [net_pins]
 set unwired [unwired_nets]
-set routing [expr {[limit_violations $before] > 0 || [worst_of $before setup] < 0 || [worst_of $before hold] < 0}]
+set routing [expr {[limit_violations $before] > 0 || [worst_of $before setup] < $setup_floor
+    || [worst_of $before hold] < $hold_floor}]
 if {$routing} {
     global_route -start_incremental
 }
@@ -296,7 +306,7 @@ if {[limit_violations $before] > 0} {
 # Hold goes first, because setup repair takes its own changes back while
 # hold misses are open. Setup repair can then cost hold a little.
 set worst [worst_of [eco_figures] hold]
-if {$worst < 0} {
+if {$worst < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs [format "hold (worst %.1f ps)" $worst]
 }
@@ -304,13 +314,13 @@ if {$worst < 0} {
 # Setup repair takes out no buffer, so that every port that switches keeps
 # its own.
 set worst [worst_of [eco_figures] setup]
-if {$worst < 0} {
+if {$worst < $setup_floor} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     lappend repairs [format "setup (worst %.1f ps)" $worst]
 }
 
 set worst [worst_of [eco_figures] hold]
-if {$worst < 0} {
+if {$worst < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs [format "hold after setup repair (worst %.1f ps)" $worst]
 }
