@@ -1,38 +1,42 @@
 name,figure,value
 mxu_tile,bench_columns,16
 mxu_tile,bench_cycles,6443
+mxu_tile,bench_error_after_empty_drain,2
 mxu_tile,bench_fill_latency_cycles,2
+mxu_tile,bench_id_register,1.29762e+09
 mxu_tile,bench_mults_per_cycle,256
-mxu_tile,cell_area_um2,1799.32
+mxu_tile,cell_area_um2,1711.37
 mxu_tile,core_area_um2,2720.74
 mxu_tile,die_area_um2,2988.67
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.011327
+mxu_tile,hold_slack_ns,0.013048
 mxu_tile,period_ns,1
-mxu_tile,power_mw,7.3444
-mxu_tile,setup_slack_ns,0.024703
+mxu_tile,power_mw,6.87395
+mxu_tile,setup_slack_ns,0.024975
 mxu_tile,synth_cells,10359
 mxu_tile,timed_endpoints,7820
-mxu_tile,wire_length_um,58495.1
+mxu_tile,wire_length_um,58545.4
 mxu_top,bench_columns,16
 mxu_top,bench_cycles,6443
+mxu_top,bench_error_after_empty_drain,2
 mxu_top,bench_fill_latency_cycles,2
+mxu_top,bench_id_register,1.29762e+09
 mxu_top,bench_mults_per_cycle,256
-mxu_top,cell_area_um2,2518.62
+mxu_top,cell_area_um2,2526.58
 mxu_top,core_area_um2,48453.5
 mxu_top,die_area_um2,49590.9
-mxu_top,excepted_endpoints,288
+mxu_top,excepted_endpoints,294
 mxu_top,exceptions,10
-mxu_top,hold_slack_ns,0.005684
+mxu_top,hold_slack_ns,0.015816
 mxu_top,max_delays_ns,1
 mxu_top,mults_per_column_cycle,2
 mxu_top,period_ns,1
-mxu_top,power_mw,112.56
-mxu_top,setup_slack_ns,0.067866
-mxu_top,synth_cells,9225
-mxu_top,timed_endpoints,27408
-mxu_top,wire_length_um,381912
+mxu_top,power_mw,108.583
+mxu_top,setup_slack_ns,0.064827
+mxu_top,synth_cells,9002
+mxu_top,timed_endpoints,27423
+mxu_top,wire_length_um,372585
 mxu_top-eco,bench_columns,16
 mxu_top-eco,bench_cycles,6443
 mxu_top-eco,bench_error_after_empty_drain,2
