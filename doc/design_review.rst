@@ -379,7 +379,9 @@ it showed are below.
      - The patch carries the bench and model of release 1.2 with tests of
        the new bit (after reset, after a drain, after a compute, behind a
        queued compute, set and clear in one cycle, each bit's clear alone).
-     - ``make ci-bench-mxu_top_eco``, ``make ci-model-eco``
+     - ``make ci-bench-mxu_top_eco``, ``make ci-model-eco`` at commit
+       d74d215 (release 1.2); the bench and model in the RTL since
+       release 1.3
    * - F2
      - The interface note had the first shift of every ``DRAIN`` one cycle
        after the take. A ``DRAIN`` that finds the engine idle is taken in
@@ -402,7 +404,8 @@ it showed are below.
      - low
      - Goals on the bench's figures: ``ID`` reads 0x4D58_0110 and
        ``ERROR`` reads 0x2 after a ``DRAIN`` that follows reset.
-     - ``signoff/mxu_top_eco.toml``, goals
+     - ``signoff/mxu_top_eco.toml``, goals, at commit d74d215; the same
+       goals in ``signoff/mxu_top.toml`` since release 1.3
    * - F5
      - The fix renews no metal fill around its new wires.
      - low
@@ -417,4 +420,132 @@ it showed are below.
      - low
      - The integration note gives each chain's length and inversion after
        the fix.
-     - ``make eco-scan-check``, integration note
+     - ``make eco-scan-check`` at commit d74d215, integration note
+
+Release 1.3
+-----------
+
+An independent review of release 1.3 covered the roll-in of
+``ERROR.empty_drain`` and the layout revision in ``ID``, the placement of
+fill stage 1 at its pins with its plan check and hold repair, and the
+tile's repair at routing and leakage recovery. We worked the new bit
+through reset, scan and the register bridge and found it as the interface
+note states. The ``ID`` reads 0x4D58_1010 in the package, the bench, the
+reset check, the model and the top's netlist, which keeps the 16 tie cells
+with bit 12 on its tie-high. The plan check cannot pass on a missing flop,
+and the recovery swapped no driver of a clock net. Flat timing of top
+run 8 with the tile of run 5 gave setup +14.3 ps at SS and hold +13.5 ps at
+FF, with +261.1 ps on the B path through seven feedthroughs. The faults
+below are the ones we could show. The second round of each level (tile
+run 6, top run 9) and the ECO stage's floors came after this review and
+were not reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``signoff/pending`` is empty, but release 1.3's goals already fail
+       on the runs on record. The tile's ``hold_slack_ns`` goal (at least
+       0.0113) meets +10.1 ps in tile run 5, and the top's ``power_mw``
+       goal (at most 109.69) meets 112.88 mW in top run 8. ``make
+       signoff`` would give SIGNOFF FAIL on both goals with no entry to
+       carry them.
+     - high
+     - The tile meets its hold goal (+13.0 ps) after the routing stage
+       repairs hold to 13 ps, and the top its power goal (108.58 mW). The
+       top's shift setup goal, missed by 0.8 ps, stands in
+       ``signoff/pending`` with its figure and cause.
+     - Sign-off run 6, ``signoff/pending``
+   * - H2
+     - The top's power goal cannot be met by mending the tile. Top run 8
+       puts the top's own cells and macros at 54.13 mW. With tile run 5's
+       7.068 mW the total is 54.13 + 8 x 7.068 = 110.67 mW, so the goal is
+       still missed by 0.98 mW. Top run 8 says instead that the tile's
+       own flow is mending 2.71 mW of the rise.
+     - medium
+     - The tile's B feedthrough buffers are held at ``BUFx3`` (tile
+       6.874 mW) and the top's fill stage 1 flops are sized to ``SDFHx2``
+       in place, which takes 0.28 mW off the fill drivers (top's own part
+       53.59 mW). The top with its tiles reads 108.58 mW.
+     - Sign-off run 6 ``power``, tile run 6, top run 9
+   * - H3
+     - The leakage recovery row of the specification says that the 12 ps
+       hold margin keeps sign-off at +11.3 ps. The stage accepts any
+       design hold down to min(12 ps, its starting figure) and lets a cell
+       keep a lower slack that it had already. Tile run 5 entered the stage
+       at +2.7 ps hold at FF in its timer and ended at +10.1 ps in
+       sign-off. No stage of the tile aims at +11.3 ps, since routing
+       repairs hold to 8 ps and the ECO stage to 2 ps.
+     - medium
+     - The routing stage repairs hold to 13 ps, so every register end
+       enters the stage at 12 ps or more, and the specification's row
+       says so. Sign-off reads +13.0 ps.
+     - Tile run 6, sign-off run 6 ``slack``
+   * - H4
+     - The room kept beside the stage 1 flops does not survive placement.
+       The specification says that each flop keeps the room of
+       ``SDFHx4`` for a later change. In top run 8's ``8_final.def``, 65
+       of the 288 flops have less than the 0.324 um that ``SDFHx1`` needs
+       to grow to ``SDFHx4``, counting the free space on both sides
+       (``fill_q[0]``, ``[11]``, ``[55]``, ``[66]`` and ``[77]`` have none,
+       with ``hold5327``, ``hold5320``, ``hold5209``, ``hold5158`` and
+       ``hold5153`` beside them). In ``5_place.def`` no flop is short of
+       room. The reserve is used only where the placement script searches
+       for a flop's site, and later cells can still fill it.
+     - low
+     - The claim is dropped. The specification says that the room lasts
+       until global placement only, and that the routing stage's sizing to
+       ``SDFHx2`` lets the legalizer move the neighbours.
+     - Specification, Top; plan check on the final layout (worst
+       3.9 um)
+   * - H5
+     - The integration note still says that bits 15:8 of ``ID`` hold the
+       metal revision, 0x00 in release 1.1 and 0x01 in release 1.2. It
+       gives neither 0x4D58_1010 nor the rule of a base nibble and a metal
+       nibble, and its table of what software sees stops at release 1.2.
+       The README's row for ``ID`` does the same. Software that takes
+       ``ID[15:8]`` = 0x01 to mean that ``ERROR.empty_drain`` is present
+       reads release 1.3 (0x10) as a part without it.
+     - medium
+     - The integration note and the README give the nibble rule,
+       0x4D58_1010, and how software tells whether ``ERROR.empty_drain``
+       exists.
+     - Integration note, Spares and layout revision
+   * - H6
+     - Documents name targets that main no longer has. The README and the
+       integration note name ``make eco``, ``eco-flat-timing``,
+       ``eco-scan-check`` and ``eco-base-check``, and each one stops with
+       "No rule to make target". Cases F1, F4 and F6 above give
+       ``ci-bench-mxu_top_eco``, ``ci-model-eco``, ``eco-scan-check`` and
+       ``signoff/mxu_top_eco.toml`` as their coverage, and all of these
+       were removed. The comment in ``signoff/mxu_top_cmd.toml`` names
+       ``flow/check_mutant_draw.py``, but the check is
+       ``tests/mutants/check_draw.py``.
+     - low
+     - The README and the integration note point release 1.2's targets
+       to commit d74d215, the cases F1, F4 and F6 name their coverage
+       there, and the configuration's comment names
+       ``tests/mutants/check_draw.py``.
+     - README, integration note, this table
+   * - H7
+     - The recovery's margins rest on figures that no run record gives:
+       the stage's timer read register ends at most 0.13 ps (setup) and
+       0.54 ps (hold) above sign-off, and ``b_out`` 24.33 to 24.38 ps
+       below it, over 3,378 register ends and 532 port ends of release
+       1.1's tile. No record gives the command, the table or the run. The
+       one record that can be compared disagrees: after the recovery, tile
+       run 5 reads ``b_out`` at +1.2 ps in the stage and +25.3 ps in
+       sign-off, which is 24.1 ps apart. The same applies to the 6.2 ps
+       that the top's fill margin of 30 ps rests on.
+     - low
+     - Not mended in full. The comparison over every register end was
+       made while the stage was written and its table is not recorded.
+       Sign-off run 6 gives the one comparison on record, the stage's
+       worst ends against sign-off's, which the specification quotes.
+     - Sign-off run 6 record, open

@@ -8,16 +8,18 @@ the views below. Its ports and their behaviour are given in the interface
 note (Pollucite-MXU interface), its structure and budgets in the
 specification (Pollucite-MXU specification).
 
-Both levels are signed off: sign-off run 4 (``make signoff`` from a clean
-checkout of commit 80d846e, release 1.1) gave SIGNOFF PASS for
-``mxu_tile`` and ``mxu_top``, and every view is written from those routed
-databases. Release 1.2 changes the top by a metal fix; its section below
-gives what changed for the parent.
+This note describes release 1.3, in which both levels are laid out anew
+from RTL that holds release 1.2's fix. The tile is signed off (SIGNOFF PASS
+in sign-off run 6). The top is not: it is SIGNOFF OPEN on one goal, setup in
+scan shift mode at +64.8 ps against release 1.2's +65.6 ps, and passes every
+other check. Every view is written from the routed databases of that run.
+Against releases 1.1 and 1.2 every view of both levels changes, and the
+outline, the pins, the supply pins and the bumps' model stay.
 
 Tables that say they are generated are written by
-``make integration-figures`` from the views and reports of one run, which
-each of them names. They and the figures written out below come from the
-build of sign-off run 4, with the views written by ``make handoff`` on it.
+``make integration-figures`` from the views and reports of one run. They
+and the figures written out below come from the build of sign-off run 6,
+with the views written by ``make handoff`` on it.
 
 Hand-off views
 --------------
@@ -139,17 +141,17 @@ the top. The block's measured drop and what it leaves to the parent:
      - Block's drop
      - Left to the parent
    * - VDD
-     - 0.34%
-     - 1.60%
-     - 1.94%
-     - 1.06%
+     - 0.36%
+     - 1.50%
+     - 1.86%
+     - 1.14%
    * - VSS
-     - 0.34%
-     - 2.05%
-     - 2.39%
-     - 0.61%
+     - 0.36%
+     - 2.01%
+     - 2.37%
+     - 0.63%
 
-These figures are from sign-off run 4 (``ir`` of both levels, worst rail of
+These figures are from sign-off run 6 (``ir`` of both levels, worst rail of
 the tile). The top's worst VDD point is at ``u_tile_0`` and its worst VSS
 point in the south strip. Each level's own drop is within its share, so the
 parent may add up to the figure in the last column on each rail.
@@ -278,6 +280,14 @@ through the stack, and no chain mixes clocks. Shift runs both clocks at
 open while ``scan_en`` is 1. The kit's scan flops have an inverted output
 only, so each flop inverts the data that it passes on.
 
+In release 1.3 chains 4 to 6 hold 110, 1,946 and 1,946 flops, against 109,
+1,945 and 1,944 in release 1.1 and 110, 1,947 and 1,945 in release 1.2,
+since the RTL now holds ``empty_drain_q``, ``computed_q`` and bit 1 of the
+held write data in both domains. Each of the three has an even number of
+flops, so it passes its data uninverted from scan input to scan output,
+and a tester's description of the earlier chains does not hold for them.
+The tile chains are unchanged.
+
 Power
 -----
 
@@ -321,8 +331,8 @@ worse than the block's by up to the skew among those registers.
 ``cmd_valid`` moved by 1.08 um and on a slow view without the setup arc of
 ``cmd_valid``, and both fail. The check is not part of CI.
 
-Spares and metal revision
--------------------------
+Spares and layout revision
+--------------------------
 
 The block is ready for a fix in the metal and via layers alone (M1 to M9,
 V1 to V8). Each tile carries 16 clusters of 15 spare cells and the top 22,
@@ -334,62 +344,45 @@ floorplan and grid need no change. It does change the block's GDS,
 netlist, parasitics and timing views, which the fix's own run writes
 again.
 
-Bits 15:8 of ``ID`` hold the metal revision, 0x00 in release 1.1, so
-``ID`` reads 0x4D58_0010 as in release 1.0, and 0x01 in release 1.2. Software can read it to tell
-metal revisions apart. Its 16 tie cells stand in one row of the north band,
-from x 16.092 um at y 400.14 um, beside the register port.
+Bits 15:8 of ``ID`` hold the layout revision: the base-layer revision in
+bits 15:12 and the metal revision in bits 11:8. ``ID`` reads 0x4D58_0010 in
+releases 1.0 and 1.1, 0x4D58_0110 in release 1.2 (a metal fix of release
+1.1) and 0x4D58_1010 in release 1.3 (base-layer revision 1). Its 16 tie
+cells stand in one row of the north band, from x 16.092 um at y 400.14 um,
+beside the register port.
 
-Release 1.2
------------
-
-Release 1.2's top is release 1.1's top with a metal fix. Only the top
-changes, and only in metal and vias: its outline, pins, supply pins,
-abstract and every cell stay as in release 1.1, and the tile's views are
-those of release 1.1, byte for byte. ``make eco`` writes the fixed top's
-views into ``build/handoff_eco/mxu_top`` with their own manifest, under the
-same names as above. Against release 1.1 the abstract is equal, and the
-GDS, netlist, parasitics, the six timing views, both constraint files and
-the spare map are new. A parent laid out with release 1.1's top needs only
-the new GDS and views.
-
-What software sees:
+``ERROR.empty_drain`` exists in release 1.2 and in every later release, so
+software that needs it can test for a base-layer revision above 0 or a
+metal revision of 1 or more. The interface note gives its rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Release 1.1 (revision 0)
-     - Release 1.2 (revision 1)
+     - Releases 1.0 and 1.1
+     - Release 1.2
+     - Release 1.3
    * - ``ID``
      - 0x4D58_0010
      - 0x4D58_0110
+     - 0x4D58_1010
    * - ``ERROR`` bit 1
      - reads 0, writes ignored
-     - ``empty_drain``: set by a ``DRAIN`` with no ``COMPUTE`` since reset
-       or the previous ``DRAIN``, write 1 to clear
+     - ``empty_drain``
+     - ``empty_drain``, as in 1.2
 
-The fix uses 21 spare cells of clusters ``spare_02``, ``spare_03``,
-``spare_06`` and ``spare_07`` of the north band (4 flops, 17 gates) and
-revision pair 0. The fixed top's spare map lists their new connections,
-and the other 18 clusters and 18 spare flops stay free for a later fix.
-
-The four new flops are on the top's own chains, so chain 4 holds 110 flops,
-chain 5 1,947 and chain 6 1,945 in the fixed top. Every flop inverts, so
-chains 4 and 6 change their polarity from scan input to scan output
-against release 1.1, and chain 5 keeps it. The tile chains 0 to 3 are
-unchanged.
-
-The fixed top's margins (sign-off run 5): setup at SS +65.6 ps, hold at FF
-+5.5 ps, worst slew 245 ps against 320 ps, drop 1.60% on VDD and 2.05% on
-VSS, power 112.6 mW at the workload, flat timing +16.1 ps setup and
-+12.8 ps hold. Its sign-off is open on two goals that the frozen check
-miscounts, as the README says.
+Release 1.2's top was release 1.1's top with a metal fix, built from commit
+d74d215 with its own views. Release 1.3 carries the same function in the
+RTL, and both levels are laid out anew from it, so every view of both
+levels changes against releases 1.1 and 1.2. The outline,
+the pins and their order, the supply pins and the bumps' model are those of
+release 1.1. No spare cell is used.
 
 Sign-off status
 ---------------
 
-For release 1.1's two levels nothing is open. Sign-off run 4 gave SIGNOFF PASS at both levels, with
-these margins:
+Sign-off run 6 gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top,
+open on its shift setup goal alone, with these margins:
 
 .. list-table::
    :header-rows: 1
@@ -398,21 +391,21 @@ these margins:
      - ``mxu_tile``
      - ``mxu_top``
    * - Worst setup slack, SS
-     - +24.7 ps
-     - +67.9 ps
+     - +25.0 ps
+     - +135.5 ps functional, +64.8 ps shift
    * - Worst hold slack, FF
-     - +11.3 ps
-     - +5.7 ps
+     - +13.0 ps
+     - +15.8 ps
    * - Flat timing of the hierarchy, setup SS and hold FF
      - within the top's figure
-     - +16.1 ps and +12.9 ps
+     - +16.4 ps and +14.0 ps
    * - Static IR drop, worst rail
-     - 0.34%
-     - 2.05%
-   * - Worst slew (limit 320 ps)
-     - within limit
-     - 232 ps
+     - 0.36%
+     - 2.01%
+   * - Power at the workload, TT
+     - 6.874 mW
+     - 108.58 mW with the tiles
 
-The DRC deck ran on 107 of the top's 533 windows, as the sign-off command
+The DRC deck ran on a draw of the top's windows, as the sign-off command
 draws them. Every figure that includes the SRAM macros rests on their
 typical-only view and is an estimate.

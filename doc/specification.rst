@@ -420,8 +420,9 @@ apart, which leaves at least 1.14 um beside each flop, even at its largest
 size, for its hold delay cells (release 1.1 gave a fill input up to four,
 1.03 um of row). The placement script fixes the flops before global
 placement and moves the taps of these rows into the supply gaps, as in the
-driver rows. Repair does not size a fixed flop, and each flop keeps the room
-of ``SDFHx4`` for a later change. Each flop drives its bit's driver alone,
+driver rows. Repair does not size a fixed flop. The room beside each flop
+is kept only until global placement, which may fill it, so a larger flop
+needs the legalizer to move its neighbours, as below. Each flop drives its bit's driver alone,
 and behind ``SDFHx1`` the driver's slow input edge took 0.28 mW more at TT
 over the 288 drivers. The routing stage therefore sizes every stage 1 flop
 up to ``SDFHx2`` in place before global routing, once the clock tree and its
@@ -958,11 +959,18 @@ or adds a slew, load or fanout violation, goes back whole.
        sign-off stays above +25 ps
    * - Hold at SS and FF, paths through a cell
      - 12.0 ps, or the cell's own slack where that was lower
-     - keeps sign-off at +11.3 ps; the stage reads register ends at most
-       0.54 ps above sign-off
+     - the routing stage repairs hold to 13 ps, so the stage starts with
+       every register end at 12 ps or more and keeps it there; a cell on a
+       path that starts lower is swapped only where it leaves that path's
+       slack as it was. The stage reads register ends at most 0.54 ps above
+       sign-off
 
 The stage's reading against sign-off was measured on release 1.1's routed
-tile, on its 3,378 register ends and 532 port ends. On these margins the B feedthrough
+tile, on its 3,378 register ends and 532 port ends, while the stage was
+written. That table was not kept in a run record. In sign-off run 6 the
+stage's worst ends after recovery read setup +1.1 ps at SS and hold +5.3 ps
+at FF, against sign-off's +25.0 ps (on ``b_out``) and +13.0 ps; which end the
+stage's worst hold lies on was not read. On these margins the B feedthrough
 buffers go from SLVT to LVT or RVT (506 LVT and 6 RVT in tile run 6), and
 ``b_out`` keeps +25.0 ps at sign-off, inside the 75 ps that the top budgets
 for each tile.

@@ -45,3 +45,5 @@ top_8,mxu_top,b15e7db,signoff,67.0,0.0,13.1,91,,2500.7,release 1.3 top with fill
 tile_5,mxu_tile,e667370,signoff-partial,25.3,0.0,10.1,,,1761.8,routing without closing of near misses and leakage recovery; slack electrical power ir only; leakage SS 0.0672 mW; power 7.068 mW; hold FF misses +11.3 ps
 top_9,mxu_top,36ea360,signoff,74.5,0.0,15.1,79,,2507.5,release 1.3 top on the tile of tile run 5; fill stage 1 flops at SDFHx2 and one register bridge delay cell out; sign-off slack electrical power ir only; func setup +136.0 ps; flat func setup +14.3 ps inside the tiles; B broadcast flat +211.8 ps; 110.31 mW with tiles; VSS drop 2.02% with tiles
 tile_6,mxu_tile,0adb9bc,signoff-partial,25.0,0.0,13.0,,,1711.4,hold repair to 13 ps at routing; output port buffers drive their port alone; feedthrough held at x3 and B input port buffers x2; slack electrical power ir only; power 6.874 mW; leakage SS 0.0641 mW
+signoff_6,mxu_tile,5c77e13,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from a clean checkout; SIGNOFF PASS; leakage SS 0.0641 mW; 6.874 mW
+signoff_6,mxu_top,4cb76e7,signoff,64.8,0.0,15.8,,0,2526.6,release 1.3 top; clean checkout of 5c77e13 then the top rebuilt from its ECO stage with hold and setup floors; SIGNOFF OPEN on shift setup 0.8 ps under 1.2's; 108.58 mW
