@@ -47,3 +47,4 @@ top_9,mxu_top,36ea360,signoff,74.5,0.0,15.1,79,,2507.5,release 1.3 top on the ti
 tile_6,mxu_tile,0adb9bc,signoff-partial,25.0,0.0,13.0,,,1711.4,hold repair to 13 ps at routing; output port buffers drive their port alone; feedthrough held at x3 and B input port buffers x2; slack electrical power ir only; power 6.874 mW; leakage SS 0.0641 mW
 signoff_6,mxu_tile,5c77e13,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from a clean checkout; SIGNOFF PASS; leakage SS 0.0641 mW; 6.874 mW
 signoff_6,mxu_top,4cb76e7,signoff,64.8,0.0,15.8,,0,2526.6,release 1.3 top; clean checkout of 5c77e13 then the top rebuilt from its ECO stage with hold and setup floors; SIGNOFF OPEN on shift setup 0.8 ps under 1.2's; 108.58 mW
+release_1_3,mxu_top,5948a10,signoff,64.8,0.0,15.8,,0,2526.6,release run from a clean checkout with --release; tile SIGNOFF PASS; top fails the release bars on its open shift setup goal only; figures and views equal to run 6's

@@ -11,63 +11,50 @@ collection, the register block and a 288-bit pass-through fill bus.
 
 <img src="runs/mxu_top.png" alt="mxu_top after routing" height="420">
 
-Both levels are **signed off**. `make signoff` from a clean checkout of
-commit 7f19cb6 (sign-off run 5, `runs/signoff_5_eco_1_2.rst`) gave SIGNOFF
-PASS for `mxu_tile` and for `mxu_top`, as sign-off run 4 did for release
-1.1. Release 1.2's top is release 1.1's final top with a metal fix that adds
-`ERROR.empty_drain` and metal revision 1, made with spare cells and the
-metal and via layers alone. Its configuration (`mxu_top-eco`) passed every
-check of the command but two goals, no cell added and no cell removed,
-which the frozen check miscounts: it counts revision bit 0's tie cells,
-whose output is open before or after the fix, as added and removed, while
-it finds no change in placement or base layers. The two goals stand in
-`signoff/pending` with a `tool:` reason, and the ECO stage's own count from
-the database (0 cells added, removed, resized and moved) stands in. So the
-fixed top is SIGNOFF OPEN, not signed off by the command. The release
-sections below give releases 1.0 to 1.2.
-
-Main now carries release 1.2's fix in the RTL, with `ID` 0x4D58_1010
-(base-layer revision 1), on the way to release 1.3, whose two levels are
-laid out anew from it. Until its sign-off run is recorded, the figures
-below are those of releases 1.1 and 1.2.
+Release 1.3 lays both levels out anew from RTL that holds release 1.2's
+fix (`ERROR.empty_drain`, `ID` 0x4D58_1010). The tile is **signed off**:
+SIGNOFF PASS in sign-off run 6 (`runs/signoff_6_release_1_3.rst`). The top
+is **not signed off**. It is SIGNOFF OPEN on one goal, setup in scan shift
+mode, which reads +64.8 ps against release 1.2's +65.6 ps and stands in
+`signoff/pending` with its cause. Every other check of the command and
+every project check passed at both levels. The release run, a clean build
+of the release commit, gave the same figures (`runs/release_1_3.rst`). The release
+sections below give releases 1.0 to 1.3.
 
 ## Targets
 
-Figures come from sign-off run 5 at commit 7f19cb6, whose tile and frozen
-top equal release 1.1's (sign-off run 4), unless a row says otherwise.
-Where the two tops differ, the row gives release 1.1's top first and
-release 1.2's fixed top after it.
+Figures come from sign-off run 6 (release 1.3) unless a row says otherwise.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +24.7 ps tile, +67.9 ps top, +65.6 ps fixed top; flat +16.1 ps both | sign-off `slack`, `make flat-timing eco-flat-timing` |
-| Hold at FF | no violation | +11.3 ps tile, +5.7 ps top, +5.5 ps fixed top; flat +12.9 ps, +12.8 ps | sign-off `slack`, `make flat-timing eco-flat-timing` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +25.0 ps tile, +135.5 ps top; flat +16.4 ps | sign-off `slack`, `make flat-timing` |
+| Scan shift | 100 MHz | met; setup +64.8 ps at the top, under release 1.2's +65.6 ps (open goal); all seven chains shift (17,466 flops) | sign-off `slack`, `make check-scan-top` |
+| Hold at FF | no violation; release 1.3: top at least +12.6 ps | +13.0 ps tile, +15.8 ps top; flat +14.0 ps | sign-off `slack`, `make flat-timing` |
 | Register clock | 250 MHz, asynchronous | met in every mode and corner | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | met; all seven chains shift (17,462 flops, 17,466 in the fixed top) | sign-off `slack`, `make check-scan-top eco-scan-check` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Bank read to accumulator update | at most 8 cycles | 6 | `doc/specification.rst`, Pipeline |
 | Starting utilization, tile | 58% | 58.73% without spares, spares 1.74% beside it | `make tile-plan-check` |
-| Starting utilization, top | 52% | 51.91% (scan netlist), spares 1.70% beside it | `make top-plan-check` |
+| Starting utilization, top | 52% | 51.88% (scan netlist), spares 1.76% beside it | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 11.3%, top 8.7% | `make vt-check-tile vt-check-top` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.341%; top 1.60% VDD, 2.05% VSS, the same in the fixed top | sign-off `ir` |
-| Slew, capacitance, fanout | library limits | clean at both levels; worst 232 ps against 320 ps at the top, 245 ps in the fixed top | sign-off `electrical` |
-| DRC | no error beyond a stock block's | none at either level (the top's deck on 107 of 533 windows) | sign-off `drc` |
-| Equivalence, final netlist to RTL | proved | both levels, and the fixed top to the patched RTL | sign-off `equiv`, `rtl` |
-| Power at the workload, TT | | tile 7.34 mW, top 112.6 mW with the tiles | sign-off `power` |
-| Spare cells | about 1.5% of the standard-cell area | tile 1.54%, top 1.52%, all as placed after routing | `make spare-checks` |
-| Metal revision in `ID` | revision 0 reads as release 1.0; revision 1 after the fix | 0x4D58_0010; 0x4D58_0110 in the fixed top | bench `test=registers`, goal `bench_id_register` |
-| `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2) | `ERROR` reads 0x2 | patched bench, goal `bench_error_after_empty_drain` |
-| Metal-only fix | no cell added, removed, moved or resized | 0, 0, 0, 0 by the ECO stage; frozen keeps base layers and placement with 0 changes, and miscounts 1 added and 1 removed (open, `tool:`) | `build/mxu_top_eco/reports/eco.rpt`, sign-off `frozen` |
+| Fill stage 1 at its pins | within 5.4 um (specification, Top) | worst 3.9 um, 0 of 288 beyond | `make top-plan-check` |
+| SLVT cells | at most 28% per level | tile 4.4%, top 7.8% | `make vt-check-tile vt-check-top` |
+| Tile leakage at SS | at most 0.102 mW (release 1.0) | 0.0641 mW | `make leakage-check` |
+| Power at the workload, TT | release 1.3: at most 109.69 mW (release 1.0) | tile 6.874 mW, top 108.58 mW with the tiles | sign-off `power` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.359%, top 2.01% (worst rail) | sign-off `ir` |
+| Slew, capacitance, fanout | library limits | clean at both levels | sign-off `electrical` |
+| DRC | no error beyond a stock block's | none at either level (the top's deck on a draw of its windows) | sign-off `drc` |
+| Equivalence, final netlist to RTL | proved | both levels | sign-off `equiv`, `rtl` |
+| Spare cells | about 1.5% of the standard-cell area | tile 1.62% of 1,711.4 um2, top 1.51% of 2,526.6 um2, all as placed after routing | `make spare-checks` |
+| Layout revision in `ID` | base-layer revision in bits 15:12, metal in 11:8 | 0x4D58_1010 | bench `test=registers`, goal `bench_id_register` |
+| `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2 on) | `ERROR` reads 0x2 | bench, goal `bench_error_after_empty_drain` |
 | Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS; fixed top OPEN on the two miscounted goals | `signoff/`, `runs/signoff_5_eco_1_2.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN on shift setup | `signoff/`, `runs/signoff_6_release_1_3.rst` |
 
 ## RTL freeze
 
-The RTL is frozen as of commit a38d2de; it has not changed since commit
-2f1c985. At freeze the tile synthesizes to 10,359 cells (1,683 registers)
+The RTL is frozen as of commit a38d2de. At freeze the tile synthesizes to 10,359 cells (1,683 registers)
 and the top's own logic to 8,989 cells. The outlines that the starting
 utilization gives are:
 
@@ -85,8 +72,12 @@ four rewired scan inputs of `u_tile_0`. The top's own logic then
 synthesizes to 8,995 cells. A second change came with release 1.1: `ID`
 has a metal revision field from tie cells that synthesis keeps (commit
 1f9e93c), because that release asks for a fix path in the metal layers
-alone. The top's own logic then synthesizes to 9,225 cells. Coverage of the benches (100% of lines, 99% of branches) is
-held in CI.
+alone. The top's own logic then synthesizes to 9,225 cells. The third came
+with release 1.3 (commit e901eb5), which takes release 1.2's metal fix,
+`ERROR.empty_drain`, into the RTL and sets `ID` to 0x4D58_1010, since that
+release is a new layout of the base layers. The top's own logic then
+synthesizes to 9,002 cells. Coverage of the benches (100% of lines, 99% of
+branches) is held in CI.
 
 ## Layout of the repository
 
@@ -119,24 +110,27 @@ listed in `tools/README.rst`.
     make ci              # the test command: the checks that CI runs
 
 `make ci` runs the model's tests, the bench, coverage and mutants of both
-levels under the sign-off command, the tile and top flows through placement
-with their floorplan and scan checks and the spare check with its failure
-case, the tile's equivalence proof, the
-early sign-off run of each placed level, the scan shift and reset checks of
-the placed netlists with their failure cases, and every bench run in the
-simulator. It takes about nine minutes on four threads.
+levels under the sign-off command, a mutant draw aimed at the command block
+(`make ci-mutants-cmd`), which must land on the logic of
+`ERROR.empty_drain` and catch every mutant there, the tile and top flows
+through placement with their floorplan and scan checks (the moved stage 1
+flop case among them) and the spare check with its failure case, the
+tile's equivalence proof, the early sign-off run of each placed level, the
+scan shift and reset checks of the placed netlists with their failure
+cases, the leakage check's failure case and every bench run in the
+simulator. It took 27 minutes on three threads on the release commit,
+beside a sign-off run.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 25 minutes 12 seconds on twelve threads from a clean
-checkout (sign-off run 5), release 1.2's fix and its sign-off included.
-Make `build/` a link to a roomy disk before a long run. `make ci` also runs
-a mutant draw aimed at the command block (`make ci-mutants-cmd`), which
-must land on the logic of `ERROR.empty_drain` and catch every mutant there.
+`make signoff` took 38 minutes 21 seconds on twelve threads from a clean
+checkout (sign-off run 6), 17 minutes of it in the tile's leakage recovery.
+Make `build/` a link to a roomy disk before a long run.
 
     make spare-checks                     # each level's spare and revision cells as the spare step placed them
     make check-views check-views-faults   # the top's abstract and timing views against the routed block
     make leakage                          # each level's leakage at SS, TT and FF
+    make leakage-check                    # the tile's leakage at SS against 0.102 mW
     make integration-figures TOP_POWER_REPORT=build/mxu_top/signoff/report.json
 
 The last one writes the generated tables of `doc/integration.rst` from the
@@ -152,6 +146,7 @@ The repository holds no tags. Each release is named by its commit.
 | 1.0 | 2a9d7b5 | `runs/release_1_0.rst` | sign-off run 3 (3de5384) |
 | 1.1 | 4499d2f | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
 | 1.2 | d74d215 | `runs/release_1_2.rst` | sign-off run 5 (7f19cb6); fixed top open on two `tool:` goals |
+| 1.3 | 5948a10 | `runs/release_1_3.rst` | sign-off run 6 (5c77e13, top from 4cb76e7); top open on shift setup |
 
 Each release builds from its own commit: `make signoff` on a clean
 checkout of it rebuilds its layouts, its views and, for release 1.2, the
@@ -161,6 +156,60 @@ clean checkout of 2a9d7b5 gave `signoff: 10 passed, 0 failed` and the
 figures of sign-off run 3, as `runs/signoff_4_clean_checkout.rst`
 records). Main holds none of release 1.2's ECO build, since its patch
 applies to release 1.1's RTL, which main no longer holds.
+
+## Release 1.3
+
+Release 1.3 is commit 5948a10, the next base-layer revision: release 1.2's
+fix is in the RTL, and both levels are laid out anew from it. Its release
+run, `make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, is recorded in `runs/release_1_3.rst`: SIGNOFF
+PASS for the tile under the release bars, the top failing them only on its
+open shift setup goal, every project check passing, and the figures and
+views of sign-off run 6 rebuilt exactly. CI passed on the same commit.
+
+What changed since 1.2:
+
+- `ERROR.empty_drain` is in the command block's RTL, and `ID` reads
+  0x4D58_1010: bits 15:12 are the base-layer revision and 11:8 the metal
+  revision. The bench is release 1.2's bench, unchanged. Release 1.2's
+  metal ECO, its patch and its sign-off configuration left main; release
+  1.2 builds from d74d215.
+- Top: every fill stage 1 flop stands at its pin (within 5.4 um, worst
+  3.9 um, where release 1.1 had 63 flops beyond 10 um), which brought hold
+  at FF from +5.5 to +15.8 ps. The flops are sized to `SDFHx2` in place
+  at routing. The ECO stage repairs hold to 16 ps and setup to 66 ps.
+- Tile: the routing stage's setup repair no longer closes near misses
+  (512 buffers in 1.1 for 1.4 ps on the B feedthrough ends), hold is
+  repaired to 13 ps, every output port buffer drives its port alone, the B
+  feedthrough buffer is held at `BUFx3`, and a leakage recovery stage swaps
+  cells to a higher threshold voltage on the routed database. Leakage at
+  SS fell from 0.141 to 0.0641 mW and power at the workload from 7.34 to
+  6.874 mW.
+- Power at the workload with the tiles is 108.58 mW (112.56 mW in 1.2,
+  109.69 mW in 1.0).
+
+What is signed off: the tile, with SIGNOFF PASS in sign-off run 6. The top
+passed every check of the command but its shift setup goal and every
+project check, and is SIGNOFF OPEN.
+
+Given away against 1.2: shift setup at the top, +64.8 against +65.6 ps,
+on the reset's bounded path in test mode into the register bridge's hold
+registers, which ends in a hold cell that `reg_addr[2]` needs at FF. The
+tile's static drop rose from 0.341% to 0.359% (limit 0.5%), cause not
+traced. The top has 1,155 more hold cells than 1.1.
+
+Open and weak points, beyond those of 1.2:
+
+- The shift setup goal above (`signoff/pending`), after two repairs.
+- Sign-off run 6's top was rebuilt from its ECO stage after one change of
+  that stage; the release run's clean build of 5948a10 repeated it exactly.
+- The tile's scan enable tree keeps 170 buffers against 129 without
+  spares. The spares act through global placement alone.
+- The leakage recovery's margins rest on a comparison of its timer with
+  sign-off whose table is not in a run record (design review H7).
+- The default mutant draw of the top puts no mutant on the new logic. CI's
+  draw aimed at the command block puts one there, which the bench catches,
+  and its four survivors are listed in the specification.
 
 ## Release 1.2
 
@@ -172,7 +221,9 @@ checkout of that commit, is recorded in `runs/release_1_2.rst`: SIGNOFF
 PASS for the tile and release 1.1's top, the fixed top failing the release
 bars only on the two goals that the frozen check miscounts, every project
 check passing, and the views of all three equal to those of sign-off run 5.
-CI passed on the same commit.
+CI passed on the same commit. The files and make targets that this section
+names (`eco/`, `make eco`, `make eco-base-check`, `build/handoff_eco`) are
+those of commit d74d215; main no longer holds them.
 
 What changed since 1.1:
 
