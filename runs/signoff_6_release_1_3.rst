@@ -42,7 +42,9 @@ So this run is not one clean ``make signoff`` with SIGNOFF PASS at both
 levels. The tile's figures are those of the clean run. The top's are those
 of a clean run's top rebuilt from its ECO stage after one change of that
 stage, which a clean run of commit 4cb76e7 repeats, since every stage is
-rebuilt when its inputs' content changes.
+rebuilt when its inputs' content changes. The release run, a clean build of
+commit 5948a10, gave the same figures at both levels and the same views
+(``runs/release_1_3.rst``).
 
 What changed since release 1.2
 ------------------------------
