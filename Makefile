@@ -77,7 +77,7 @@ ci-early-mxu_top: $(TOP)/5_place.def
 FLAT = build/flat
 FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
     spare-checks
-SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS)
+SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
 signoff:
@@ -96,6 +96,18 @@ vt-check-tile: $(TILE)/8_final.def
 
 vt-check-top: $(TOP)/8_final.def
 	python3 flow/check_vt.py $< 28
+
+# STAGE TIMERS AGAINST SIGN-OFF
+# The last timed stage of each level, the tile's leakage recovery and the
+# top's ECO, end by end against the slacks of the level's sign-off run, on
+# which their margins rest. A report for the run records, not a check; it
+# stops on a missing or unread table.
+.PHONY: timer-compare
+timer-compare: $(TILE)/7_leakage.odb $(TOP)/7_eco.odb flow/timer_compare.py
+	python3 flow/timer_compare.py $(TILE)/reports/7_leakage_ends.tsv $(TILE)/signoff/timing \
+	    $(TILE)/reports/timer_vs_signoff.rpt 'b_out*' 'b_in*'
+	python3 flow/timer_compare.py $(TOP)/reports/7_eco_ends.tsv $(TOP)/signoff/timing \
+	    $(TOP)/reports/timer_vs_signoff.rpt 'u_fill_south.*' 'u_reg_bridge.*'
 
 # LEAKAGE
 # The tile's leakage at SS, held to release 1.0's figure. The failure case

@@ -266,6 +266,149 @@ proc report_open {figures file} {
     }
 }
 
+# HOLD CELLS AHEAD OF A SHARED GATE
+# Hold repair pads a register's data pin, and the pad then delays every path
+# into the gate that drives the pin, setup paths from the gate's other inputs
+# too; setup repair neither moves nor resizes a hold cell. Where a path that
+# misses the setup floor ends through such cells, they move ahead of those of
+# the gate's inputs whose hold at the fast corner needs them, if the setup
+# path enters the gate by another input. On the top of sign-off run 6 the
+# reset's bounded path in shift mode (+64.8 ps at SS) passed the HB1xp67
+# that reg_addr[2] needs after the register bridge's input mux; the mux's
+# other inputs kept 48 ps or more of hold at FF without it.
+proc scenes_at {kit} {
+    global eco_scenes
+    set names {}
+    dict for {scene label} $eco_scenes {
+        if {[lindex $label 1] eq $kit} {
+            lappend names $scene
+        }
+    }
+    return $names
+}
+
+# The hold cells in a row ahead of a load pin, each driving the next alone,
+# nearest the pin first, and the input pin of the farthest one
+proc hold_cells_before {iterm} {
+    set cells {}
+    while {1} {
+        set net [$iterm getNet]
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]] || [$driver isDoNotTouch]
+            || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+        lappend cells $driver
+        set iterm [$driver findITerm A]
+    }
+    return [list $cells $iterm]
+}
+
+# The arrival at a pin on a path, or an empty string
+proc arrival_at {path pin_name} {
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $pin_name} {
+            return [get_property $point arrival]
+        }
+    }
+    return ""
+}
+
+# The path of least slack that find_timing_paths gives for its arguments, of
+# any path group, or an empty string
+proc worst_path {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
+# Moves the cells and returns a line for each endpoint that it looked at
+proc move_hold_cells {setup_margin hold_margin} {
+    set slow [scenes_at SS]
+    set fast [scenes_at FF]
+    set lines {}
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max $setup_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set end_name [get_full_name $end]
+        if {$end_name in $seen || [$end is_top_level_port]} continue
+        lappend seen $end_name
+        lassign [hold_cells_before [sta::sta_to_db_pin $end]] cells chain_input
+        if {![llength $cells]} continue
+        set gate_net [$chain_input getNet]
+        set gate ""
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || [llength [$gate_net getITerms]] != 2 || [llength [$gate_net getBTerms]]} {
+            lappend lines "$end_name: its hold cells follow a net with other loads; kept"
+            continue
+        }
+        set gate_name [$gate getName]
+        set cell_names [lmap cell $cells {$cell getName}]
+        set first_input [[$chain_input getInst] getName]/[[$chain_input getMTerm] getName]
+
+        # Delay of the cells on the worst hold path, at the fast corner
+        set hold_path [worst_path -path_delay min -scenes $fast -to $end]
+        set chain_delay [expr {[get_property $hold_path arrival] - [arrival_at $hold_path $first_input]}]
+
+        # The gate's inputs whose setup misses the margin, and those whose hold
+        # would fall under its margin without the cells
+        set setup_inputs {}
+        set needing {}
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set input_name $gate_name/[[$iterm getMTerm] getName]
+            set late [worst_path -path_delay max -scenes $slow -through [get_pins $input_name] -to $end]
+            if {$late ne "" && [get_property $late slack] < $setup_margin} {
+                lappend setup_inputs $input_name
+            }
+            set early [worst_path -path_delay min -scenes $fast -through [get_pins $input_name] -to $end]
+            if {$early ne "" && [get_property $early slack] - $chain_delay < $hold_margin} {
+                lappend needing $input_name
+            }
+        }
+        set both [lmap input_name $setup_inputs {expr {$input_name in $needing ? $input_name : [continue]}}]
+        if {[llength $both]} {
+            lappend lines [format "%s: %s hold %s, whose setup misses the margin too; kept" \
+                $end_name [join $cell_names {, }] [join $both {, }]]
+            continue
+        }
+
+        # The same cells, in the same order, ahead of each input that needs them
+        set masters [lmap cell $cells {[$cell getMaster] getName}]
+        set location [lmap coordinate [$gate getLocation] {
+            expr {double($coordinate) / [[ord::get_db_block] getDbUnitsPerMicron]}
+        }]
+        set setup_before [get_property [worst_path -path_delay max -scenes $slow -to $end] slack]
+        remove_buffers [get_cells $cell_names]
+        foreach input_name $needing {
+            foreach master [lreverse $masters] {
+                insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $input_name] \
+                    -location $location -buffer_name hold_moved -net_name hold_moved
+            }
+        }
+        set setup_after [get_property [worst_path -path_delay max -scenes $slow -to $end] slack]
+        set hold_after [get_property [worst_path -path_delay min -scenes $fast -to $end] slack]
+        set where [expr {[llength $needing] ? "moved ahead of [join $needing {, }]" : "taken out"}]
+        lappend lines [format "%s: %s after %s (%.1f ps at the fast corner) %s; setup %.1f -> %.1f ps, hold %.1f ps" \
+            $end_name [join $cell_names {, }] $gate_name $chain_delay $where $setup_before $setup_after $hold_after]
+    }
+    return $lines
+}
+
+source [file join [file dirname [info script]] end_slacks.tcl]
+
 # TIMING ON THE ROUTED DATABASE
 set report $build/reports/7_eco.rpt
 file delete $report
@@ -312,9 +455,14 @@ if {$worst < $hold_floor} {
 }
 
 # Setup repair takes out no buffer, so that every port that switches keeps
-# its own.
+# its own. Hold cells on the failing paths move first.
 set worst [worst_of [eco_figures] setup]
+set hold_cell_moves {}
 if {$worst < $setup_floor} {
+    set hold_cell_moves [move_hold_cells $setup_margin $hold_margin]
+    foreach line $hold_cell_moves {
+        lappend repairs "hold cells: $line"
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     lappend repairs [format "setup (worst %.1f ps)" $worst]
 }
@@ -350,6 +498,7 @@ if {![llength $changes]} {
     file mtime $build/7_eco.odb [clock seconds]
     write_eco_report $report $title $repairs $before $before {} {} 0
     report_open $before $report
+    write_end_slacks $build/reports/7_eco_ends.tsv $eco_scenes
     exit
 }
 
@@ -390,4 +539,5 @@ set area_change [expr {[cell_area [placement_snapshot]] - [cell_area $snapshot]}
 set after [eco_figures]
 write_eco_report $report $title $repairs $before $after $changes $rerouted $violations $area_change
 report_open $after $report
+write_end_slacks $build/reports/7_eco_ends.tsv $eco_scenes
 write_db $build/7_eco.odb

@@ -266,5 +266,7 @@ foreach name [lsort [dict keys $swaps]] {
     }
 }
 close $out
+source [file join [file dirname [info script]] end_slacks.tcl]
+write_end_slacks $build/reports/${recovery_output}_ends.tsv $recovery_scenes
 
 write_db $build/$recovery_output.odb

@@ -131,7 +131,7 @@ $(TILE)/7_route.odb: $(TILE)/7_route.inputs
 # ECO
 # What the extracted wires of the routed tile still show is repaired in both
 # modes and routed incrementally. The report lists every change.
-$(TILE)/7_eco.inputs: $(TILE)/7_route.odb flow/tile/eco.tcl flow/eco.tcl flow/extract.tcl \
+$(TILE)/7_eco.inputs: $(TILE)/7_route.odb flow/tile/eco.tcl flow/eco.tcl flow/end_slacks.tcl flow/extract.tcl \
         flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
 	$(hash_inputs)
 
@@ -142,7 +142,7 @@ $(TILE)/7_eco.odb: $(TILE)/7_eco.inputs
 # LEAKAGE RECOVERY
 # Cells move to a higher threshold voltage where every corner and mode keeps
 # its margin. The report lists every swap.
-$(TILE)/7_leakage.inputs: $(TILE)/7_eco.odb flow/tile/leakage_recovery.tcl flow/leakage_recovery.tcl \
+$(TILE)/7_leakage.inputs: $(TILE)/7_eco.odb flow/tile/leakage_recovery.tcl flow/leakage_recovery.tcl flow/end_slacks.tcl \
         flow/extract.tcl flow/tile/parasitics.tcl $(TILE_LAYOUT) FORCE
 	$(hash_inputs)
 

@@ -206,7 +206,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.inputs
 # ECO
 # What the extracted wires of the routed top still show is repaired in both
 # modes and routed incrementally. The report lists every change.
-$(TOP)/7_eco.inputs: $(TOP)/7_route.odb flow/top/eco.tcl flow/eco.tcl flow/extract.tcl \
+$(TOP)/7_eco.inputs: $(TOP)/7_route.odb flow/top/eco.tcl flow/eco.tcl flow/end_slacks.tcl flow/extract.tcl \
         flow/top/parasitics.tcl $(wildcard tools/top/detailed_route.tcl) $(TOP_LAYOUT) FORCE
 	$(hash_inputs)
 
