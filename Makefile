@@ -105,7 +105,7 @@ vt-check-top: $(TOP)/8_final.def
 .PHONY: timer-compare
 timer-compare: $(TILE)/7_leakage.odb $(TOP)/7_eco.odb flow/timer_compare.py
 	python3 flow/timer_compare.py $(TILE)/reports/7_leakage_ends.tsv $(TILE)/signoff/timing \
-	    $(TILE)/reports/timer_vs_signoff.rpt 'b_out*' 'b_in*'
+	    $(TILE)/reports/timer_vs_signoff.rpt 'b_out*'
 	python3 flow/timer_compare.py $(TOP)/reports/7_eco_ends.tsv $(TOP)/signoff/timing \
 	    $(TOP)/reports/timer_vs_signoff.rpt 'u_fill_south.*' 'u_reg_bridge.*'
 

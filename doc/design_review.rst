@@ -544,8 +544,14 @@ were not reviewed.
        sign-off, which is 24.1 ps apart. The same applies to the 6.2 ps
        that the top's fill margin of 30 ps rests on.
      - low
-     - Not mended in full. The comparison over every register end was
-       made while the stage was written and its table is not recorded.
-       Sign-off run 6 gives the one comparison on record, the stage's
-       worst ends against sign-off's, which the specification quotes.
-     - Sign-off run 6 record, open
+     - Mended for the tile's leakage recovery and the top's ECO stage:
+       each writes every end's slack, and ``make timer-compare``, the last
+       step of ``make signoff``, sets them beside the sign-off run's, end by
+       end. In sign-off run 7 the recovery read register ends at most
+       0.56 ps (setup at SS) and 0.10 ps (hold) above sign-off, and
+       ``b_out`` 23.88 to 23.96 ps below it at SS; the specification's
+       margins table gives both the release 1.1 figures and these. The
+       routing stage's reading of the fill inputs (the 6.2 ps) was not
+       measured again.
+     - Sign-off run 7 record; ``make timer-compare``; the routing stage's
+       fill figure open

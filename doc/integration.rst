@@ -9,16 +9,15 @@ note (Pollucite-MXU interface), its structure and budgets in the
 specification (Pollucite-MXU specification).
 
 This note describes release 1.3, in which both levels are laid out anew
-from RTL that holds release 1.2's fix. The tile is signed off (SIGNOFF PASS
-in sign-off run 6). The top is not: it is SIGNOFF OPEN on one goal, setup in
-scan shift mode at +64.8 ps against release 1.2's +65.6 ps, and passes every
-other check. Every view is written from the routed databases of that run.
-Against releases 1.1 and 1.2 every view of both levels changes, and the
-outline, the pins, the supply pins and the bumps' model stay.
+from RTL that holds release 1.2's fix. Both levels are signed off (SIGNOFF
+PASS in sign-off run 7), and every view is written from the routed
+databases of that run. Against releases 1.1 and 1.2 every view of both
+levels changes, and the outline, the pins, the supply pins and the bumps'
+model stay.
 
 Tables that say they are generated are written by
 ``make integration-figures`` from the views and reports of one run. They
-and the figures written out below come from the build of sign-off run 6,
+and the figures written out below come from the build of sign-off run 7,
 with the views written by ``make handoff`` on it.
 
 Hand-off views
@@ -151,7 +150,7 @@ the top. The block's measured drop and what it leaves to the parent:
      - 2.37%
      - 0.63%
 
-These figures are from sign-off run 6 (``ir`` of both levels, worst rail of
+These figures are from sign-off run 7 (``ir`` of both levels, worst rail of
 the tile). The top's worst VDD point is at ``u_tile_0`` and its worst VSS
 point in the south strip. Each level's own drop is within its share, so the
 parent may add up to the figure in the last column on each rail.
@@ -381,8 +380,7 @@ release 1.1. No spare cell is used.
 Sign-off status
 ---------------
 
-Sign-off run 6 gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top,
-open on its shift setup goal alone, with these margins:
+Sign-off run 7 gave SIGNOFF PASS for both levels, with these margins:
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +390,10 @@ open on its shift setup goal alone, with these margins:
      - ``mxu_top``
    * - Worst setup slack, SS
      - +25.0 ps
-     - +135.5 ps functional, +64.8 ps shift
+     - +135.5 ps functional, +78.8 ps shift
    * - Worst hold slack, FF
      - +13.0 ps
-     - +15.8 ps
+     - +15.6 ps
    * - Flat timing of the hierarchy, setup SS and hold FF
      - within the top's figure
      - +16.4 ps and +14.0 ps

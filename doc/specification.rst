@@ -887,6 +887,37 @@ they are routed. Hold goes before setup, since setup repair takes its own
 changes back while hold misses are open, and setup repair takes out no
 buffer, so every switching port keeps its own.
 
+A level may set floors above zero where its release keeps a margin at
+sign-off; the top sets 14 ps of hold and 64 ps of setup (release 1.3 keeps
++12.6 ps of hold at FF and +65.6 ps of shift setup at SS), and the repairs
+then aim at 16 and 66 ps.
+
+Hold repair puts its cells at the register's data pin, so they delay every
+path into the gate that drives the pin, and setup repair neither moves nor
+resizes them. Before setup repair, the stage therefore looks at each end
+whose setup misses the aim at SS and whose data pin is driven by a row of
+hold cells after a gate that drives nothing else. For each input of that
+gate it reads the worst setup at SS and the worst hold at FF through that
+input, and the cells' delay at FF on the end's worst hold path:
+
+* an input needs the cells where its hold less their delay falls under the
+  hold aim;
+* an input whose setup misses the aim and that needs the cells keeps them
+  where they are;
+* otherwise the cells leave the gate's output, and the same masters stand
+  ahead of each input that needs them, or nowhere if none does.
+
+On the top this is the register bridge's input mux, which the reset's path
+in shift mode (bounded at 1 ns from ``rst_n``) passes on its way to the
+hold registers. In sign-off run 6 the ``HB1xp67`` after the mux to
+``addr_hold_q[2]``, there for ``reg_addr[2]``'s hold at FF, left that path
++64.8 ps at SS; the mux's other inputs kept 48 ps or more of hold without
+it. The stage moved it ahead of the mux's ``reg_addr[2]`` input and took
+``wdata_hold_q[1]``'s out (its input kept 16.2 ps without it), and the
+reset path's worst end went to +78.8 ps at sign-off with hold at FF
++15.6 ps (top run 10, and sign-off run 7 from a clean checkout). Each
+move is a line of the report.
+
 Cells that kept their master and place are locked while the new and resized
 cells are legalized. Every net whose pins changed, or that touches a changed
 cell, loses its wires and is routed again incrementally, with the layers
@@ -923,7 +954,9 @@ The reset passes the same mux, and its path to these registers is bounded
 at 1 ns from ``rst_n`` in shift mode, which the routing stage does not
 time. In top run 9 two ``HB1xp67`` ahead of ``addr_hold_q[2]`` left that
 path +45.4 ps of setup at SS in sign-off, with +32.7 ps of hold at FF.
-With one of them taken out, sign-off reads +74.5 ps and +21.3 ps.
+With one of them taken out, sign-off reads +74.5 ps and +21.3 ps. What the
+routing stage leaves there, the ECO stage moves ahead of the mux where the
+shift setup needs it.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -952,25 +985,43 @@ or adds a slew, load or fanout violation, goes back whole.
    * - Setup at SS, paths through a cell
      - 25.0 ps
      - keeps sign-off at +24.7 ps, the figure of release 1.1; the stage
-       reads register ends at most 0.13 ps above sign-off
+       read register ends at most 0.13 ps above sign-off on release 1.1's
+       tile, and 0.56 ps in sign-off run 7
    * - Setup at SS, the B feedthrough buffers
      - 1.0 ps
-     - the stage reads ``b_out`` 24.33 to 24.38 ps below sign-off, so
-       sign-off stays above +25 ps
+     - the stage reads ``b_out`` 24.33 to 24.38 ps below sign-off (23.88
+       to 23.96 ps in sign-off run 7), so sign-off stays above +24.7 ps
    * - Hold at SS and FF, paths through a cell
      - 12.0 ps, or the cell's own slack where that was lower
      - the routing stage repairs hold to 13 ps, so the stage starts with
        every register end at 12 ps or more and keeps it there; a cell on a
        path that starts lower is swapped only where it leaves that path's
-       slack as it was. The stage reads register ends at most 0.54 ps above
-       sign-off
+       slack as it was. The stage read register ends at most 0.54 ps above
+       sign-off on release 1.1's tile, and 0.10 ps in sign-off run 7
 
-The stage's reading against sign-off was measured on release 1.1's routed
-tile, on its 3,378 register ends and 532 port ends, while the stage was
-written. That table was not kept in a run record. In sign-off run 6 the
-stage's worst ends after recovery read setup +1.1 ps at SS and hold +5.3 ps
-at FF, against sign-off's +25.0 ps (on ``b_out``) and +13.0 ps; which end the
-stage's worst hold lies on was not read. On these margins the B feedthrough
+The stage's reading against sign-off was first measured on release 1.1's
+routed tile while the stage was written, and that table was not kept. The
+stage now writes every end's slack after recovery
+(``reports/7_leakage_ends.tsv``), and ``make timer-compare``, the last step
+of ``make signoff``, sets it beside the sign-off run's, end by end
+(``reports/timer_vs_signoff.rpt``). In sign-off run 7, over the tile's
+3,378 register ends and 532 port ends, the stage read, against sign-off:
+
+* setup at SS: register ends 15.00 ps below to 0.56 ps above, ``b_out``
+  23.88 to 23.96 ps below;
+* hold at FF: register ends 11.70 ps below to 0.09 ps above, ``b_out``
+  13.44 to 13.49 ps below; at SS, register ends at most 0.10 ps above.
+
+The stage's worst register end at SS, ``g_column[1]``
+``product0_q[14]`` at +25.06 ps, read +25.82 ps in sign-off, and sign-off's
+worst register end (+25.44 ps on ``g_column[12]`` ``acc_q[27]``) read
++25.41 ps in the stage. A register end may thus read up to 0.56 ps less in
+sign-off than the stage's 25 ps margin, which would leave +24.44 ps; none
+did in run 7. The stage's worst ends, setup +1.1 ps at SS and hold +5.3 ps
+at FF, are both on ``b_out`` (``b_out[496]``, ``b_out[511]``), which sign-off
+reads at +24.98 and +18.77 ps. In functional mode the stage leaves the scan
+enable free and so also times the 1,695 scan inputs, which sign-off's
+functional mode holds off. On these margins the B feedthrough
 buffers go from SLVT to LVT or RVT (506 LVT and 6 RVT in tile run 6), and
 ``b_out`` keeps +25.0 ps at sign-off, inside the 75 ps that the top budgets
 for each tile.

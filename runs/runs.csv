@@ -48,3 +48,6 @@ tile_6,mxu_tile,0adb9bc,signoff-partial,25.0,0.0,13.0,,,1711.4,hold repair to 13
 signoff_6,mxu_tile,5c77e13,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from a clean checkout; SIGNOFF PASS; leakage SS 0.0641 mW; 6.874 mW
 signoff_6,mxu_top,4cb76e7,signoff,64.8,0.0,15.8,,0,2526.6,release 1.3 top; clean checkout of 5c77e13 then the top rebuilt from its ECO stage with hold and setup floors; SIGNOFF OPEN on shift setup 0.8 ps under 1.2's; 108.58 mW
 release_1_3,mxu_top,5948a10,signoff,64.8,0.0,15.8,,0,2526.6,release run from a clean checkout with --release; tile SIGNOFF PASS; top fails the release bars on its open shift setup goal only; figures and views equal to run 6's
+top_10,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,ECO stage moves hold cells ahead of the register bridge mux on the routed top of the 5948a10 release run; every check passed but goals on the stale pending row; shift setup +64.8 to +78.8 ps
+signoff_7,mxu_tile,d07eedd,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from a clean checkout; SIGNOFF PASS; views equal to run 6; leakage SS 0.0641 mW; 6.874 mW
+signoff_7,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top from a clean checkout; SIGNOFF PASS with signoff/pending empty; func setup +135.5 ps; 108.58 mW; flat +16.4 setup +14.0 hold

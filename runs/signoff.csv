@@ -23,20 +23,20 @@ mxu_top,bench_error_after_empty_drain,2
 mxu_top,bench_fill_latency_cycles,2
 mxu_top,bench_id_register,1.29762e+09
 mxu_top,bench_mults_per_cycle,256
-mxu_top,cell_area_um2,2526.58
+mxu_top,cell_area_um2,2526.57
 mxu_top,core_area_um2,48453.5
 mxu_top,die_area_um2,49590.9
 mxu_top,excepted_endpoints,294
 mxu_top,exceptions,10
-mxu_top,hold_slack_ns,0.015816
+mxu_top,hold_slack_ns,0.015635
 mxu_top,max_delays_ns,1
 mxu_top,mults_per_column_cycle,2
 mxu_top,period_ns,1
 mxu_top,power_mw,108.583
-mxu_top,setup_slack_ns,0.064827
+mxu_top,setup_slack_ns,0.078835
 mxu_top,synth_cells,9002
 mxu_top,timed_endpoints,27423
-mxu_top,wire_length_um,372585
+mxu_top,wire_length_um,372582
 mxu_top-eco,bench_columns,16
 mxu_top-eco,bench_cycles,6443
 mxu_top-eco,bench_error_after_empty_drain,2

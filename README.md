@@ -12,24 +12,21 @@ collection, the register block and a 288-bit pass-through fill bus.
 <img src="runs/mxu_top.png" alt="mxu_top after routing" height="420">
 
 Release 1.3 lays both levels out anew from RTL that holds release 1.2's
-fix (`ERROR.empty_drain`, `ID` 0x4D58_1010). The tile is **signed off**:
-SIGNOFF PASS in sign-off run 6 (`runs/signoff_6_release_1_3.rst`). The top
-is **not signed off**. It is SIGNOFF OPEN on one goal, setup in scan shift
-mode, which reads +64.8 ps against release 1.2's +65.6 ps and stands in
-`signoff/pending` with its cause. Every other check of the command and
-every project check passed at both levels. The release run, a clean build
-of the release commit, gave the same figures (`runs/release_1_3.rst`). The release
-sections below give releases 1.0 to 1.3.
+fix (`ERROR.empty_drain`, `ID` 0x4D58_1010). Both levels are **signed
+off**: `make signoff` from a clean checkout gave SIGNOFF PASS for `mxu_tile`
+and `mxu_top` with `signoff/pending` empty and every project check passing
+(sign-off run 7, `runs/signoff_7_release_1_3.rst`). The release sections
+below give releases 1.0 to 1.3.
 
 ## Targets
 
-Figures come from sign-off run 6 (release 1.3) unless a row says otherwise.
+Figures come from sign-off run 7 (release 1.3) unless a row says otherwise.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +25.0 ps tile, +135.5 ps top; flat +16.4 ps | sign-off `slack`, `make flat-timing` |
-| Scan shift | 100 MHz | met; setup +64.8 ps at the top, under release 1.2's +65.6 ps (open goal); all seven chains shift (17,466 flops) | sign-off `slack`, `make check-scan-top` |
-| Hold at FF | no violation; release 1.3: top at least +12.6 ps | +13.0 ps tile, +15.8 ps top; flat +14.0 ps | sign-off `slack`, `make flat-timing` |
+| Scan shift | 100 MHz; release 1.3: top setup at least +65.6 ps (release 1.2's) | setup +78.8 ps at the top, flat +71.3 ps; all seven chains shift (17,466 flops) | sign-off `slack`, `make check-scan-top` |
+| Hold at FF | no violation; release 1.3: top at least +12.6 ps | +13.0 ps tile, +15.6 ps top; flat +14.0 ps | sign-off `slack`, `make flat-timing` |
 | Register clock | 250 MHz, asynchronous | met in every mode and corner | sign-off `slack`, `crossings` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | bench `test=workload` |
@@ -38,7 +35,7 @@ Figures come from sign-off run 6 (release 1.3) unless a row says otherwise.
 | Starting utilization, top | 52% | 51.88% (scan netlist), spares 1.76% beside it | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | `make top-plan-check` |
 | Fill stage 1 at its pins | within 5.4 um (specification, Top) | worst 3.9 um, 0 of 288 beyond | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 4.4%, top 7.8% | `make vt-check-tile vt-check-top` |
+| SLVT cells | at most 28% per level | tile 4.4%, top 7.9% | `make vt-check-tile vt-check-top` |
 | Tile leakage at SS | at most 0.102 mW (release 1.0) | 0.0641 mW | `make leakage-check` |
 | Power at the workload, TT | release 1.3: at most 109.69 mW (release 1.0) | tile 6.874 mW, top 108.58 mW with the tiles | sign-off `power` |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.359%, top 2.01% (worst rail) | sign-off `ir` |
@@ -50,7 +47,7 @@ Figures come from sign-off run 6 (release 1.3) unless a row says otherwise.
 | `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2 on) | `ERROR` reads 0x2 | bench, goal `bench_error_after_empty_drain` |
 | Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top OPEN on shift setup | `signoff/`, `runs/signoff_6_release_1_3.rst` |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both, `signoff/pending` empty | `signoff/`, `runs/signoff_7_release_1_3.rst` |
 
 ## RTL freeze
 
@@ -118,13 +115,16 @@ flop case among them) and the spare check with its failure case, the
 tile's equivalence proof, the early sign-off run of each placed level, the
 scan shift and reset checks of the placed netlists with their failure
 cases, the leakage check's failure case and every bench run in the
-simulator. It took 27 minutes on three threads on the release commit,
+simulator. It took 29 minutes on three threads on commit d07eedd,
 beside a sign-off run.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 38 minutes 21 seconds on twelve threads from a clean
-checkout (sign-off run 6), 17 minutes of it in the tile's leakage recovery.
+`make signoff` took 39 minutes 12 seconds on twelve threads from a clean
+checkout (sign-off run 7). Its last step, `make timer-compare`, sets the
+slack of every end as the tile's leakage recovery and the top's ECO stage
+read it beside the sign-off run's (`build/*/reports/timer_vs_signoff.rpt`);
+it is a report for the run records, not a check.
 Make `build/` a link to a roomy disk before a long run.
 
     make spare-checks                     # each level's spare and revision cells as the spare step placed them
@@ -159,13 +159,13 @@ applies to release 1.1's RTL, which main no longer holds.
 
 ## Release 1.3
 
-Release 1.3 is commit 5948a10, the next base-layer revision: release 1.2's
-fix is in the RTL, and both levels are laid out anew from it. Its release
-run, `make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, is recorded in `runs/release_1_3.rst`: SIGNOFF
-PASS for the tile under the release bars, the top failing them only on its
-open shift setup goal, every project check passing, and the figures and
-views of sign-off run 6 rebuilt exactly. CI passed on the same commit.
+Release 1.3 is the next base-layer revision: release 1.2's fix is in the
+RTL, and both levels are laid out anew from it. Both levels are signed off
+in sign-off run 7 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of d07eedd: SIGNOFF PASS for `mxu_tile` and `mxu_top`,
+`signoff/pending` empty, every project check passing). An earlier
+candidate, 5948a10, left the top SIGNOFF OPEN on shift setup (+64.8 ps,
+`runs/release_1_3.rst`).
 
 What changed since 1.2:
 
@@ -176,8 +176,11 @@ What changed since 1.2:
   1.2 builds from d74d215.
 - Top: every fill stage 1 flop stands at its pin (within 5.4 um, worst
   3.9 um, where release 1.1 had 63 flops beyond 10 um), which brought hold
-  at FF from +5.5 to +15.8 ps. The flops are sized to `SDFHx2` in place
-  at routing. The ECO stage repairs hold to 16 ps and setup to 66 ps.
+  at FF from +5.5 to +15.6 ps. The flops are sized to `SDFHx2` in place
+  at routing. The ECO stage repairs hold to 16 ps and setup to 66 ps, and
+  moves hold cells that a failing setup path passes after a shared gate
+  ahead of the gate's inputs that need them, which took shift setup from
+  +64.8 to +78.8 ps (top run 10).
 - Tile: the routing stage's setup repair no longer closes near misses
   (512 buffers in 1.1 for 1.4 ps on the B feedthrough ends), hold is
   repaired to 13 ps, every output port buffer drives its port alone, the B
@@ -187,26 +190,27 @@ What changed since 1.2:
   6.874 mW.
 - Power at the workload with the tiles is 108.58 mW (112.56 mW in 1.2,
   109.69 mW in 1.0).
+- The tile's leakage recovery and the top's ECO stage write every end's
+  slack, and `make timer-compare` sets them beside sign-off's.
 
-What is signed off: the tile, with SIGNOFF PASS in sign-off run 6. The top
-passed every check of the command but its shift setup goal and every
-project check, and is SIGNOFF OPEN.
+What is signed off: both levels, with SIGNOFF PASS in sign-off run 7.
 
-Given away against 1.2: shift setup at the top, +64.8 against +65.6 ps,
-on the reset's bounded path in test mode into the register bridge's hold
-registers, which ends in a hold cell that `reg_addr[2]` needs at FF. The
-tile's static drop rose from 0.341% to 0.359% (limit 0.5%), cause not
-traced. The top has 1,155 more hold cells than 1.1.
+Given away against 1.2: the tile's static drop rose from 0.341% to 0.359%
+(limit 0.5%), because the B feedthrough buffers now stand under their pins
+in the tile's top rows, 22 side by side in one row where release 1.2
+spread them over six (`runs/signoff_7_release_1_3.rst`). Hold at FF at the
+top is +15.6 ps, above release 1.2's +5.5 ps and release 1.0's +12.6 ps, but
+with 4,511 hold cells, 1,154 more than release 1.1.
 
 Open and weak points, beyond those of 1.2:
 
-- The shift setup goal above (`signoff/pending`), after two repairs.
-- Sign-off run 6's top was rebuilt from its ECO stage after one change of
-  that stage; the release run's clean build of 5948a10 repeated it exactly.
 - The tile's scan enable tree keeps 170 buffers against 129 without
   spares. The spares act through global placement alone.
-- The leakage recovery's margins rest on a comparison of its timer with
-  sign-off whose table is not in a run record (design review H7).
+- The routing stage's reading of the fill inputs against sign-off, on
+  which their 30 ps hold margin rests, is not measured again (design
+  review H7).
+- The ECO stage's move of hold cells came after the design review of
+  release 1.3.
 - The default mutant draw of the top puts no mutant on the new logic. CI's
   draw aimed at the command block puts one there, which the bench catches,
   and its four survivors are listed in the specification.
