@@ -31,7 +31,8 @@ FORCE:
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
 CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-mxu_tile \
-    top-ci ci-early-mxu_top checks check-faults spare-checks-placed leakage-check-fault sim sim-start
+    top-ci ci-early-mxu_top checks check-faults spare-checks-placed leakage-check-fault timer-compare-fault \
+    sim sim-start
 
 .PHONY: ci ci-model $(CI_STEPS)
 ci:
@@ -100,14 +101,30 @@ vt-check-top: $(TOP)/8_final.def
 # STAGE TIMERS AGAINST SIGN-OFF
 # The last timed stage of each level, the tile's leakage recovery and the
 # top's ECO, end by end against the slacks of the level's sign-off run, on
-# which their margins rest. A report for the run records, not a check; it
-# stops on a missing or unread table.
-.PHONY: timer-compare
-timer-compare: $(TILE)/7_leakage.odb $(TOP)/7_eco.odb flow/timer_compare.py
-	python3 flow/timer_compare.py $(TILE)/reports/7_leakage_ends.tsv $(TILE)/signoff/timing \
+# which their margins rest. A report for the run records. It stops on a
+# missing, unread, stale or incomplete table, and the failure case runs it
+# on a table that lacks a corner.
+.PHONY: timer-compare timer-compare-fault
+timer-compare: $(TILE)/7_leakage.odb $(TOP)/7_eco.odb $(TILE)/signoff/report.json $(TOP)/signoff/report.json \
+        flow/timer_compare.py
+	python3 flow/timer_compare.py $(TILE)/reports/7_leakage_ends.tsv $(TILE)/signoff \
 	    $(TILE)/reports/timer_vs_signoff.rpt 'b_out*'
-	python3 flow/timer_compare.py $(TOP)/reports/7_eco_ends.tsv $(TOP)/signoff/timing \
+	python3 flow/timer_compare.py $(TOP)/reports/7_eco_ends.tsv $(TOP)/signoff \
 	    $(TOP)/reports/timer_vs_signoff.rpt 'u_fill_south.*' 'u_reg_bridge.*'
+
+TIMER_FAULT = $(CI)/timer_compare
+timer-compare-fault: flow/timer_compare.py
+	@rm -rf $(TIMER_FAULT) && mkdir -p $(TIMER_FAULT) && cp -r tests/cases/timer/signoff $(TIMER_FAULT)/
+	@cp tests/cases/timer/ends.tsv $(TIMER_FAULT)/ends.tsv
+	@grep -v '^func.FF' tests/cases/timer/ends.tsv > $(TIMER_FAULT)/no_FF.tsv
+	@touch -d '1 hour ago' $(TIMER_FAULT)/ends.tsv $(TIMER_FAULT)/no_FF.tsv
+	@python3 flow/timer_compare.py $(TIMER_FAULT)/ends.tsv $(TIMER_FAULT)/signoff $(TIMER_FAULT)/good.rpt >/dev/null \
+	  || { echo "timer compare: the complete case failed"; exit 1; }
+	@if python3 flow/timer_compare.py $(TIMER_FAULT)/no_FF.tsv $(TIMER_FAULT)/signoff $(TIMER_FAULT)/bad.rpt; then \
+	  echo "timer compare: a table without FF NOT DETECTED"; exit 1; \
+	else \
+	  echo "timer compare: a table without FF detected"; \
+	fi
 
 # LEAKAGE
 # The tile's leakage at SS, held to release 1.0's figure. The failure case

@@ -270,12 +270,12 @@ proc report_open {figures file} {
 # Hold repair pads a register's data pin, and the pad then delays every path
 # into the gate that drives the pin, setup paths from the gate's other inputs
 # too; setup repair neither moves nor resizes a hold cell. Where a path that
-# misses the setup floor ends through such cells, they move ahead of those of
+# misses the setup aim ends through such cells, they move ahead of those of
 # the gate's inputs whose hold at the fast corner needs them, if the setup
 # path enters the gate by another input. On the top of sign-off run 6 the
 # reset's bounded path in shift mode (+64.8 ps at SS) passed the HB1xp67
 # that reg_addr[2] needs after the register bridge's input mux; the mux's
-# other inputs kept 48 ps or more of hold at FF without it.
+# other inputs kept 36 ps or more of hold at FF without it.
 proc scenes_at {kit} {
     global eco_scenes
     set names {}
@@ -421,8 +421,9 @@ set title "ECO of $design on the routed database"
 # REPAIRS
 # Only what fails on the extracted wires is repaired. A level may set a floor
 # above zero (setup_floor, hold_floor, in ps) where its release keeps a
-# margin at sign-off. A repair aims a little past the floor, because the new
-# wires are estimated until they are routed.
+# margin at sign-off. Each repair runs wherever the stage reads under its
+# aim, 2 ps past the floor, and aims there, because the new wires are
+# estimated until they are routed.
 if {![info exists setup_floor]} {
     set setup_floor 0
 }
@@ -435,8 +436,8 @@ set repairs {}
 set snapshot [placement_snapshot]
 set pins [net_pins]
 set unwired [unwired_nets]
-set routing [expr {[limit_violations $before] > 0 || [worst_of $before setup] < $setup_floor
-    || [worst_of $before hold] < $hold_floor}]
+set routing [expr {[limit_violations $before] > 0 || [worst_of $before setup] < $setup_margin
+    || [worst_of $before hold] < $hold_margin}]
 if {$routing} {
     global_route -start_incremental
 }
@@ -449,7 +450,7 @@ if {[limit_violations $before] > 0} {
 # Hold goes first, because setup repair takes its own changes back while
 # hold misses are open. Setup repair can then cost hold a little.
 set worst [worst_of [eco_figures] hold]
-if {$worst < $hold_floor} {
+if {$worst < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs [format "hold (worst %.1f ps)" $worst]
 }
@@ -458,7 +459,7 @@ if {$worst < $hold_floor} {
 # its own. Hold cells on the failing paths move first.
 set worst [worst_of [eco_figures] setup]
 set hold_cell_moves {}
-if {$worst < $setup_floor} {
+if {$worst < $setup_margin} {
     set hold_cell_moves [move_hold_cells $setup_margin $hold_margin]
     foreach line $hold_cell_moves {
         lappend repairs "hold cells: $line"
@@ -468,7 +469,7 @@ if {$worst < $setup_floor} {
 }
 
 set worst [worst_of [eco_figures] hold]
-if {$worst < $hold_floor} {
+if {$worst < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs [format "hold after setup repair (worst %.1f ps)" $worst]
 }

@@ -18,11 +18,12 @@ tool_settings detailed_route
 
 # FLOORS
 # Release 1.3 keeps hold at FF at +12.6 ps and setup in shift mode at
-# +65.6 ps at sign-off. On the top of sign-off run 6 this stage read hold at
-# FF 1.2 ps above sign-off (+9.0 against +7.8 ps, on cmd_data[1]) and shift
-# setup 2.4 ps below it (+58.8 against +61.2 ps, rst_n to the bridge's hold
-# registers), so it repairs to 16 ps and 66 ps.
+# +65.6 ps at sign-off. Each repair runs below its aim, the floor plus 2 ps.
+# In sign-off run 7 this stage read register ends at most 1.8 ps of hold at
+# FF and 0.9 ps of setup at SS above sign-off (setup on ends under 8 ns of
+# slack), so the aims of 16 and 67 ps leave sign-off at least 14.2 and
+# 66.1 ps.
 set hold_floor 14
-set setup_floor 64
+set setup_floor 65
 
 source [file join [file dirname [info script]] .. eco.tcl]
