@@ -8,7 +8,7 @@ proc end_kind {pin} {
     if {[$pin is_top_level_port]} {
         return port
     }
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         return macro
     }
     return cell
