@@ -555,3 +555,149 @@ were not reviewed.
        measured again.
      - Sign-off run 7 record; ``make timer-compare``; the routing stage's
        fill figure open
+
+Release 1.3, last change
+------------------------
+
+An independent review of the last change to release 1.3 (commits d07eedd
+and 53e380b) covered the ECO stage's move of hold cells ahead of a shared
+gate, the stage timers' end tables with ``flow/timer_compare.py``, and the
+records of top run 10 and sign-off run 7. We worked the move through the
+routed top of sign-off run 7 (``7_eco.odb`` on its own extraction, both
+modes, two threads), calling the stage's own procedures. Timed this way,
+the top gives the ECO report's figures after the stage (shift setup
++77.18 ps, hold at FF +16.34 ps). The move did no harm there. We raised
+its setup aim to 250, 400, 700 ps and then without bound, which took
+in up to 315 ends with a row of hold cells after a gate that drives nothing
+else. No move left an end under 16 ps of hold at FF or with less setup
+than before. Each input was
+read, the tile macros' too, whose clock pin carries the launch path (hold
++63.4 ps through ``u_tile_1/clk`` to ``u_drain.words_q[25]``). The cells'
+delay was the same through every input of each gate. Hold at SS never fell
+under the aim where hold at FF stayed above it. The report lists the two
+removed and the one added cell, and their nets were routed again. Top
+run 10 and sign-off run 7 give byte for byte the same ECO report, end
+table and ``8_final.def``. The faults below are the ones we could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The top's floors do not keep release 1.3's goals. ``flow/top/eco.tcl``
+       sets ``hold_floor 14`` and ``setup_floor 64`` (lines 25 and 26), and
+       ``flow/eco.tcl`` repairs only when the stage's worst slack is under
+       the floor (lines 452, 461 and 471). The goals are +12.6 ps of hold
+       and +65.6 ps of shift setup. The setup floor sits 1.6 ps under its
+       goal, so a stage that reads 64.0 to 65.6 ps repairs nothing, and
+       only a pessimistic timer on that end saves the goal. Sign-off run
+       7's own end table shows the stage reading near-critical ends above
+       sign-off. ``u_load.high_q[175]`` reads 19.65 ps of hold at FF in the
+       stage and 17.95 ps in sign-off (+1.70), and ``u_load.high_q[506]``
+       reads +1.80. Shift setup on
+       ``u_reg_bridge.u_rst_sync_reg.sync_stage1`` reads 195.11 ps against
+       194.42 ps (+0.70). An end that the stage leaves at 14.0 ps would
+       sign off near 12.3 ps. Run 7 met the goal only because hold repair
+       was triggered (worst 9.0 ps) and aimed at 16 ps. The floors' comment
+       still rests on a single end of sign-off run 6 for each floor.
+     - medium
+     - Each repair now runs wherever the stage reads under its aim
+       (``flow/eco.tcl``), and the top's setup floor is 65 ps, so the aims
+       are 16 and 67 ps. With the largest optimism of the end tables of
+       runs 7 and 8 on cell ends (2.07 ps of hold at FF, 0.9 ps of setup at
+       SS on ends under 8 ns), an end at its aim signs off at +13.9 and
+       +66.1 ps or more. The comment and the specification, ECO stage, give these
+       figures.
+     - Sign-off run 8
+   * - J2
+     - ``make timer-compare`` can pass with nothing compared. Each case
+       below exits 0 (inputs from sign-off run 7's build):
+
+       * With the shift lines taken out of ``7_eco_ends.tsv``, the report
+         has no shift section.
+       * With one line for each mode, corner and check, it reports
+         "1 ends in both, 0 in the stage alone, 13707 in sign-off alone".
+       * A pattern that matches no end gives a count of 0. Sign-off run
+         7's own tile report shows ``b_in*  0`` in all six sections, and
+         53e380b dropped the pattern without making the script fail.
+       * With the slacks written in ns, register ends come out 248.57 to
+         15.62 ps below sign-off.
+       * Run 7's top table against sign-off run 6's timing folder reports
+         ``addr_hold_q[2]`` 25.16 ps apart.
+
+       It is counted among the 13 passed steps of ``make signoff`` and is
+       the coverage of review case H7. Yet it has no case that shows it
+       failing on a bad input.
+     - low
+     - The script stops on a mode, corner or check that the stage table
+       lacks, on a sign-off end that the stage did not time, on a pattern
+       that matches no end, on a median difference over 25 ps and on a
+       stage table written after the sign-off run's ``report.json``, which
+       the target now depends on. The tile's ``b_in*`` pattern is gone.
+       Tables that lie on the stage's side alone (the tile's functional
+       scan inputs) are counted, not failed.
+     - ``make timer-compare-fault`` (CI), a table without FF; sign-off
+       run 8
+   * - J3
+     - The report's "register ends" include macro pins.
+       ``flow/timer_compare.py`` line 108 counts every end whose name holds
+       "/" as a register end. At the top, 4,312 of the 13,258 register
+       ends of functional setup at SS are tile input pins and 912 are SRAM
+       pins. The counts of the sign-off run 7 record ("13,258 / 459") and
+       of the top run 10 record therefore mix three kinds of end. In run 7
+       the extremes happen to fall on cell pins (-17.64 to +0.87 ps). Tile
+       pins read -0.39 to +0.71 ps and SRAM pins -9.09 to +0.23 ps.
+     - low
+     - ``flow/end_slacks.tcl`` writes the kind of each end (cell, macro
+       or port) from its instance's master, and the report gives each kind
+       in a row of its own. The records of top run 10 and sign-off run 7
+       say what their counts include.
+     - Sign-off run 8 record
+   * - J4
+     - The specification, ECO stage (line 914), and the comment in
+       ``flow/eco.tcl`` (line 278) say that the mux's other inputs "kept
+       48 ps or more of hold without it". The 48.6 and 50.3 ps are the
+       figures with ``hold6818`` in place, as the top run 10 record's table
+       says. We timed sign-off run 6's ECO database with the stage's own
+       timer and took ``hold6818`` out. Hold at FF through ``_18377_`` to
+       ``addr_hold_q[2]`` then reads 36.7 ps (A1), 38.4 ps (A3), 68.0 ps
+       (A2) and 53.4 ps (B2). With the cell in place it reads 48.6, 50.3,
+       79.9 and 65.2 ps. The decision stands, but the figure is wrong.
+     - low
+     - Both now say 36 ps or more.
+     - Specification, ECO stage
+   * - J5
+     - The specification's table of recovery margins (line 987) says the
+       25.0 ps setup margin "keeps sign-off at +24.7 ps". The same section
+       (line 1019) says that a register end may read 0.56 ps less in
+       sign-off, which leaves +24.44 ps. The row's claim does not follow
+       from the figure that it cites. The tile's goal (+20.8 ps) is still
+       met.
+     - low
+     - The row now says that the margin aims at +24.7 ps and could leave
+       +24.44 ps, above the +20.8 ps that release 1.3 allows. The margin is
+       not changed.
+     - Specification, Leakage recovery
+   * - J6
+     - The top run 10 record (lines 85 to 87) says that the same run wrote
+       ``7_eco_ends.tsv`` and that ``make timer-compare`` set it beside
+       sign-off. In that run's build the sign-off report is from 05:20:08
+       and ``8_final.*`` from 05:06. ``7_eco.odb``, ``7_eco.rpt`` and
+       ``7_eco_ends.tsv`` are from 05:23, so the table came from a second
+       ECO run after sign-off. The build also has no
+       ``mxu_tile/reports/7_leakage_ends.tsv``. ``make timer-compare``
+       reads that file first and would have rebuilt the tile's recovery,
+       so it cannot have run there. The table that was kept is byte for
+       byte sign-off run 7's ``timer_vs_signoff.rpt``. The figures hold,
+       because run 10's ``8_final.def`` is run 7's, but the record
+       misstates where they came from.
+     - low
+     - The record now says that the ECO stage was run again by hand after
+       sign-off, with the same database, and the script run by hand on the
+       top.
+     - Top run 10 record

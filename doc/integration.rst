@@ -10,8 +10,8 @@ specification (Pollucite-MXU specification).
 
 This note describes release 1.3, in which both levels are laid out anew
 from RTL that holds release 1.2's fix. Both levels are signed off (SIGNOFF
-PASS in sign-off run 7), and every view is written from the routed
-databases of that run. Against releases 1.1 and 1.2 every view of both
+PASS in sign-off runs 7 and 8), and every view is written from the routed
+databases of run 7, which run 8 rebuilt byte for byte. Against releases 1.1 and 1.2 every view of both
 levels changes, and the outline, the pins, the supply pins and the bumps'
 model stay.
 

@@ -888,9 +888,13 @@ changes back while hold misses are open, and setup repair takes out no
 buffer, so every switching port keeps its own.
 
 A level may set floors above zero where its release keeps a margin at
-sign-off; the top sets 14 ps of hold and 64 ps of setup (release 1.3 keeps
-+12.6 ps of hold at FF and +65.6 ps of shift setup at SS), and the repairs
-then aim at 16 and 66 ps.
+sign-off. Each repair then runs wherever the stage reads under its aim, the
+floor plus 2 ps, and aims there. The top sets 14 ps of hold and 65 ps of
+setup, so it aims at 16 and 67 ps. Release 1.3 keeps +12.6 ps of hold at FF
+and +65.6 ps of shift setup at SS, and in sign-off runs 7 and 8 the stage
+read cell ends at most 1.8 ps of hold at FF above sign-off (2.07 ps in
+shift mode) and 0.9 ps of setup at SS (on ends under 8 ns of slack), so an
+end at its aim signs off at +13.9 and +66.1 ps or more.
 
 Hold repair puts its cells at the register's data pin, so they delay every
 path into the gate that drives the pin, and setup repair neither moves nor
@@ -911,7 +915,7 @@ On the top this is the register bridge's input mux, which the reset's path
 in shift mode (bounded at 1 ns from ``rst_n``) passes on its way to the
 hold registers. In sign-off run 6 the ``HB1xp67`` after the mux to
 ``addr_hold_q[2]``, there for ``reg_addr[2]``'s hold at FF, left that path
-+64.8 ps at SS; the mux's other inputs kept 48 ps or more of hold without
++64.8 ps at SS; the mux's other inputs kept 36 ps or more of hold without
 it. The stage moved it ahead of the mux's ``reg_addr[2]`` input and took
 ``wdata_hold_q[1]``'s out (its input kept 16.2 ps without it), and the
 reset path's worst end went to +78.8 ps at sign-off with hold at FF
@@ -984,9 +988,10 @@ or adds a slew, load or fanout violation, goes back whole.
      - Reason
    * - Setup at SS, paths through a cell
      - 25.0 ps
-     - keeps sign-off at +24.7 ps, the figure of release 1.1; the stage
-       read register ends at most 0.13 ps above sign-off on release 1.1's
-       tile, and 0.56 ps in sign-off run 7
+     - aims at release 1.1's +24.7 ps at sign-off; the stage read register
+       ends at most 0.13 ps above sign-off on release 1.1's tile, and
+       0.56 ps in sign-off run 7, which could leave +24.44 ps, above the
+       +20.8 ps that release 1.3 allows where the recovery takes setup
    * - Setup at SS, the B feedthrough buffers
      - 1.0 ps
      - the stage reads ``b_out`` 24.33 to 24.38 ps below sign-off (23.88

@@ -51,3 +51,5 @@ release_1_3,mxu_top,5948a10,signoff,64.8,0.0,15.8,,0,2526.6,release run from a c
 top_10,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,ECO stage moves hold cells ahead of the register bridge mux on the routed top of the 5948a10 release run; every check passed but goals on the stale pending row; shift setup +64.8 to +78.8 ps
 signoff_7,mxu_tile,d07eedd,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from a clean checkout; SIGNOFF PASS; views equal to run 6; leakage SS 0.0641 mW; 6.874 mW
 signoff_7,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top from a clean checkout; SIGNOFF PASS with signoff/pending empty; func setup +135.5 ps; 108.58 mW; flat +16.4 setup +14.0 hold
+signoff_8,mxu_tile,cf2359c,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile after the second review; SIGNOFF PASS; final DEF and views equal to run 7
+signoff_8,mxu_top,cf2359c,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top with ECO repairs triggered at their aims; SIGNOFF PASS; final DEF and views equal to run 7

@@ -157,7 +157,11 @@ The stage timers against sign-off
 ``make timer-compare``, the run's last step, set every end's slack from
 the tile's leakage recovery and from the top's ECO stage beside this run's
 sign-off slacks (``reports/timer_vs_signoff.rpt`` of each level). The stage's
-slack minus sign-off's, in ps, over every end found in both:
+slack minus sign-off's, in ps, over every end found in both. The report of
+this run counted every pin of an instance as a register end, so at the top
+these include 4,312 pins of the tiles and 912 of the SRAMs (tile pins read
+-0.39 to +0.71 ps, SRAM pins -9.09 to +0.23 ps); sign-off run 8 reports
+them apart:
 
 .. list-table::
    :header-rows: 1

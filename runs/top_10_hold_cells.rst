@@ -1,5 +1,5 @@
 Top run 10: hold cells ahead of the register bridge's mux
-========================================================
+=========================================================
 
 Sign-off run 6 left the top open on one goal: setup in shift mode at SS,
 +64.8 ps against release 1.2's +65.6 ps, on the reset's bounded path of 1 ns
@@ -82,9 +82,14 @@ run 7 rebuilt both levels from a clean checkout of that commit.
 The stage's timer against sign-off
 ----------------------------------
 
-The same run wrote every end's slack from the ECO stage's last timing
-(``7_eco_ends.tsv``), and ``flow/timer_compare.py`` set it beside sign-off's
-(``make timer-compare``). Stage minus sign-off, in ps:
+After sign-off the ECO stage was run again by hand on the same routed
+database, with its report lines corrected (the first run printed the slack
+of the wrong path group after each move) and with the end table added. It
+wrote the same ``7_eco.odb`` byte for byte and every end's slack from its
+last timing (``7_eco_ends.tsv``), and ``flow/timer_compare.py`` was run by
+hand on the top's table and this run's sign-off folder. Stage minus
+sign-off, in ps ("register ends" here include the pins of the tiles and
+SRAMs, which sign-off run 8 reports apart):
 
 .. list-table::
    :header-rows: 1

@@ -19,9 +19,9 @@ tool_settings detailed_route
 # FLOORS
 # Release 1.3 keeps hold at FF at +12.6 ps and setup in shift mode at
 # +65.6 ps at sign-off. Each repair runs below its aim, the floor plus 2 ps.
-# In sign-off run 7 this stage read register ends at most 1.8 ps of hold at
-# FF and 0.9 ps of setup at SS above sign-off (setup on ends under 8 ns of
-# slack), so the aims of 16 and 67 ps leave sign-off at least 14.2 and
+# In sign-off runs 7 and 8 this stage read cell ends at most 2.1 ps of hold
+# at FF and 0.9 ps of setup at SS above sign-off (setup on ends under 8 ns
+# of slack), so the aims of 16 and 67 ps leave sign-off at least 13.9 and
 # 66.1 ps.
 set hold_floor 14
 set setup_floor 65

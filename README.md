@@ -15,12 +15,14 @@ Release 1.3 lays both levels out anew from RTL that holds release 1.2's
 fix (`ERROR.empty_drain`, `ID` 0x4D58_1010). Both levels are **signed
 off**: `make signoff` from a clean checkout gave SIGNOFF PASS for `mxu_tile`
 and `mxu_top` with `signoff/pending` empty and every project check passing
-(sign-off run 7, `runs/signoff_7_release_1_3.rst`). The release sections
+(sign-off runs 7 and 8, `runs/signoff_7_release_1_3.rst`,
+`runs/signoff_8_release_1_3.rst`; run 8 rebuilt run 7's layouts and views
+byte for byte). The release sections
 below give releases 1.0 to 1.3.
 
 ## Targets
 
-Figures come from sign-off run 7 (release 1.3) unless a row says otherwise.
+Figures come from sign-off run 7 (release 1.3), which run 8 repeated, unless a row says otherwise.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -47,7 +49,7 @@ Figures come from sign-off run 7 (release 1.3) unless a row says otherwise.
 | `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2 on) | `ERROR` reads 0x2 | bench, goal `bench_error_after_empty_drain` |
 | Slice registers on their sites after routing | all | 1,536 of 1,536 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both, `signoff/pending` empty | `signoff/`, `runs/signoff_7_release_1_3.rst` |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both, `signoff/pending` empty | `signoff/`, `runs/signoff_8_release_1_3.rst` |
 
 ## RTL freeze
 
@@ -114,14 +116,14 @@ through placement with their floorplan and scan checks (the moved stage 1
 flop case among them) and the spare check with its failure case, the
 tile's equivalence proof, the early sign-off run of each placed level, the
 scan shift and reset checks of the placed netlists with their failure
-cases, the leakage check's failure case and every bench run in the
-simulator. It took 29 minutes on three threads on commit d07eedd,
-beside a sign-off run.
+cases, the failure cases of the leakage check and of the timer
+comparison, and every bench run in the simulator. It took 40 minutes on
+three threads on commit cf2359c, beside a sign-off run.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
 
 `make signoff` took 39 minutes 12 seconds on twelve threads from a clean
-checkout (sign-off run 7). Its last step, `make timer-compare`, sets the
+checkout (sign-off run 7; 49 minutes in run 8 with CI beside it). Its last step, `make timer-compare`, sets the
 slack of every end as the tile's leakage recovery and the top's ECO stage
 read it beside the sign-off run's (`build/*/reports/timer_vs_signoff.rpt`);
 it is a report for the run records, not a check.
@@ -161,9 +163,10 @@ applies to release 1.1's RTL, which main no longer holds.
 
 Release 1.3 is the next base-layer revision: release 1.2's fix is in the
 RTL, and both levels are laid out anew from it. Both levels are signed off
-in sign-off run 7 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of d07eedd: SIGNOFF PASS for `mxu_tile` and `mxu_top`,
-`signoff/pending` empty, every project check passing). An earlier
+in sign-off run 8 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of cf2359c: SIGNOFF PASS for `mxu_tile` and `mxu_top`,
+`signoff/pending` empty, every project check passing), which repeated the
+layouts of sign-off run 7 (d07eedd) byte for byte. An earlier
 candidate, 5948a10, left the top SIGNOFF OPEN on shift setup (+64.8 ps,
 `runs/release_1_3.rst`).
 
@@ -193,7 +196,7 @@ What changed since 1.2:
 - The tile's leakage recovery and the top's ECO stage write every end's
   slack, and `make timer-compare` sets them beside sign-off's.
 
-What is signed off: both levels, with SIGNOFF PASS in sign-off run 7.
+What is signed off: both levels, with SIGNOFF PASS in sign-off runs 7 and 8.
 
 Given away against 1.2: the tile's static drop rose from 0.341% to 0.359%
 (limit 0.5%), because the B feedthrough buffers now stand under their pins
@@ -209,8 +212,10 @@ Open and weak points, beyond those of 1.2:
 - The routing stage's reading of the fill inputs against sign-off, on
   which their 30 ps hold margin rests, is not measured again (design
   review H7).
-- The ECO stage's move of hold cells came after the design review of
-  release 1.3.
+- A second review of the ECO stage's move of hold cells and the timer
+  comparison (design review J1 to J6) found no fault in the move. Its
+  findings on the ECO floors, the comparison's stop conditions and the
+  records are mended.
 - The default mutant draw of the top puts no mutant on the new logic. CI's
   draw aimed at the command block puts one there, which the bench catches,
   and its four survivors are listed in the specification.
