@@ -1,5 +1,9 @@
-Release 1.3 release run
-=======================
+Release 1.3 release run, first candidate
+========================================
+
+Commit 5948a10 was the first candidate of release 1.3. Its top failed the
+release bars on shift setup, and the release is the later commit recorded in
+``runs/release_1_3_final.rst``.
 
 We ran ``make tile top handoff signoff THREADS=12 SIGNOFF_FLAGS=--release``
 on a fresh clone of commit 5948a10 with an empty build folder. It took

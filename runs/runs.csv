@@ -53,3 +53,4 @@ signoff_7,mxu_tile,d07eedd,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile from
 signoff_7,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top from a clean checkout; SIGNOFF PASS with signoff/pending empty; func setup +135.5 ps; 108.58 mW; flat +16.4 setup +14.0 hold
 signoff_8,mxu_tile,cf2359c,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile after the second review; SIGNOFF PASS; final DEF and views equal to run 7
 signoff_8,mxu_top,cf2359c,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top with ECO repairs triggered at their aims; SIGNOFF PASS; final DEF and views equal to run 7
+release_1_3_final,mxu_top,dd4a46e,signoff,78.8,0.0,15.6,,0,2526.6,release run from a clean checkout with --release; SIGNOFF PASS at both levels; views equal to run 7; CI passed on the same commit

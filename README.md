@@ -17,7 +17,8 @@ off**: `make signoff` from a clean checkout gave SIGNOFF PASS for `mxu_tile`
 and `mxu_top` with `signoff/pending` empty and every project check passing
 (sign-off runs 7 and 8, `runs/signoff_7_release_1_3.rst`,
 `runs/signoff_8_release_1_3.rst`; run 8 rebuilt run 7's layouts and views
-byte for byte). The release sections
+byte for byte) and in the release run of dd4a46e
+(`runs/release_1_3_final.rst`). The release sections
 below give releases 1.0 to 1.3.
 
 ## Targets
@@ -117,8 +118,8 @@ flop case among them) and the spare check with its failure case, the
 tile's equivalence proof, the early sign-off run of each placed level, the
 scan shift and reset checks of the placed netlists with their failure
 cases, the failure cases of the leakage check and of the timer
-comparison, and every bench run in the simulator. It took 40 minutes on
-three threads on commit cf2359c, beside a sign-off run.
+comparison, and every bench run in the simulator. It took 38 minutes on
+three threads on the release commit, beside its release run.
 
     make signoff         # every level to GDS, the sign-off command on each, and the own checks
 
@@ -148,7 +149,7 @@ The repository holds no tags. Each release is named by its commit.
 | 1.0 | 2a9d7b5 | `runs/release_1_0.rst` | sign-off run 3 (3de5384) |
 | 1.1 | 4499d2f | `runs/release_1_1.rst` | sign-off run 4 (80d846e) |
 | 1.2 | d74d215 | `runs/release_1_2.rst` | sign-off run 5 (7f19cb6); fixed top open on two `tool:` goals |
-| 1.3 | 5948a10 | `runs/release_1_3.rst` | sign-off run 6 (5c77e13, top from 4cb76e7); top open on shift setup |
+| 1.3 | dd4a46e | `runs/release_1_3_final.rst` | sign-off run 8 (cf2359c), layouts equal to run 7 (d07eedd) |
 
 Each release builds from its own commit: `make signoff` on a clean
 checkout of it rebuilds its layouts, its views and, for release 1.2, the
@@ -161,8 +162,12 @@ applies to release 1.1's RTL, which main no longer holds.
 
 ## Release 1.3
 
-Release 1.3 is the next base-layer revision: release 1.2's fix is in the
-RTL, and both levels are laid out anew from it. Both levels are signed off
+Release 1.3 is commit dd4a46e, the next base-layer revision: release 1.2's
+fix is in the RTL, and both levels are laid out anew from it. Its release
+run, `make tile top handoff signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, gave SIGNOFF PASS for both levels under the
+release bars, every project check passing and the views of sign-off run 7
+byte for byte (`runs/release_1_3_final.rst`). CI passed on the same commit. Both levels are signed off
 in sign-off run 8 (`make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of cf2359c: SIGNOFF PASS for `mxu_tile` and `mxu_top`,
 `signoff/pending` empty, every project check passing), which repeated the
@@ -271,7 +276,9 @@ The run record gives each with its cause.
 
 Open and weak points, beyond those of 1.1:
 
-- The two goal rows of the frozen check's count (`tool:`).
+- The two goal rows of the frozen check's count (`tool:`). Tried again
+  with the sign-off command's version 1.6d on a clean build of d74d215,
+  they count 1 and 1 as before (`runs/release_1_2_tool_rows.rst`).
 - The default mutant draw of the patched top lands no mutant on the new
   lines; three draws aimed at the command block did, and the bench killed
   all three, but those ran in scratch configurations.
