@@ -2,12 +2,13 @@
 # The netlists default to the placed ones. For the routed ones, set
 # CHECK_TILE_NETLIST and CHECK_TOP_NETLIST on the command line.
 CHECKS ?= build/checks
-CHECK_TILE_NETLIST ?= build/mxu_tile/5_place.v
-CHECK_TOP_NETLIST ?= build/mxu_top/5_place.v
-CHECK_TILE_CHAINS ?= build/mxu_tile/reports/scan_chains.rpt
-CHECK_TOP_CHAINS ?= build/mxu_top/reports/scan_chains.rpt
+CHECK_TILE_NETLIST ?= $(TILE)/5_place.v
+CHECK_TOP_NETLIST ?= $(TOP)/5_place.v
+CHECK_TILE_CHAINS ?= $(TILE)/reports/scan_chains.rpt
+CHECK_TOP_CHAINS ?= $(TOP)/reports/scan_chains.rpt
 CHECK_THREADS ?= 2
 CHECK_PACKAGE ?= rtl/mxu_release_pkg.sv
+CHECK_DEFINES = $(foreach name,$(RTL_DEFINES),+define+$(name))
 
 CHECK_SIM = poppy sim -f tools/checks/cells.f -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 
@@ -34,7 +35,7 @@ scan_top_run = rm -rf $(3) && mkdir -p $(3) && \
 # $(call reset_top_run,TILE NETLIST,TOP NETLIST,FOLDER)
 reset_top_run = rm -rf $(3) && mkdir -p $(3) && \
     $(call check_copy,$(1),$(3)/mxu_tile.v) && $(call check_copy,$(2),$(3)/mxu_top.v) && \
-    $(CHECK_SIM) --top top_reset_tb $(CHECK_PACKAGE) $(3)/mxu_tile.v $(3)/mxu_top.v \
+    $(CHECK_SIM) --top top_reset_tb $(CHECK_DEFINES) $(CHECK_PACKAGE) $(3)/mxu_tile.v $(3)/mxu_top.v \
         tests/reset/top_reset_tb.sv > $(3)/sim.log 2>&1
 
 # A check passes when the simulator exits 0 and the bench prints its pass

@@ -29,7 +29,12 @@ done
 
 # The reference and the netlist both lose the scan outputs, which carry the
 # chains in the netlist and constants in the RTL.
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+define_args=()
+for name in ${RTL_DEFINES:-}; do
+    define_args+=(-D "$name")
+done
+
+gatesyn ref --top "$top" "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out \
     -o "$out/in/ref.v" --findings "$out/in/ref.findings" $rtl > "$out/ref.log" 2>&1
 perl -0pe 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$1wire$2 scan_out;/m;
            s/(module\s+\w+\s*\([^;]*?),\s*scan_out(\s*\);)/$1$2/s' \

@@ -32,7 +32,13 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # BUILD

@@ -40,7 +40,13 @@ set_keep_registers
 # DESIGN
 # The tile is hardened apart. Its RTL is left out, and each copy is an
 # instance of the cell in the tile's timing view.
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # REVISION CELLS
