@@ -9,6 +9,13 @@ all: tile top
 # A step that fails leaves no target behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
+# SPEED GRADE
+# GRADE=1g2 builds the 1.2 GHz grade. Every target then acts on its levels.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/tile.mk
@@ -30,11 +37,11 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step stops the run on a failure. The last line counts the steps.
 CI = build/ci
-CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-mxu_tile \
-    top-ci ci-early-mxu_top checks check-faults spare-checks-placed leakage-check-fault timer-compare-fault \
-    sim sim-start
+CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-tile \
+    top-ci ci-early-top checks check-faults spare-checks-placed leakage-check-fault timer-compare-fault \
+    sim sim-start ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 tile-ci-1g2 ci-early-tile-1g2
 
-.PHONY: ci ci-model $(CI_STEPS)
+.PHONY: ci ci-model $(filter-out %-1g2,$(CI_STEPS))
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -46,7 +53,7 @@ ci-model:
 	/usr/bin/python3 -m pytest -q model
 
 # The bench, its stand-in checks and the mutants on the RTL
-ci-bench-mxu_tile ci-bench-mxu_top:
+ci-bench-mxu_tile ci-bench-mxu_top ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
 
 # A mutant draw aimed at the command engine, which must put mutants on the
@@ -64,21 +71,33 @@ ci-mutants-cmd:
 	fi
 
 # Constraints and taps of each placed level
-ci-early-mxu_tile: $(TILE)/5_place.def
-	signoff run signoff/mxu_tile.toml --early $< --out $(CI)/$@
+ci-early-tile: $(TILE)/5_place.def
+	signoff run signoff/$(TILE_LEVEL).toml --early $< --out $(CI)/ci-early-$(TILE_LEVEL)
 
-ci-early-mxu_top: $(TOP)/5_place.def
-	signoff run signoff/mxu_top.toml --early $< --out $(CI)/$@
+ci-early-top: $(TOP)/5_place.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $< --out $(CI)/ci-early-$(TOP_LEVEL)
+
+# SPEED GRADES
+# STEP-1g2 runs STEP on the levels of the 1.2 GHz grade.
+ifeq ($(GRADE),)
+%-1g2: FORCE
+	$(MAKE) --no-print-directory GRADE=1g2 $*
+endif
 
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Every level from the sources to GDS, the sign-off command on each, tile
 # first, then the project's own checks of the final layouts. A failure stops
 # nothing, so that one run shows every miss; the last line counts them.
-FLAT = build/flat
-FINAL_CHECKS = tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
+FLAT ?= build/flat
+FINAL_CHECKS ?= tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
     spare-checks
-SIGNOFF_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare
+GRADE_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare
+ifeq ($(GRADE),)
+SIGNOFF_STEPS = $(GRADE_STEPS) $(addsuffix -1g2,$(filter-out leakage-check,$(GRADE_STEPS)) leakage)
+else
+SIGNOFF_STEPS = $(GRADE_STEPS)
+endif
 
 .PHONY: signoff signoff-levels final-checks flat-timing vt-check-tile vt-check-top final-netlist-checks
 signoff:
@@ -147,9 +166,10 @@ FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_
 flat-timing: $(FLAT_REPORTS)
 	@cat $^
 
-$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl
+$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(FLAT)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ \
+	TOP_SDC_func=$(word 1,$(TOP_SDC)) TOP_SDC_shift=$(word 2,$(TOP_SDC)) \
 	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(TOP)/8_final.spef \
 	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(TILE)/8_final.spef \
 	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)

@@ -32,7 +32,7 @@ for {set index 0} {$index < 8} {incr index} {
 # CONSTRAINTS
 # The trees are built, so the port budgets count from the mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/mxu_top_${mode}.sdc
+read_sdc $::env(TOP_SDC_$mode)
 set_propagated_clock [all_clocks]
 
 # REPORTS

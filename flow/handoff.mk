@@ -1,7 +1,9 @@
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 TOP_VIEW_LIBS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP)/views/mxu_top_$(mode)_$(corner).lib))
 TOP_ABSTRACT = $(TOP)/views/mxu_top.lef
-TOP_VIEW_SDC = constraints/mxu_top_view_func.sdc constraints/mxu_top_view_shift.sdc
+TOP_VIEW_SDC ?= constraints/mxu_top_view_func.sdc constraints/mxu_top_view_shift.sdc
+TOP_VIEW_SDC_FUNC = $(firstword $(TOP_VIEW_SDC))
+TOP_VIEW_SDC_SHIFT = $(lastword $(TOP_VIEW_SDC))
 
 .PHONY: handoff top-block-views check-views check-views-faults
 handoff: $(HANDOFF)/MANIFEST
@@ -17,12 +19,12 @@ $(TOP)/views.inputs: $(TOP)/8_final.odb $(TOP)/8_final.spef flow/top/views.tcl $
 
 $(TOP_VIEW_LIBS) &: $(TOP)/views.inputs
 	@mkdir -p $(TOP)/views
-	CORNER=SS MODE=func VIEW_SDC=constraints/mxu_top_view_func.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_SS.log)
-	CORNER=TT MODE=func VIEW_SDC=constraints/mxu_top_view_func.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_TT.log)
-	CORNER=FF MODE=func VIEW_SDC=constraints/mxu_top_view_func.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_FF.log)
-	CORNER=SS MODE=shift VIEW_SDC=constraints/mxu_top_view_shift.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_SS.log)
-	CORNER=TT MODE=shift VIEW_SDC=constraints/mxu_top_view_shift.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_TT.log)
-	CORNER=FF MODE=shift VIEW_SDC=constraints/mxu_top_view_shift.sdc $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_FF.log)
+	CORNER=SS MODE=func VIEW_SDC=$(TOP_VIEW_SDC_FUNC) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_SS.log)
+	CORNER=TT MODE=func VIEW_SDC=$(TOP_VIEW_SDC_FUNC) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_TT.log)
+	CORNER=FF MODE=func VIEW_SDC=$(TOP_VIEW_SDC_FUNC) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_func_FF.log)
+	CORNER=SS MODE=shift VIEW_SDC=$(TOP_VIEW_SDC_SHIFT) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_SS.log)
+	CORNER=TT MODE=shift VIEW_SDC=$(TOP_VIEW_SDC_SHIFT) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_TT.log)
+	CORNER=FF MODE=shift VIEW_SDC=$(TOP_VIEW_SDC_SHIFT) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_shift_FF.log)
 
 # ABSTRACT OF THE TOP
 $(TOP_ABSTRACT): $(TOP)/8_final.odb flow/top/abstract.tcl
@@ -90,7 +92,7 @@ $(TOP)/reports/leakage_%.rpt: $(TOP)/8_final.odb $(TOP)/8_final.spef flow/leakag
 # Tables that the integration note includes, written from the hand-off
 # views, the leakage reports, the view check and the power of a sign-off run
 # of the top. Rerun after the final layout and commit the tables.
-TOP_POWER_REPORT ?= build/mxu_top/signoff/report.json
+TOP_POWER_REPORT ?= $(TOP)/signoff/report.json
 
 .PHONY: integration-figures
 integration-figures: $(HANDOFF)/MANIFEST $(LEAKAGE_REPORTS) check-views flow/integration_figures.py
@@ -100,16 +102,16 @@ integration-figures: $(HANDOFF)/MANIFEST $(LEAKAGE_REPORTS) check-views flow/int
 # A parent with registers around one mxu_top is timed through the top's
 # abstract and functional timing view at each corner, and the same register
 # paths are timed in the routed block. The check is not part of CI.
-VIEW_CHECKS = build/view_check
-VIEW_CHECK_INPUTS = $(TOP)/8_final.odb $(TOP)/8_final.spef $(TILE_VIEW_FILES) constraints/mxu_top_view_func.sdc \
+VIEW_CHECKS ?= build/view_check
+VIEW_CHECK_INPUTS = $(TOP)/8_final.odb $(TOP)/8_final.spef $(TILE_VIEW_FILES) $(TOP_VIEW_SDC_FUNC) \
     tests/views/parent.v tests/views/parent_timing.tcl tests/views/check_views.tcl
 
 # $(call view_parent,CORNER,TIMING VIEW,ABSTRACT,FOLDER)
-view_parent = mkdir -p $(4) && CORNER=$(1) VIEW_LIB=$(2) VIEW_LEF=$(3) VIEW_SDC=constraints/mxu_top_view_func.sdc \
+view_parent = mkdir -p $(4) && CORNER=$(1) VIEW_LIB=$(2) VIEW_LEF=$(3) VIEW_SDC=$(TOP_VIEW_SDC_FUNC) \
     RESULTS=$(4)/parent_$(1).txt $(call layout,tests/views/parent_timing.tcl,$(4)/parent_$(1).log)
 
 # $(call view_block,CORNER,FOLDER)
-view_block = CORNER=$(1) BUILD=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) VIEW_SDC=constraints/mxu_top_view_func.sdc \
+view_block = CORNER=$(1) BUILD=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) VIEW_SDC=$(TOP_VIEW_SDC_FUNC) \
     RESULTS=$(2)/parent_$(1).txt REPORT=$(2)/check_$(1).rpt $(call layout,tests/views/check_views.tcl,$(2)/check_$(1).log)
 
 check-views: $(foreach corner,SS TT FF,$(VIEW_CHECKS)/check_$(corner).rpt)

@@ -1,13 +1,14 @@
-TILE = build/mxu_tile
-TILE_RTL = rtl/mxu_clock_gate.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_tile.sv
-TILE_SDC = constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc constraints/mxu_tile_ports.sdc
+TILE ?= build/mxu_tile
+TILE_LEVEL ?= mxu_tile
+TILE_RTL ?= rtl/mxu_clock_gate.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_tile.sv
+TILE_SDC ?= constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc constraints/mxu_tile_ports.sdc
 TILE_COMMON = flow/common.tcl flow/tile/settings.tcl $(TILE_SDC)
 
 TILE_LAYOUT = flow/tile/corners.tcl flow/tile/stage_report.tcl flow/tile/settings.tcl $(TILE_SDC)
 TILE_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TILE_VIEW_SDC = constraints/mxu_top_tile_view.sdc
+TILE_VIEW_SDC ?= constraints/mxu_top_tile_view.sdc
 TILE_VIEWS = $(TILE)/views/mxu_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/mxu_tile_$(corner).lib)
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-spares tile-place tile-equivalence tile-plan-check tile-ci \
@@ -45,7 +46,7 @@ $(TILE)/1_synth.inputs: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/check_log.
 
 $(TILE)/1_synth/mxu_tile.v: $(TILE)/1_synth.inputs
 	@mkdir -p $(@D) && rm -rf $(@D)/stages
-	$(call synthesis,mxu_tile,$(TILE_RTL),constraints/mxu_tile_func.sdc,$(@D))
+	$(call synthesis,mxu_tile,$(TILE_RTL),$(firstword $(TILE_SDC)),$(@D))
 	@cat $(@D)/synth_summary.rpt
 
 # FLOORPLAN
@@ -192,4 +193,4 @@ $(TILE)/reports/pin_check.rpt: $(TILE)/8_final.def $(TILE)/views/mxu_tile.lef fl
 
 # SIGN-OFF
 tile-signoff: tile-handoff
-	signoff run signoff/mxu_tile.toml --out $(TILE)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TILE_LEVEL).toml --out $(TILE)/signoff $(SIGNOFF_FLAGS)

@@ -12,17 +12,6 @@ source [file join [file dirname [info script]] slices.tcl]
 # The sites are worked out again as the placement script does, from the
 # slice plan, the column slices, the register bands and the taps, which were
 # the only fixed cells when the registers were set down.
-set slice_plan {
-    operand_a0_q   0  7  0.25 operand      0
-    operand_b0_q   0  7  0.25 operand      8
-    operand_a1_q   0  7  0.75 operand      0
-    operand_b1_q   0  7  0.75 operand      8
-    product0_q     0 15  0.25 product      0
-    product1_q     0 15  0.75 product      0
-    acc_q         16 31  0.25 accumulator  0
-    acc_q          0 15  0.75 accumulator  0
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set registers [dict create]
 set taken [dict create]

@@ -80,9 +80,12 @@ foreach bterm [$block getBTerms] {
 # repairs, because the layout timer reads b_out about 24 ps below sign-off and
 # setup repair otherwise takes the buffers to x6 for slack that sign-off
 # already has. The leakage recovery still chooses their threshold voltage.
+# The buffers of the four B rows of a bit take turns over feedthrough_rows
+# rows from the north edge, so that their supply current spreads.
 set feedthrough_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 foreach bterm [$block getBTerms] {
-    if {![string match b_out* [$bterm getName]]} continue
+    if {![regexp {^b_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set b_row [expr {$index / ($columns * 8)}]
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
@@ -90,8 +93,9 @@ foreach bterm [$block getBTerms] {
             $inst setDoNotTouch 1
             [$bterm getNet] setDoNotTouch 1
             set pin [[lindex [$bterm getBPins] 0] getBBox]
+            set height [[$inst getMaster] getHeight]
             $inst setLocation [expr {[$pin xCenter] - [[$inst getMaster] getWidth] / 2}] \
-                [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
+                [expr {[$core yMax] - $height * (1 + $b_row % $feedthrough_rows)}]
         }
     }
 }

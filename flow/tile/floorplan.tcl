@@ -31,15 +31,20 @@ foreach inst [$block getInsts] {
 
 # With the die outline_aspect times as wide as it is tall and a core margin m,
 # the core height h solves aspect * h * h + 2 * m * (aspect - 1) * h = area.
+# A fixed number of core rows sets the height instead, and the width follows.
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set aspect $outline_aspect
 set margin $core_margin
 set core_target [expr {$cell_area * 100.0 / $core_utilization}]
-set b [expr {2.0 * $margin * ($aspect - 1)}]
-set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set rows [expr {round($height / $row_height)}]
+if {[info exists core_rows]} {
+    set rows $core_rows
+} else {
+    set aspect $outline_aspect
+    set b [expr {2.0 * $margin * ($aspect - 1)}]
+    set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
+    set rows [expr {round($height / $row_height)}]
+}
 set core_height [expr {$rows * $row_height}]
 set slice_sites [expr {round($core_target / $core_height / $columns / $site_width)}]
 set core_width [expr {$columns * $slice_sites * $site_width}]

@@ -6,21 +6,8 @@ read_sdc $sdc(func)
 source $platform/setRC.tcl
 
 # REGISTER SLICES
-# Each column's operand, product and accumulator registers stand in two
-# stacks of its slice, bit by bit from the north. The accumulator's high half
-# is on the west side, next to the low half of the column to its west, which
-# it takes in a drain shift.
+# Each column's registers are set down on the sites of the slice plan.
 source [file join [file dirname [info script]] slices.tcl]
-set slice_plan {
-    operand_a0_q   0  7  0.25 operand      0
-    operand_b0_q   0  7  0.25 operand      8
-    operand_a1_q   0  7  0.75 operand      0
-    operand_b1_q   0  7  0.75 operand      8
-    product0_q     0 15  0.25 product      0
-    product1_q     0 15  0.75 product      0
-    acc_q         16 31  0.25 accumulator  0
-    acc_q          0 15  0.75 accumulator  0
-}
 
 set registers [dict create]
 foreach inst [$block getInsts] {

@@ -38,4 +38,31 @@ set strap_pitch_m6 5.4
 set slice_band(operand) 0.06
 set slice_band(product) 0.56
 set slice_band(accumulator) 0.80
+
+# Each column's registers stand in two stacks of its slice, bit by bit from
+# the north: register, lowest and highest bit, share of the slice width, band
+# and first row of the band. The accumulator's high half is on the west side,
+# next to the low half of the column to its west, which it takes in a drain
+# shift.
+set slice_plan {
+    operand_a0_q   0  7  0.25 operand      0
+    operand_b0_q   0  7  0.25 operand      8
+    operand_a1_q   0  7  0.75 operand      0
+    operand_b1_q   0  7  0.75 operand      8
+    product0_q     0 15  0.25 product      0
+    product1_q     0 15  0.75 product      0
+    acc_q         16 31  0.25 accumulator  0
+    acc_q          0 15  0.75 accumulator  0
+}
+
 set place_density 0.65
+
+# CLOCK TREE AND PORT BUFFERS
+# Rows over which the B feedthrough buffers stand, from the north edge
+set feedthrough_rows 1
+
+# SPEED GRADE
+# A grade's own settings follow and replace those above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

@@ -105,3 +105,9 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.60
+
+# SPEED GRADE
+# A grade's own settings follow and replace those above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

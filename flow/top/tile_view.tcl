@@ -15,7 +15,7 @@ foreach vt {RVT LVT SLVT} {
 # The placed tile, with wires estimated from the placement. These views are
 # placement-stage estimates until the tile is routed.
 read_db $::env(TILE_DB)
-read_sdc constraints/mxu_top_tile_view.sdc
+read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,9 +1,10 @@
-TOP = build/mxu_top
-TOP_RTL = rtl/mxu_release_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_reset_sync.sv \
+TOP ?= build/mxu_top
+TOP_LEVEL ?= mxu_top
+TOP_RTL ?= rtl/mxu_release_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_reset_sync.sv \
     rtl/mxu_sram_256x128.sv rtl/mxu_sram_256x32.sv rtl/mxu_fill.sv rtl/mxu_revision_bit.sv rtl/mxu_regs.sv \
     rtl/mxu_reg_bridge.sv rtl/mxu_cmd.sv rtl/mxu_load.sv rtl/mxu_seq.sv rtl/mxu_feed.sv rtl/mxu_drain.sv \
     rtl/mxu_top.sv
-TOP_SDC = constraints/mxu_top_func.sdc constraints/mxu_top_shift.sdc constraints/mxu_top_ports.sdc
+TOP_SDC ?= constraints/mxu_top_func.sdc constraints/mxu_top_shift.sdc constraints/mxu_top_ports.sdc
 TOP_COMMON = flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC)
 
 # The tile's timing views, abstract, netlist and parasitics are those of the
@@ -48,14 +49,14 @@ $(TOP)/%: export TILE_VIEWS := $(TOP_TILE_VIEWS)
 # TILE VIEWS
 # One session a corner, so that no view takes another corner's delays.
 ifeq ($(TILE_STAGE),placed)
-$(TOP)/tile_views.inputs: $(TILE_DATABASE) flow/top/tile_view.tcl constraints/mxu_top_tile_view.sdc FORCE
+$(TOP)/tile_views.inputs: $(TILE_DATABASE) flow/top/tile_view.tcl $(TILE_VIEW_SDC) FORCE
 	$(hash_inputs)
 
 $(TILE_VIEW_FILES) &: $(TOP)/tile_views.inputs
 	@mkdir -p $(TOP_TILE_VIEWS) $(TOP)/logs
-	CORNER=SS TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_SS.log)
-	CORNER=TT TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_TT.log)
-	CORNER=FF TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_FF.log)
+	VIEW_SDC=$(TILE_VIEW_SDC) CORNER=SS TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_SS.log)
+	VIEW_SDC=$(TILE_VIEW_SDC) CORNER=TT TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_TT.log)
+	VIEW_SDC=$(TILE_VIEW_SDC) CORNER=FF TILE_DB=$(TILE_DATABASE) VIEWS=$(TOP_TILE_VIEWS) $(call layout,flow/top/tile_view.tcl,$(TOP)/logs/tile_view_FF.log)
 endif
 
 # SYNTHESIS
@@ -67,7 +68,7 @@ $(TOP)/1_synth/mxu_top.v: private SYNTH_SCRIPT = tools/top/synth.tcl
 $(TOP)/1_synth/mxu_top.v: private export TILE_LIB = $(TOP_TILE_VIEWS)/mxu_tile_SS.lib
 $(TOP)/1_synth/mxu_top.v: $(TOP)/1_synth.inputs
 	@mkdir -p $(@D) && rm -rf $(@D)/stages
-	$(call synthesis,mxu_top,$(TOP_RTL),constraints/mxu_top_func.sdc,$(@D))
+	$(call synthesis,mxu_top,$(TOP_RTL),$(firstword $(TOP_SDC)),$(@D))
 	@cat $(@D)/synth_summary.rpt
 
 # FLOORPLAN
@@ -180,7 +181,7 @@ top-final: $(TOP)/8_final.def
 top-gds: $(TOP)/8_final.gds
 top-final-timing: $(TOP)/reports/8_final_func.rpt $(TOP)/reports/8_final_shift.rpt
 top-handoff: $(TOP)/8_final.gds $(TOP)/8_final.v $(TOP)/8_final.spef $(TOP)/8_final.sdc $(TOP)/8_final.png \
-    runs/mxu_top.png top-final-timing
+    runs/$(TOP_LEVEL).png top-final-timing
 
 # CLOCK TREE
 # The tree and the repairs of functional mode, then those of the reset paths
@@ -247,13 +248,13 @@ $(TOP)/8_final.png: $(TOP)/8_final.def flow/top/final_picture.tcl
 	DEF=$< IMAGE=$(abspath $@) WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
 	    flow/top/final_picture.tcl > $(TOP)/logs/8_picture.log 2>&1 || { tail -20 $(TOP)/logs/8_picture.log; exit 1; }
 
-runs/mxu_top.png: $(TOP)/8_final.def flow/top/final_picture.tcl
+runs/$(TOP_LEVEL).png: $(TOP)/8_final.def flow/top/final_picture.tcl
 	DEF=$< IMAGE=$(abspath $@) WIDTH=240 TILE_VIEWS=$(TOP_TILE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
 	    flow/top/final_picture.tcl > $(TOP)/logs/8_picture_small.log 2>&1 || { tail -20 $(TOP)/logs/8_picture_small.log; exit 1; }
 
 # SIGN-OFF
 top-signoff: top-handoff
-	signoff run signoff/mxu_top.toml --out $(TOP)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml --out $(TOP)/signoff $(SIGNOFF_FLAGS)
 
 # FILL RUNS
 # Slew, delay and coupling of every long fill run on a routed database and its
