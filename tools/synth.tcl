@@ -43,9 +43,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # BUILD
 # The layout adds wire, the scan flops' longer setup and clock-to-output, and
-# the clock tree, so synthesis aims 5% inside the period. A lower price on
-# leakage lets it reach for SLVT on the multipliers, within the 28% share.
-set_layout_estimate -figures {aim 0.95 leak_price 0.01}
+# the clock tree, so synthesis aims 5% inside the period, or at the share of
+# it that SYNTH_AIM gives. A lower price on leakage lets it reach for SLVT on
+# the multipliers, within the 28% share.
+set aim 0.95
+if {[info exists ::env(SYNTH_AIM)]} {
+    set aim $::env(SYNTH_AIM)
+}
+set_layout_estimate -figures [list aim $aim leak_price 0.01]
 synthesize -effort high -stages $out/stages
 
 # REPORTS
