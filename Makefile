@@ -15,6 +15,7 @@ GRADE ?=
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
+GRADE_FILES = $(if $(GRADE),flow/grade_$(GRADE).mk)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -94,7 +95,8 @@ FINAL_CHECKS ?= tile-checks top-plan-check vt-check-tile vt-check-top leakage-ch
     spare-checks
 GRADE_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare
 ifeq ($(GRADE),)
-SIGNOFF_STEPS = $(GRADE_STEPS) $(addsuffix -1g2,$(filter-out leakage-check,$(GRADE_STEPS)) leakage)
+SIGNOFF_STEPS = $(GRADE_STEPS) base-views-check \
+    $(addsuffix -1g2,$(filter-out leakage-check,$(GRADE_STEPS)) top-bumps-check leakage)
 else
 SIGNOFF_STEPS = $(GRADE_STEPS)
 endif

@@ -73,6 +73,20 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py
 	python3 flow/manifest.py $(HANDOFF) $@
 	@cat $@
 
+# RELEASE 1.3 VIEWS
+# The 1.0 GHz grade still builds release 1.3's views byte for byte.
+# runs/release_1_3.manifest is the manifest of a clean build of release 1.3
+# (commit dd4a46e), written by flow/manifest.py.
+BASE_MANIFEST = runs/release_1_3.manifest
+
+.PHONY: base-views-check
+base-views-check: $(HANDOFF)/MANIFEST $(BASE_MANIFEST)
+	@if cmp -s $(HANDOFF)/MANIFEST $(BASE_MANIFEST); then \
+	  echo "PASS  views equal release 1.3's, $$(grep -vc '^#' $(BASE_MANIFEST)) files"; \
+	else \
+	  diff $(BASE_MANIFEST) $(HANDOFF)/MANIFEST; echo "FAIL  views differ from release 1.3's"; exit 1; \
+	fi
+
 # LEAKAGE AT EACH CORNER
 # Sign-off gives the power at the workload at the typical corner only. These
 # sessions give each level's leakage at every corner on its routed parasitics.

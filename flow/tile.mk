@@ -2,9 +2,9 @@ TILE ?= build/mxu_tile
 TILE_LEVEL ?= mxu_tile
 TILE_RTL ?= rtl/mxu_clock_gate.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_tile.sv
 TILE_SDC ?= constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc constraints/mxu_tile_ports.sdc
-TILE_COMMON = flow/common.tcl flow/tile/settings.tcl $(TILE_SDC)
+TILE_COMMON = flow/common.tcl flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(TILE_SDC)
 
-TILE_LAYOUT = flow/tile/corners.tcl flow/tile/stage_report.tcl flow/tile/settings.tcl $(TILE_SDC)
+TILE_LAYOUT = flow/tile/corners.tcl flow/tile/stage_report.tcl flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(TILE_SDC)
 TILE_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -41,7 +41,7 @@ tile-checks: tile-slice-check tile-pin-check
 $(TILE)/%: export BUILD = $(TILE)
 
 # SYNTHESIS
-$(TILE)/1_synth.inputs: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/check_log.sh FORCE
+$(TILE)/1_synth.inputs: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/check_log.sh $(GRADE_FILES) FORCE
 	$(hash_inputs)
 
 $(TILE)/1_synth/mxu_tile.v: $(TILE)/1_synth.inputs
@@ -109,7 +109,7 @@ $(TILE)/equivalence/proved: $(TILE)/equivalence.inputs
 	@touch $@
 
 # FLOORPLAN AND SCAN TARGETS
-$(TILE)/reports/plan_check.rpt: $(TILE)/5_place.def flow/tile/check_plan.tcl flow/tile/settings.tcl
+$(TILE)/reports/plan_check.rpt: $(TILE)/5_place.def flow/tile/check_plan.tcl flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
 	DEF=$(TILE)/5_place.def REPORT=$@.new $(call layout,flow/tile/check_plan.tcl,$(TILE)/logs/plan_check.log)
 	@mv $@.new $@ && cat $@
 
@@ -182,12 +182,12 @@ $(TILE_VIEWS) &: $(TILE)/views.inputs
 
 # SLICE AND PIN CHECKS
 $(TILE)/reports/slice_check.rpt: $(TILE)/8_final.def flow/tile/check_slices.tcl flow/tile/slices.tcl \
-        flow/tile/settings.tcl
+        flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
 	DEF=$< REPORT=$@.new $(call layout,flow/tile/check_slices.tcl,$(TILE)/logs/slice_check.log)
 	@mv $@.new $@ && cat $@
 
 $(TILE)/reports/pin_check.rpt: $(TILE)/8_final.def $(TILE)/views/mxu_tile.lef flow/tile/check_pins.tcl \
-        flow/tile/settings.tcl
+        flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
 	DEF=$< LEF=$(TILE)/views/mxu_tile.lef REPORT=$@.new $(call layout,flow/tile/check_pins.tcl,$(TILE)/logs/pin_check.log)
 	@mv $@.new $@ && cat $@
 

@@ -8,6 +8,7 @@ set target_spare_share 1.5
 set spare_share_tolerance 0.5
 set target_aspect 3.0
 set aspect_tolerance 0.1
+set target_die_height 31.59
 set top_layer M6
 set supply_layer M6
 set target_chains 4
@@ -42,7 +43,15 @@ proc level {layer} {
 
 # FLOW SETTINGS
 result "settings utilization" [expr {$core_utilization == $target_utilization}] "core_utilization $core_utilization"
-result "settings aspect" [expr {$outline_aspect == $target_aspect}] "outline_aspect $outline_aspect"
+# A grade that fixes the rows keeps the die height of the 1.0 GHz tile.
+if {[info exists core_rows]} {
+    set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+    set die_height [expr {2 * $core_margin + $core_rows * $row_height}]
+    result "settings rows" [expr {abs($die_height - $target_die_height) < 1e-6}] \
+        [format "core_rows %d, die height %.3f um" $core_rows $die_height]
+} else {
+    result "settings aspect" [expr {$outline_aspect == $target_aspect}] "outline_aspect $outline_aspect"
+}
 result "settings routing layers" [expr {[level $max_routing_layer] <= [level $top_layer]}] \
     "$min_routing_layer-$max_routing_layer"
 result "settings chains" [expr {[llength $scan_chain_clocks] == $target_chains}] "$scan_chain_clocks"
@@ -69,8 +78,12 @@ set spare_share [expr {100.0 * $spare_area / $area}]
 result "spare share" [expr {abs($spare_share - $target_spare_share) <= $spare_share_tolerance}] \
     [format "%.2f %%, %.2f um2" $spare_share [expr {$spare_area / ($dbu * $dbu)}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-result "outline aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-    [format "%.3f x %.3f um, %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect]
+set outline [format "%.3f x %.3f um, %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect]
+if {[info exists core_rows]} {
+    result "outline height" [expr {abs(double([$die dy]) / $dbu - $target_die_height) < 0.001}] $outline
+} else {
+    result "outline aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] $outline
+}
 
 # PINS
 set edges {}

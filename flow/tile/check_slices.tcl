@@ -42,7 +42,7 @@ for {set column 0} {$column < $columns} {incr column} {
             set width [[$inst getMaster] getWidth]
             set site [expr {round(double([slice_x $column $share] - $width / 2 - $row_x) / $site_width)}]
             set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-            foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+            foreach step $site_steps {
                 set x [expr {$row_x + ($site + $step) * $site_width}]
                 set free 1
                 foreach span $row_taken {

@@ -9,12 +9,13 @@ set sdc(shift) constraints/mxu_tile_1g2_shift.sdc
 set core_rows 109
 
 # PLACEMENT
-# The addend registers stand between the product and accumulator bands. The
-# multipliers take the rows between the operand and product bands.
+# The addend registers stand between the product and accumulator bands, and
+# the accumulators right below them. The multipliers take the rows between
+# the operand and product bands.
 set slice_band(operand) 0.06
 set slice_band(product) 0.48
 set slice_band(addend) 0.64
-set slice_band(accumulator) 0.81
+set slice_band(accumulator) 0.80
 set slice_plan {
     operand_a0_q   0  7  0.25 operand      0
     operand_b0_q   0  7  0.25 operand      8

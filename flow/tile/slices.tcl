@@ -24,3 +24,10 @@ proc band_row {band offset} {
     global rows_north_first band_first_row
     lindex $rows_north_first [expr {$band_first_row($band) + $offset}]
 }
+
+# A register that would cover a tap takes the nearest free sites, nearer
+# first and east before west, up to a scan flop's width away.
+set site_steps 0
+for {set step 1} {$step <= 24} {incr step} {
+    lappend site_steps $step -$step
+}

@@ -11,14 +11,32 @@ set dbu [$block getDbUnitsPerMicron]
 # near its middle, where they reach the four slices' register stacks. The
 # clusters of a group stand beside that line, one in each gap between the
 # register bands: north of the operand band, in the multiplier rows, between
-# the product and accumulator bands, and south of the accumulators.
+# the product band and the next, and south of the accumulators.
+# Bands whose rows touch count as one.
 set row_count [llength $rows_north_first]
-set band_rows 16
-set gaps [list \
-    [list 0 [expr {$band_first_row(operand) - 1}]] \
-    [list [expr {$band_first_row(operand) + $band_rows}] [expr {$band_first_row(product) - 1}]] \
-    [list [expr {$band_first_row(product) + $band_rows}] [expr {$band_first_row(accumulator) - 1}]] \
-    [list [expr {$band_first_row(accumulator) + $band_rows}] [expr {$row_count - 1}]]]
+foreach {register low high share band first} $slice_plan {
+    set last [expr {$band_first_row($band) + $first + $high - $low}]
+    if {![info exists band_last($band)] || $last > $band_last($band)} {
+        set band_last($band) $last
+    }
+}
+set spans {}
+foreach band [lsort -command {apply {{a b} {expr {$::band_first_row($a) - $::band_first_row($b)}}}} \
+        [array names band_last]] {
+    set first $band_first_row($band)
+    if {[llength $spans] && $first <= [lindex $spans end 1] + 1} {
+        lset spans end 1 [expr {max([lindex $spans end 1], $band_last($band))}]
+    } else {
+        lappend spans [list $first $band_last($band)]
+    }
+}
+set gaps {}
+set next 0
+foreach span $spans {
+    lappend gaps [list $next [expr {[lindex $span 0] - 1}]]
+    set next [expr {[lindex $span 1] + 1}]
+}
+lappend gaps [list $next [expr {$row_count - 1}]]
 
 proc gap_middle {gap} {
     global rows_north_first dbu

@@ -206,8 +206,14 @@ for {set column 0} {$column < $columns} {incr column} {
 # The macro row or the stack with its two side columns, whichever is wider.
 # The west column carries the row operands down to the tiles and keeps its
 # least width. The east column carries the drain streams north and holds the
-# drain unit at its north end, beside the upper tiles.
-set core_width [snap_up [expr {max($macro_row_width, $tile_width + 2 * $side_column_min)}] $site_width]
+# drain unit at its north end, beside the upper tiles. A grade may give it a
+# least width of its own, so that the drain unit keeps its shape.
+set east_column_least $side_column_min
+if {[info exists east_column_min]} {
+    set east_column_least $east_column_min
+}
+set core_width [snap_up [expr {max($macro_row_width, $tile_width + $side_column_min + $east_column_least)}] \
+    $site_width]
 set west_column $side_column_min
 
 # BAND HEIGHTS

@@ -5,7 +5,7 @@ TOP_RTL ?= rtl/mxu_release_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_sync.sv rtl/mxu_
     rtl/mxu_reg_bridge.sv rtl/mxu_cmd.sv rtl/mxu_load.sv rtl/mxu_seq.sv rtl/mxu_feed.sv rtl/mxu_drain.sv \
     rtl/mxu_top.sv
 TOP_SDC ?= constraints/mxu_top_func.sdc constraints/mxu_top_shift.sdc constraints/mxu_top_ports.sdc
-TOP_COMMON = flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(TOP_SDC)
+TOP_COMMON = flow/common.tcl flow/top/common.tcl flow/top/settings.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC)
 
 # The tile's timing views, abstract, netlist and parasitics are those of the
 # routed tile, which its own flow writes. With TILE_STAGE=placed they are
@@ -61,7 +61,7 @@ endif
 
 # SYNTHESIS
 $(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/top/synth.tcl $(TOP_TILE_VIEWS)/mxu_tile_SS.lib \
-        tools/check_log.sh FORCE
+        tools/check_log.sh $(GRADE_FILES) FORCE
 	$(hash_inputs)
 
 $(TOP)/1_synth/mxu_top.v: private SYNTH_SCRIPT = tools/top/synth.tcl
@@ -140,7 +140,7 @@ $(TOP)/reports/5_place_flat.rpt: $(TOP)/5_place_flat.inputs
 
 # FLOORPLAN AND SCAN TARGETS
 $(TOP)/reports/plan_check.rpt: $(TOP)/4_pdn.def $(TOP)/5_place.def $(TOP_TILE_VIEWS)/mxu_tile.lef \
-        flow/top/check_plan.tcl flow/top/settings.tcl
+        flow/top/check_plan.tcl flow/top/settings.tcl $(TOP_GRADE_SETTINGS)
 	@rm -f $@.new
 	START_DEF=$(TOP)/4_pdn.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check_start.log)
 	DEF=$(TOP)/5_place.def REPORT=$@.new $(call layout,flow/top/check_plan.tcl,$(TOP)/logs/plan_check.log)
@@ -152,7 +152,7 @@ top-plan-check: $(TOP)/reports/plan_check.rpt $(TOP)/reports/plan_check_moved.rp
 	@tail -n 1 $(TOP)/reports/plan_check_moved.rpt
 
 $(TOP)/reports/plan_check_moved.rpt: $(TOP)/5_place.def $(TOP_TILE_VIEWS)/mxu_tile.lef flow/top/check_plan.tcl \
-        flow/top/settings.tcl
+        flow/top/settings.tcl $(TOP_GRADE_SETTINGS)
 	@awk '!moved && /^ *- u_fill_south\.fill_q/ && match($$0, /\( [0-9]+ /) { \
 	    x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	    $$0 = substr($$0, 1, RSTART + 1) (x + 20000) substr($$0, RSTART + RLENGTH - 1); moved = 1 } 1' \
@@ -168,7 +168,7 @@ $(TOP)/reports/plan_check_moved.rpt: $(TOP)/5_place.def $(TOP_TILE_VIEWS)/mxu_ti
 	fi
 
 # LAYOUT FROM THE CLOCK TREE ON
-TOP_LAYOUT = flow/top/corners.tcl flow/top/stage_report.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE_VIEW_FILES)
+TOP_LAYOUT = flow/top/corners.tcl flow/top/stage_report.tcl flow/top/settings.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC) $(TILE_VIEW_FILES)
 TOP_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -251,6 +251,22 @@ $(TOP)/8_final.png: $(TOP)/8_final.def flow/top/final_picture.tcl
 runs/$(TOP_LEVEL).png: $(TOP)/8_final.def flow/top/final_picture.tcl
 	DEF=$< IMAGE=$(abspath $@) WIDTH=240 TILE_VIEWS=$(TOP_TILE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
 	    flow/top/final_picture.tcl > $(TOP)/logs/8_picture_small.log 2>&1 || { tail -20 $(TOP)/logs/8_picture_small.log; exit 1; }
+
+# SUPPLY BUMPS
+# A level whose configuration includes a generated list of bumps has it
+# written again from its grid, and the check fails where the two differ.
+ifneq ($(TOP_BUMPS),)
+.PHONY: top-bumps-check
+$(TOP)/reports/bumps.toml: $(TOP)/4_pdn.def flow/top/bumps.py
+	python3 flow/top/bumps.py $< 10.24 $@
+
+top-bumps-check: $(TOP)/reports/bumps.toml $(TOP_BUMPS)
+	@if cmp -s $< $(TOP_BUMPS); then \
+	  echo "PASS  $(TOP_BUMPS) is the grid's list"; \
+	else \
+	  diff $(TOP_BUMPS) $< | head -20; echo "FAIL  $(TOP_BUMPS) differs from the grid's list, $<"; exit 1; \
+	fi
+endif
 
 # SIGN-OFF
 top-signoff: top-handoff
