@@ -60,6 +60,26 @@ def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
 
 
+# SPEED GRADES
+# The 1.2 GHz grade is the same RTL with MXU_GRADE_1G2 defined. It adds the
+# addend stage between the products and the accumulators, so groups and
+# drain shifts both reach the accumulators one cycle later.
+
+@dataclass(frozen=True)
+class Grade:
+    name: str
+    defines: tuple
+    clock_ns: float
+    group_to_acc: int     # slot to accumulator update of a group
+    shift_to_acc: int     # slot to accumulator move of a drain shift
+
+
+GRADE_1G0 = Grade("1.0 GHz", (), 1.0, 6, 6)
+GRADE_1G2 = Grade("1.2 GHz", ("MXU_GRADE_1G2",), 0.833, 7, 7)
+GRADES = (GRADE_1G0, GRADE_1G2)
+LATENCY_LIMIT = 8     # bank read to accumulator update, in cycles
+
+
 # RELEASE PACKAGE
 # The metal revision is read from the RTL's own package, so that the model
 # cannot drift from the tie cells. A package that cannot be read stops the
@@ -71,14 +91,49 @@ REVISION_DECLARATION = re.compile(
     r"localparam\s+logic\s*\[\s*7\s*:\s*0\s*\]\s*METAL_REVISION\s*=\s*([^;]*);")
 REVISION_LITERAL = re.compile(r"8\s*'\s*([hHdDbB])\s*([0-9a-fA-F_]+)")
 LITERAL_BASES = {"h": 16, "d": 10, "b": 2}
+CONDITIONAL = re.compile(r"^\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)")
 
 
-def read_metal_revision(path=RELEASE_PACKAGE):
+def select_defined(code, defines, path):
+    """The lines of code that the preprocessor keeps with these names defined."""
+    kept = []
+    stack = []      # [this branch is kept, an earlier branch of the block was kept]
+    for line in code.splitlines():
+        match = CONDITIONAL.match(line)
+        if match is None:
+            if all(taking for taking, _ in stack):
+                kept.append(line)
+            continue
+        keyword, name = match.groups()
+        if keyword in ("ifdef", "ifndef", "elsif") and not name:
+            raise ReleasePackageError(f"{path}: `{keyword} without a name")
+        if keyword in ("ifdef", "ifndef"):
+            taking = (name in defines) == (keyword == "ifdef")
+            stack.append([taking, taking])
+            continue
+        if not stack:
+            raise ReleasePackageError(f"{path}: `{keyword} without `ifdef")
+        entry = stack[-1]
+        if keyword == "elsif":
+            entry[0] = not entry[1] and name in defines
+            entry[1] = entry[1] or entry[0]
+        elif keyword == "else":
+            entry[0] = not entry[1]
+            entry[1] = True
+        else:
+            stack.pop()
+    if stack:
+        raise ReleasePackageError(f"{path}: `ifdef without `endif")
+    return "\n".join(kept)
+
+
+def read_metal_revision(path=RELEASE_PACKAGE, defines=()):
     try:
         text = Path(path).read_text()
     except (OSError, UnicodeDecodeError) as error:
         raise ReleasePackageError(f"cannot read the release package {path}: {error}") from error
     code = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    code = select_defined(code, set(defines), path)
     values = REVISION_DECLARATION.findall(code)
     if len(values) != 1:
         raise ReleasePackageError(
@@ -96,7 +151,8 @@ def read_metal_revision(path=RELEASE_PACKAGE):
     return value
 
 
-METAL_REVISION = read_metal_revision()
+METAL_REVISION = read_metal_revision(defines=GRADE_1G0.defines)
+METAL_REVISION_1G2 = read_metal_revision(defines=GRADE_1G2.defines)
 
 
 # COMMAND ENCODING
@@ -202,8 +258,10 @@ def b_rows(beat, columns=COLUMNS):
 class Mxu:
     """Each command takes effect once every earlier command that it waits for is done."""
 
-    def __init__(self, columns=COLUMNS, metal_revision=METAL_REVISION):
+    def __init__(self, columns=COLUMNS, metal_revision=None, grade=GRADE_1G0):
         self.columns = columns
+        if metal_revision is None:
+            metal_revision = read_metal_revision(defines=grade.defines)
         self.metal_revision = metal_revision
         self.scratch = 0
         self.reset_compute()
@@ -370,8 +428,6 @@ class Mxu:
 
 B_READ_DELAY = 2      # B banks are read two cycles after the A banks
 WRITE_DELAY = 1       # a beat transferred in cycle t is written in t+1
-GROUP_TO_ACC = 6      # slot to accumulator update of a group
-SHIFT_TO_ACC = 6      # slot to accumulator move of a drain shift
 
 
 @dataclass
@@ -381,7 +437,7 @@ class Timing:
     last: int = None
 
 
-def schedule(commands, columns=COLUMNS):
+def schedule(commands, columns=COLUMNS, grade=GRADE_1G0):
     timings = []
     next_slot = 0
     next_write = WRITE_DELAY
@@ -399,7 +455,7 @@ def schedule(commands, columns=COLUMNS):
                 if earlier.command.kind == LOAD_B:
                     first = max(first, earlier.last + 1 - B_READ_DELAY)
             if last_shift_slot is not None:
-                first = max(first, last_shift_slot + SHIFT_TO_ACC - GROUP_TO_ACC + 1)
+                first = max(first, last_shift_slot + grade.shift_to_acc - grade.group_to_acc + 1)
             timing.first = first
             timing.last = first + command.count - 1
             next_slot = timing.last + 1
@@ -408,7 +464,7 @@ def schedule(commands, columns=COLUMNS):
         elif command.kind == DRAIN:
             first = next_slot
             if last_group_slot is not None:
-                first = max(first, last_group_slot + GROUP_TO_ACC - SHIFT_TO_ACC + 1)
+                first = max(first, last_group_slot + grade.group_to_acc - grade.shift_to_acc + 1)
             timing.first = first
             timing.last = first + 2 * columns - 1
             next_slot = timing.last + 1

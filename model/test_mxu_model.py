@@ -463,8 +463,58 @@ def test_release_revision_and_id():
     assert error(model) == mxu.ERROR_EMPTY_DRAIN
 
 
+def test_grade_revision_and_id():
+    # The 1.2 GHz grade's first layout: base-layer revision 2, metal revision 0
+    assert mxu.METAL_REVISION_1G2 == 0x20
+    assert mxu.read_metal_revision(PACKAGE, defines=mxu.GRADE_1G2.defines) == 0x20
+    assert mxu.base_revision(mxu.METAL_REVISION_1G2) == 2
+    assert mxu.metal_fix(mxu.METAL_REVISION_1G2) == 0
+    model = mxu.Mxu(grade=mxu.GRADE_1G2)
+    assert model.read_register(mxu.ADDR_ID) == 0x4D58_2010
+    drained(model)
+    assert error(model) == mxu.ERROR_EMPTY_DRAIN
+
+
+def test_grade_define_selects_revision(tmp_path):
+    text = "\n".join([
+        "package mxu_release_pkg;",
+        "`ifdef MXU_GRADE_1G2",
+        "  localparam logic [7:0] METAL_REVISION = 8'h20;",
+        "`elsif MXU_OTHER",
+        "  localparam logic [7:0] METAL_REVISION = 8'h30;",
+        "`else",
+        "`ifndef MXU_NESTED",
+        "  localparam logic [7:0] METAL_REVISION = 8'h10;",
+        "`endif",
+        "`endif",
+        "endpackage",
+    ])
+    path = tmp_path / "grades.sv"
+    path.write_text(text)
+    assert mxu.read_metal_revision(path) == 0x10
+    assert mxu.read_metal_revision(path, defines=("MXU_GRADE_1G2",)) == 0x20
+    assert mxu.read_metal_revision(path, defines=("MXU_GRADE_1G2", "MXU_OTHER")) == 0x20
+    assert mxu.read_metal_revision(path, defines=("MXU_OTHER",)) == 0x30
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(path, defines=("MXU_NESTED",))
+
+
+@pytest.mark.parametrize("lines", [
+    ["`ifdef MXU_GRADE_1G2", "localparam logic [7:0] METAL_REVISION = 8'h20;"],
+    ["localparam logic [7:0] METAL_REVISION = 8'h20;", "`endif"],
+    ["`else", "localparam logic [7:0] METAL_REVISION = 8'h20;"],
+    ["`ifdef", "localparam logic [7:0] METAL_REVISION = 8'h20;", "`endif"],
+])
+def test_unbalanced_conditionals(tmp_path, lines):
+    path = tmp_path / "unbalanced.sv"
+    path.write_text("\n".join(lines))
+    with pytest.raises(mxu.ReleasePackageError):
+        mxu.read_metal_revision(path)
+
+
 @pytest.mark.parametrize("revision, release_id, base, metal", [
     (0x00, 0x4D58_0010, 0, 0), (0x01, 0x4D58_0110, 0, 1), (0x10, 0x4D58_1010, 1, 0), (0x11, 0x4D58_1110, 1, 1),
+    (0x20, 0x4D58_2010, 2, 0),
 ])
 def test_revision_nibbles(revision, release_id, base, metal):
     assert mxu.base_revision(revision) == base
@@ -472,7 +522,7 @@ def test_revision_nibbles(revision, release_id, base, metal):
     assert mxu.Mxu(metal_revision=revision).read_register(mxu.ADDR_ID) == release_id
 
 
-@pytest.mark.parametrize("revision", [0x01, 0x10, 0x11])
+@pytest.mark.parametrize("revision", [0x01, 0x10, 0x11, 0x20])
 def test_empty_drain_from_release_1_2_on(revision):
     model = mxu.Mxu(metal_revision=revision)
     drained(model)
@@ -577,38 +627,61 @@ def decoded(*words):
     return [mxu.decode(word) for word in words]
 
 
-def test_ping_pong_has_no_idle_slot():
+def test_grade_latency():
+    assert mxu.GRADE_1G0.group_to_acc == 6
+    assert mxu.GRADE_1G2.group_to_acc == mxu.GRADE_1G0.group_to_acc + 1
+    for grade in mxu.GRADES:
+        assert grade.shift_to_acc == grade.group_to_acc
+        assert grade.group_to_acc <= mxu.LATENCY_LIMIT
+
+
+@pytest.mark.parametrize("grade", mxu.GRADES, ids=lambda grade: grade.name)
+def test_ping_pong_has_no_idle_slot(grade):
     words = [mxu.encode(LOAD_B, count=256), mxu.encode(LOAD_A, bank=0, count=256)]
     for block in range(6):
         words.append(mxu.encode(COMPUTE, bank=block % 2, count=256))
         words.append(mxu.encode(LOAD_A, bank=(block + 1) % 2, count=256))
-    timings = mxu.schedule(decoded(*words))
+    timings = mxu.schedule(decoded(*words), grade=grade)
     assert mxu.idle_slots(timings) == [0] * 5
 
 
-def test_b_reload_costs_256_slots():
+@pytest.mark.parametrize("grade", mxu.GRADES, ids=lambda grade: grade.name)
+def test_b_reload_costs_256_slots(grade):
     timings = mxu.schedule(decoded(
         mxu.encode(LOAD_A, count=256), mxu.encode(LOAD_B, count=256),
-        mxu.encode(COMPUTE, count=256), mxu.encode(LOAD_B, count=256), mxu.encode(COMPUTE, count=256)))
+        mxu.encode(COMPUTE, count=256), mxu.encode(LOAD_B, count=256), mxu.encode(COMPUTE, count=256)),
+        grade=grade)
     assert mxu.idle_slots(timings) == [256]
 
 
-def test_drain_costs_32_shift_slots():
+@pytest.mark.parametrize("grade", mxu.GRADES, ids=lambda grade: grade.name)
+def test_drain_costs_32_shift_slots(grade):
     timings = mxu.schedule(decoded(
         mxu.encode(LOAD_A, count=256), mxu.encode(LOAD_B, count=256),
-        mxu.encode(COMPUTE, count=256), mxu.encode(DRAIN), mxu.encode(COMPUTE, count=256)))
+        mxu.encode(COMPUTE, count=256), mxu.encode(DRAIN), mxu.encode(COMPUTE, count=256)), grade=grade)
     assert mxu.idle_slots(timings) == [32]
     first, drain_timing, second = [t for t in timings if t.command.kind in (COMPUTE, DRAIN)]
     assert (drain_timing.first, drain_timing.last) == (first.last + 1, second.first - 1)
 
 
-def test_load_behind_drain_overlaps_it():
+def test_unequal_latencies_cost_slots():
+    # A shift that reached the accumulators later than a group would hold
+    # back the next COMPUTE, which the grades avoid by equal latencies.
+    skewed = mxu.Grade("skewed", (), 1.0, 6, 8)
+    timings = mxu.schedule(decoded(
+        mxu.encode(LOAD_A, count=256), mxu.encode(LOAD_B, count=256),
+        mxu.encode(COMPUTE, count=256), mxu.encode(DRAIN), mxu.encode(COMPUTE, count=256)), grade=skewed)
+    assert mxu.idle_slots(timings) == [34]
+
+
+@pytest.mark.parametrize("grade", mxu.GRADES, ids=lambda grade: grade.name)
+def test_load_behind_drain_overlaps_it(grade):
     words = [mxu.encode(LOAD_B, count=256)]
     for block in range(4):
         words.append(mxu.encode(LOAD_A, bank=block % 2, count=256))
         words.append(mxu.encode(COMPUTE, bank=block % 2, count=256))
         words.append(mxu.encode(DRAIN))
-    timings = mxu.schedule(decoded(*words))
+    timings = mxu.schedule(decoded(*words), grade=grade)
     assert mxu.idle_slots(timings) == [32, 32, 32]
     for earlier, later in zip(timings, timings[1:]):
         if earlier.command.kind == DRAIN and later.command.kind == LOAD_A:

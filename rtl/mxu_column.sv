@@ -2,6 +2,9 @@
 module mxu_column (
   input  logic        operand_clk,
   input  logic        product_clk,
+`ifdef MXU_GRADE_1G2
+  input  logic        addend_clk,
+`endif
   input  logic        acc_clk,
   input  logic        reset,       // active high, from the group copy
   input  logic        shift,       // drain shift at the accumulator stage
@@ -45,6 +48,41 @@ module mxu_column (
   logic signed [15:0] product0_q;
   logic signed [15:0] product1_q;
 
+`ifdef MXU_GRADE_1G2
+  logic signed [15:0] product0;
+  logic signed [15:0] product1;
+
+  mxu_multiplier u_multiplier0 (
+    .a       (operand_a0_q),
+    .b       (operand_b0_q),
+    .product (product0)
+  );
+
+  mxu_multiplier u_multiplier1 (
+    .a       (operand_a1_q),
+    .b       (operand_b1_q),
+    .product (product1)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product0_q <= product0;
+    product1_q <= product1;
+  end
+
+  // ADDEND
+  // The addend takes 17 bits, because two products of -128 * -128 sum to 2^15.
+  logic signed [16:0] addend_q;
+
+  always_ff @(posedge addend_clk) begin
+    addend_q <= {product0_q[15], product0_q} + {product1_q[15], product1_q};
+  end
+
+  // ACCUMULATOR
+  logic [31:0] acc_q;
+  logic [31:0] acc_sum;
+
+  assign acc_sum = acc_q + {{15{addend_q[16]}}, addend_q};
+`else
   always_ff @(posedge product_clk) begin
     product0_q <= operand_a0_q * operand_b0_q;
     product1_q <= operand_a1_q * operand_b1_q;
@@ -57,6 +95,7 @@ module mxu_column (
   assign acc_sum = acc_q
                  + {{16{product0_q[15]}}, product0_q}
                  + {{16{product1_q[15]}}, product1_q};
+`endif
 
   // The clock gate opens only for a reset, a shift or a group, so the last
   // branch needs no valid term and no hold path.

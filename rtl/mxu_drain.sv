@@ -13,12 +13,22 @@ module mxu_drain (
   output logic            busy
 );
 
-  // With dr_ready high a shift's credit returns eleven cycles after the shift
-  // was decided, so eleven credits keep the shifts back to back. The buffer
-  // holds as many beats, in the output register and five pair entries.
-  localparam int PAIRS = 5;
+  // CREDIT LOOP
+  // With dr_ready high a shift's credit returns LOOP cycles after the shift
+  // was decided. The loop runs to the accumulator edge, where the east words
+  // are captured, and three cycles on through the pair, the output register
+  // and the credit count. One credit for each cycle of the loop keeps the
+  // shifts back to back, and the output register and the pair entries hold
+  // at least as many beats.
+`ifdef MXU_GRADE_1G2
+  localparam int CAPTURE_CYCLES = 9;   // shift decision to the capture edge
+`else
+  localparam int CAPTURE_CYCLES = 8;
+`endif
+  localparam int LOOP = CAPTURE_CYCLES + 3;
+  localparam int PAIRS = LOOP / 2;
   localparam int BEATS = 2 * PAIRS;
-  localparam logic [3:0] CREDITS = 4'(BEATS + 1);
+  localparam logic [3:0] CREDITS = 4'(LOOP);
 
   // CAPTURE
   logic             capture_clk;
@@ -79,7 +89,7 @@ module mxu_drain (
   end
 
   // BUFFER
-  // One-hot pointers over five pairs.
+  // One-hot pointers over the pair entries.
   logic [PAIRS-1:0]             write_q;
   logic [PAIRS-1:0]             read_q;
   logic                         read_half_q;
@@ -162,6 +172,25 @@ module mxu_drain (
   // CREDITS
   logic [3:0] credit_q;
 
+`ifdef MXU_GRADE_1G2
+  // dr_ready arrives 400 ps into a cycle of 833 ps, so it picks one of two
+  // counts prepared without it instead of entering the sum.
+  logic [3:0] credit_kept;
+  logic [3:0] credit_returned;
+
+  assign credit_kept     = credit_q - 4'(shift_issue);
+  assign credit_returned = credit_kept + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= CREDITS;
+    end else if (dr_valid && dr_ready) begin
+      credit_q <= credit_returned;
+    end else begin
+      credit_q <= credit_kept;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= CREDITS;
@@ -169,6 +198,7 @@ module mxu_drain (
       credit_q <= credit_q - 4'(shift_issue) + 4'(dr_valid && dr_ready);
     end
   end
+`endif
 
   assign shift_room = (credit_q != '0);
 
@@ -177,5 +207,10 @@ module mxu_drain (
     !push || ((count_q + 4'd2 - 4'(load_out)) <= 4'(BEATS)));
   a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q <= CREDITS);
   a_credit_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !shift_issue || shift_room);
+
+  // The credits run out only behind a beat that dr_ready held back, so with
+  // dr_ready high a drain never waits for a credit.
+  a_credit_loop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (credit_q == '0) |-> $past(dr_valid && !dr_ready));
 
 endmodule

@@ -224,24 +224,30 @@ module mxu_seq #(
   assign b_read      = b_read_q;
   assign b_read_addr = b_read_addr_q;
 
-  // STAGES 3 TO 6
+  // STAGES 3 TO THE ACCUMULATOR EDGE
   // Slots in flight until the accumulator edge. A shift in the last stage
   // reaches the accumulators at the coming edge, where the drain takes the
-  // tiles' east words.
-  logic [6:3] group_pipe_q;
-  logic [6:2] shift_pipe_q;
+  // tiles' east words. The 1.2 GHz grade adds the addend stage.
+`ifdef MXU_GRADE_1G2
+  localparam int LAST_STAGE = 7;
+`else
+  localparam int LAST_STAGE = 6;
+`endif
+
+  logic [LAST_STAGE:3] group_pipe_q;
+  logic [LAST_STAGE:2] shift_pipe_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_pipe_q <= '0;
       shift_pipe_q <= '0;
     end else begin
-      group_pipe_q <= {group_pipe_q[5:3], b_read_q};
-      shift_pipe_q <= {shift_pipe_q[5:2], shift_s1_q};
+      group_pipe_q <= {group_pipe_q[LAST_STAGE-1:3], b_read_q};
+      shift_pipe_q <= {shift_pipe_q[LAST_STAGE-1:2], shift_s1_q};
     end
   end
 
-  assign capture = shift_pipe_q[6];
+  assign capture = shift_pipe_q[LAST_STAGE];
   assign busy = active_q || (read_q != '0) || shift_s0_q || group_s1_q || shift_s1_q || b_read_q
              || (group_pipe_q != '0) || (shift_pipe_q != '0);
 

@@ -54,6 +54,9 @@ module mxu_tile #(
   // GROUP PIPELINE CONTROL
   logic [GROUPS-1:0] operand_clk;
   logic [GROUPS-1:0] product_clk;
+`ifdef MXU_GRADE_1G2
+  logic [GROUPS-1:0] addend_clk;
+`endif
   logic [GROUPS-1:0] acc_clk;
   logic [GROUPS-1:0] acc_shift;
 
@@ -77,7 +80,24 @@ module mxu_tile #(
       end
     end
 
+`ifdef MXU_GRADE_1G2
+    logic addend_valid_q;
+    logic addend_shift_q;
+
+    always_ff @(posedge clk) begin
+      if (group_reset[g]) begin
+        addend_valid_q <= 1'b0;
+        addend_shift_q <= 1'b0;
+      end else begin
+        addend_valid_q <= product_valid_q;
+        addend_shift_q <= product_shift_q;
+      end
+    end
+
+    assign acc_shift[g] = addend_shift_q;
+`else
     assign acc_shift[g] = product_shift_q;
+`endif
 
     // The reset term keeps each gate open while the reset is asserted, so
     // that the accumulators are cleared even when no group is in flight.
@@ -95,12 +115,28 @@ module mxu_tile #(
       .gated_clk (product_clk[g])
     );
 
+`ifdef MXU_GRADE_1G2
+    mxu_clock_gate u_addend_gate (
+      .clk       (clk),
+      .enable    (product_valid_q | group_reset[g]),
+      .scan_en   (scan_en),
+      .gated_clk (addend_clk[g])
+    );
+
+    mxu_clock_gate u_acc_gate (
+      .clk       (clk),
+      .enable    (addend_valid_q | addend_shift_q | group_reset[g]),
+      .scan_en   (scan_en),
+      .gated_clk (acc_clk[g])
+    );
+`else
     mxu_clock_gate u_acc_gate (
       .clk       (clk),
       .enable    (product_valid_q | product_shift_q | group_reset[g]),
       .scan_en   (scan_en),
       .gated_clk (acc_clk[g])
     );
+`endif
   end
 
   // COLUMNS
@@ -121,6 +157,9 @@ module mxu_tile #(
     mxu_column u_column (
       .operand_clk (operand_clk[GROUP]),
       .product_clk (product_clk[GROUP]),
+`ifdef MXU_GRADE_1G2
+      .addend_clk  (addend_clk[GROUP]),
+`endif
       .acc_clk     (acc_clk[GROUP]),
       .reset       (group_reset[GROUP]),
       .shift       (acc_shift[GROUP]),
