@@ -40,7 +40,8 @@ FORCE:
 CI = build/ci
 CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-tile \
     top-ci ci-early-top checks check-faults spare-checks-placed leakage-check-fault timer-compare-fault \
-    sim sim-start ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 tile-ci-1g2 ci-early-tile-1g2
+    sim sim-start ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2 \
+    ci-mutants-1g2-pipe tile-ci-1g2 ci-early-tile-1g2
 
 .PHONY: ci ci-model $(filter-out %-1g2,$(CI_STEPS))
 ci:
@@ -56,6 +57,30 @@ ci-model:
 # The bench, its stand-in checks and the mutants on the RTL
 ci-bench-mxu_tile ci-bench-mxu_top ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
+
+# The 1.2 GHz grade's coverage and mutants need every run of the testbench to
+# pass. The registers run cannot at 0.833 ns (signoff/pending), so these
+# configurations leave it out.
+ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2:
+	signoff run signoff/$(@:ci-runs-%=%)_runs.toml --only design,bench,coverage,mutants --out $(CI)/$@
+
+# A mutant draw aimed at the 1.2 GHz grade's pipeline, which must put mutants
+# on its new lines and catch them, and the draw check on a table without them
+PIPE_DRAW = $(CI)/ci-mutants-1g2-pipe
+PIPE_LINES = rtl/mxu_tile.sv:define=MXU_GRADE_1G2 rtl/mxu_column.sv:define=MXU_GRADE_1G2 \
+    rtl/mxu_seq.sv:names=LAST_STAGE,group_pipe_q,shift_pipe_q \
+    rtl/mxu_drain.sv:names=LOOP,PAIRS,BEATS,CREDITS,credit_q,credit_kept,credit_returned rtl/mxu_multiplier.sv:all
+PIPE_CHECK = python3 tests/mutants/check_draw.py --logic "the grade's new pipeline" --accept u_addend_gate.enable
+ci-mutants-1g2-pipe:
+	signoff run signoff/mxu_top_1g2_pipe.toml --only mutants --out $(PIPE_DRAW)
+	$(PIPE_CHECK) $(PIPE_DRAW)/mutants/mutants.csv $(PIPE_LINES)
+	@grep -v 'rtl/mxu_\(tile\|column\|seq\|drain\|multiplier\)\.sv:' $(PIPE_DRAW)/mutants/mutants.csv \
+	    > $(PIPE_DRAW)/mutants_without_new.csv
+	@if $(PIPE_CHECK) $(PIPE_DRAW)/mutants_without_new.csv $(PIPE_LINES); then \
+	  echo "draw check: a draw without the new logic NOT DETECTED"; exit 1; \
+	else \
+	  echo "draw check: a draw without the new logic detected"; \
+	fi
 
 # A mutant draw aimed at the command engine, which must put mutants on the
 # empty-drain logic and catch them, and the draw check on a table without them

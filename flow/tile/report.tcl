@@ -16,6 +16,38 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 
+# PATH CLASSES
+# The worst setup path into each register stage of the columns, from the B
+# inputs to the operand registers, and through the B feedthrough.
+proc class_line {channel class paths} {
+    set path [lindex $paths 0]
+    if {$path eq ""} {
+        puts $channel [format "%-12s no path" $class]
+        return
+    }
+    puts $channel [format "%-12s %8.1f ps  %s -> %s" $class [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set classes [open $reports.classes.rpt w]
+foreach {class from to} {
+    multiply    {}     g_column*product*_q*
+    addend      {}     g_column*addend_q*
+    accumulate  {}     g_column*acc_q*
+    b_select    b_in*  g_column*operand_b*
+} {
+    set cells [get_cells -quiet $to]
+    if {![llength $cells]} continue
+    set ends [get_pins -of_objects $cells -filter "direction == input"]
+    if {$from eq ""} {
+        class_line $classes $class [find_timing_paths -path_delay max -to $ends]
+    } else {
+        class_line $classes $class [find_timing_paths -path_delay max -from [get_ports $from] -to $ends]
+    }
+}
+class_line $classes b_feedthrough [find_timing_paths -path_delay max -to [get_ports b_out*]]
+close $classes
+
 # CELLS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -17,13 +17,9 @@ set route_options {}
 tool_settings detailed_route
 
 # FLOORS
-# Release 1.3 keeps hold at FF at +12.6 ps and setup in shift mode at
-# +65.6 ps at sign-off. Each repair runs below its aim, the floor plus 2 ps.
-# In sign-off runs 7 and 8 this stage read cell ends at most 2.1 ps of hold
-# at FF and 0.9 ps of setup at SS above sign-off (setup on ends under 8 ns
-# of slack), so the aims of 16 and 67 ps leave sign-off at least 13.9 and
-# 66.1 ps.
-set hold_floor 14
-set setup_floor 65
+# Each repair runs below its aim, the floor plus 2 ps. The floors and their
+# derivation are with the settings.
+set hold_floor $eco_hold_floor
+set setup_floor $eco_setup_floor
 
 source [file join [file dirname [info script]] .. eco.tcl]

@@ -223,6 +223,9 @@ proc band_rows {area} {
 }
 set repeater_height [expr {$fill_repeater_rows * $row_height}]
 set south_height [band_rows $band_area(south)]
+if {[info exists south_strip_min]} {
+    set south_height [expr {max($south_height, [snap_up $south_strip_min $row_height])}]
+}
 set feeder_height [band_rows $band_area(feeder)]
 set north_height [band_rows $band_area(north)]
 

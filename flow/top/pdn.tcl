@@ -94,11 +94,10 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch $m8_pitch -offset $m8_offset -starts_with GROUND
 
 # Vertical mesh
-# M9 straps of the widest rule stand in every gap and at each third of a
+# M9 straps of m9_width stand in every gap and at each third of a
 # column between, the nets taking turns. The bumps stand on the straps in
 # the gaps, which are every third strap, so each gap's net alternates from
 # gap to gap as well.
-set m9_width 2.0
 set m9_step [expr {round($column_pitch / 3 * $dbu) / double($dbu)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
     -pitch [expr {2 * $m9_step}] -offset $first -starts_with GROUND

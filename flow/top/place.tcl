@@ -341,6 +341,14 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
+
+# A grade may repair setup once more on the legal places, since the second
+# slew repair strings weak buffers along nets of high fanout.
+if {$place_setup_repair_again} {
+    estimate_parasitics -placement
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+}
 check_placement -verbose
 
 write_db $build/5_place.odb

@@ -21,6 +21,29 @@ report_checks -path_delay max -to [get_pins {u_tile_7/b_in[*]}] -group_path_coun
 set broadcast_path [lindex [find_timing_paths -path_delay max -to [get_pins {u_tile_7/b_in[*]}]] 0]
 set broadcast [get_property $broadcast_path slack]
 
+# PATH CLASSES
+# The worst setup path of each class: from the core, fill and register ports
+# to the top's registers, from the top's registers to its output ports,
+# between the top's own registers on clk, and the B broadcast.
+proc class_line {channel class paths} {
+    set path [lindex $paths 0]
+    if {$path eq ""} {
+        puts $channel [format "%-14s no path" $class]
+        return
+    }
+    puts $channel [format "%-14s %8.1f ps  %s -> %s" $class [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set data_inputs [get_ports {cmd_* ld_* dr_ready fill_in* reg_req reg_we reg_addr* reg_wdata*}]
+set clk_registers [all_registers -clock clk -edge_triggered]
+set classes [open $reports.classes.rpt w]
+class_line $classes port_inputs [find_timing_paths -path_delay max -from $data_inputs]
+class_line $classes port_outputs [find_timing_paths -path_delay max -to [all_outputs]]
+class_line $classes own_logic [find_timing_paths -path_delay max -from $clk_registers -to $clk_registers]
+class_line $classes b_broadcast [list $broadcast_path]
+close $classes
+
 # CELLS
 # Logic cells leave out buffers, inverters that repair added, ties, taps and
 # the hard blocks. Utilization counts every cell of the top and the SRAM

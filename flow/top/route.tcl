@@ -169,12 +169,8 @@ proc fill_delay_cells {port} {
     return $cells
 }
 
-# The margin is 30 ps. With each stage 1 flop at its pin, this session reads
-# these inputs' hold at FF at most 6.2 ps better than sign-off, and a cell's
-# own delay on the path understated what its removal cost by up to 10 ps.
-# While the flops stood up to 75 um from their pins, the session read them up
-# to 20 ps better, and the margin was 40 ps.
-set hold_margin 30
+# The margin is fill_hold_margin, whose derivation is with the settings.
+set hold_margin $fill_hold_margin
 set removals {}
 set resized {}
 for {set bit 0} {$bit < $fill_bits} {incr bit} {

@@ -103,8 +103,31 @@ set scan_band 2.16
 # TAPS
 set tap_distance 25
 
+# POWER GRID
+# Width of the M9 straps
+set m9_width 2.0
+
+# ROUTING
+# Delay cells come out of the fill inputs while each keeps this hold slack
+# at FF. With each stage 1 flop at its pin, the routing stage reads these
+# inputs' hold at FF at most 6.2 ps better than sign-off, and a cell's own
+# delay on the path understated what its removal cost by up to 10 ps. While
+# the flops stood up to 75 um from their pins, the session read them up to
+# 20 ps better, and the margin was 40 ps.
+set fill_hold_margin 30
+
+# ECO
+# Release 1.3 keeps hold at FF at +12.6 ps and setup in shift mode at
+# +65.6 ps at sign-off. In sign-off runs 7 and 8 the ECO stage read cell ends
+# at most 2.1 ps of hold at FF and 0.9 ps of setup at SS above sign-off
+# (setup on ends under 8 ns of slack), so aims of 16 and 67 ps, 2 ps above
+# these floors, leave sign-off at least 13.9 and 66.1 ps.
+set eco_hold_floor 14
+set eco_setup_floor 65
+
 # PLACEMENT
 set place_density 0.60
+set place_setup_repair_again 0
 
 # SPEED GRADE
 # A grade's own settings follow and replace those above.

@@ -9,6 +9,12 @@ set sdc(shift) constraints/mxu_top_1g2_shift.sdc
 # its buffer's read multiplexers missed by 331 ps at placement.
 set east_column_min 20.0
 
+# The wider core leaves the south strip 13 rows tall, and the first M8 supply
+# pair, which straddles the strip's middle, then reaches 0.15 um over the
+# stack's south edge, where the tile grid's V7 cuts met the core grid's via
+# stacks 210 times. The strip keeps release 1.3's 15 rows.
+set south_strip_min 4.05
+
 # PINS
 # Every chain starts in the band nearest the north edge, so the scan inputs
 # stand beside the north band. At the south end of the west edge, where the
@@ -19,3 +25,30 @@ set pin_groups {
     macro {ld_data*}
     drain {dr_*}
 }
+
+# ROUTING
+# The fill inputs' hold aim is what the routing stage's reading can be off by,
+# 6.2 ps, and what a removal can cost beyond its cell's delay, 10 ps, with
+# 2 ps to spare. Release 1.3's 30 ps left the fill inputs 41.5 ps short of
+# setup at SS in the grade's first routed trial, since each delay cell costs
+# about three times at SS what it gives at FF.
+set fill_hold_margin 18.2
+
+# ECO
+# The grade's first pass holds sign-off's own bars, zero slack, with the
+# 2.1 ps and 0.9 ps that the stage read above sign-off in release 1.3.
+set eco_hold_floor 3
+set eco_setup_floor 1
+
+# PLACEMENT
+# The second slew repair after legalization left the synchronized reset's
+# net to the drain unit with eight weak buffers in a row, 57.5 ps short at
+# placement, so setup is repaired once more.
+set place_setup_repair_again 1
+
+# POWER GRID
+# The grade draws about 1.32 times release 1.3's current. Its first full pass
+# read 2.77% of drop with release 1.3's grid against the 2.5% budget. M9 is
+# the thinnest layer of the path from the bumps, and straps 1.5 times as wide
+# take a third off its resistance.
+set m9_width 3.0
