@@ -701,3 +701,87 @@ table and ``8_final.def``. The faults below are the ones we could show.
        sign-off, with the same database, and the script run by hand on the
        top.
      - Top run 10 record
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade was reviewed by one reviewer who had no part
+in it, with the requirements and with release 1.3's records, RTL and
+specification for measured figures. Four faults were shown, and the plan
+was fixed for each. The reviewer's own figures
+agreed with the plan on the energy budget (0.424 pJ, 143 mW), the slacks at
+0.833 ns, the B broadcast in one cycle, the 7-cycle latency, the 17-bit
+addend, the drain's order through the pipeline, the minimum resets (26.7 ns
+against about 18.5 ns), ``ID`` 0x4D58_2010, the SLVT share and the cell
+ceilings. The tile's drop, about 0.45% against 0.5% on a first estimate,
+has the least margin of the budgets that hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A ``DRAIN`` costs 34 issue slots, not 32. The drain unit has 11
+       credits, the 11 cycles from a shift's decision to its credit's
+       return with ``dr_ready`` high. Sampling ``dr_word`` at edge 7 makes
+       that loop 12 cycles, so shifts 0 to 10 go in cycles 0 to 10, none
+       in cycle 11, and one more slot is lost before the 32nd shift. The
+       bench's ``drain_load`` check would read 222 cycles where it expects
+       224.
+     - high
+     - 12 credits and room for 13 beats (an output register and six pair
+       entries). The specification derives the credit count from the
+       loop's length, so that a stage added to the loop adds a credit.
+     - Bench runs ``drain_load``, ``drain_stall`` and ``slots`` on the
+       grade at 0.833 ns. The assertion ``a_credit_loop`` in
+       ``rtl/mxu_drain.sv``, which fails when the credit count reaches
+       zero in a drain while ``dr_ready`` is high.
+   * - K2
+     - A carry-save multiplier stage breaks the energy budget, and the
+       top's grid was sized for too little current. Release 1.3 at 1.2 GHz
+       gives about 130.1 mW. The addend registers (2,176 flops at about
+       2.64 uW) add 5.7 mW, and a carry-save pair at edge 5 another 4,096
+       flops, 10.8 mW. That is 146.6 mW against 143 mW before any faster
+       multiplier or repair. The top's drop at 1.32 times the current is
+       about 2.65% against 2.5%, where the plan assumed a fifth more
+       current.
+     - medium
+     - The carry-save stage is dropped, and the multiply stage closes by
+       its architecture and cells. The top's grid is sized for 1.32 times
+       release 1.3's current.
+     - Power at the workload at TT and energy per multiply at the grade's
+       first placed trial and at sign-off (at most 143 mW). Sign-off
+       ``ir`` at both grade levels.
+   * - K3
+     - The top's port inputs miss at 0.833 ns, and neither planned remedy
+       reaches them. ``ld_data[295]`` and ``cmd_valid`` had +133.8 and
+       +134.8 ps at 1.0 ns, about -33 ps at 0.833 ns. Their registers
+       stand at their pins, and the time goes to hold delay cells placed
+       with a 20 ps aim (30 ps on the fill inputs), each costing about
+       three times at SS what it gives at FF. There is no logic to move a
+       cycle and no wire to shorten.
+     - medium
+     - Port inputs are a class of their own. Their hold aim is the
+       measured difference between the repairing stage's timer and
+       sign-off at those ends plus 5 ps, and the port registers take an
+       early branch of the clock tree.
+     - The grade's first placed top trial and its sign-off: setup at SS
+       and hold at FF at every port-input end.
+   * - K4
+     - Tying the reset and bridge bound to the period turns shift mode
+       negative. The top's worst shift path, ``rst_n`` to the bridge's
+       ``addr_hold_q``, has +78.8 ps against the 1.0 ns bound, whose
+       reason read as one compute cycle. Written as 0.833 ns for the grade
+       it becomes about -88 ps, while the plan called the shift slack
+       large.
+     - low
+     - The bound stays 1.0 ns, with the bridge's reason: the compute end
+       takes the held data two ``clk`` edges after the toggle arrives, at
+       least 1.67 ns at 0.833 ns.
+     - Setup at SS in shift mode in the grade's top sign-off. Bench runs
+       ``registers`` and ``reset_register`` at 0.833 ns.

@@ -361,13 +361,16 @@ metal revision of 1 or more. The interface note gives its rule.
      - Releases 1.0 and 1.1
      - Release 1.2
      - Release 1.3
+     - 1.2 GHz grade
    * - ``ID``
      - 0x4D58_0010
      - 0x4D58_0110
      - 0x4D58_1010
+     - 0x4D58_2010
    * - ``ERROR`` bit 1
      - reads 0, writes ignored
      - ``empty_drain``
+     - ``empty_drain``, as in 1.2
      - ``empty_drain``, as in 1.2
 
 Release 1.2's top was release 1.1's top with a metal fix, built from commit
@@ -407,3 +410,39 @@ Sign-off run 7 gave SIGNOFF PASS for both levels, with these margins:
 The DRC deck ran on a draw of the top's windows, as the sign-off command
 draws them. Every figure that includes the SRAM macros rests on their
 typical-only view and is an estimate.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is handed over as a separate block, built from the same
+modules with the define ``MXU_GRADE_1G2``. Its levels are ``mxu_top_1g2``
+and ``mxu_tile_1g2``, while every module, instance, port, clock and mode
+keeps its name, so the block's cell is still ``mxu_top`` and its tile
+``mxu_tile``. ``make handoff-1g2`` writes the grade's views into
+``build/handoff_1g2``, with the same file names and the same manifest as
+``build/handoff``.
+
+For the parent, the grade differs from release 1.3 in these points:
+
+* ``clk`` runs at 0.833 ns. ``reg_clk`` (4.0 ns) and scan shift (10 ns) are
+  unchanged.
+* The port budgets are the same absolute delays as under Port budgets,
+  because they stand for the parent's wire and logic. The shorter cycle is
+  taken inside the block.
+* The minimum of ``rst_n`` is still 32 ``clk`` cycles, which is 26.7 ns at
+  0.833 ns. That of ``reg_rst_n`` is 8 ``reg_clk`` cycles (32 ns). The reset
+  pins and the register bridge keep their 1.0 ns bound.
+* ``ID`` reads 0x4D58_2010.
+* Power and drop take 3.6 mW for each 256x128 macro and 1.2 mW for each
+  256x32, the same energy per access at 1.2 times the rate. The
+  specification budgets the block at 143 mW at most at the workload and
+  TT, and keeps the shares of the drop limit at 0.5% in the tile and 2.5%
+  in the top.
+* The outline comes from the grade's floorplan. The tile keeps release
+  1.3's height and is wider, so the top's outline and pin positions can
+  differ from release 1.3's. The pin edges, the fill bus's pass-through in
+  bit order on M7, the supply pins on M9 and the bumps' model are as
+  described above.
+
+The grade has no signed-off layout yet, so this note gives no outline,
+pin, insertion delay, power, drop or leakage figures for it.

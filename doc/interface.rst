@@ -415,6 +415,7 @@ release 1.3 has it in the RTL, with the same behaviour.
    * - 15:12
      - base-layer revision
      - ``METAL_REVISION[7:4]`` of ``mxu_release_pkg``, 1 in release 1.3
+       and 2 in the 1.2 GHz grade
    * - 11:8
      - metal revision
      - ``METAL_REVISION[3:0]`` of ``mxu_release_pkg``, 0 in release 1.3
@@ -424,13 +425,32 @@ release 1.3 has it in the RTL, with the same behaviour.
 
 Bits 15:8 tell the layouts apart. A metal-only fix raises the metal
 nibble; a new layout of the base layers raises the base nibble and clears
-the metal one. So ``ID`` reads 0x4D58_0010 in releases 1.0 and 1.1,
-0x4D58_0110 in release 1.2 (a metal fix of release 1.1's layout) and
-0x4D58_1010 in release 1.3 (base-layer revision 1). The package constant
-keeps the name ``METAL_REVISION`` for the whole byte, since the bench
-imports it under that name. Each of the eight bits has its own pair of tie
-cells, a tie-high and a tie-low side by side, and is wired to one of them, so
-that a metal change can move a bit to the other cell of its pair; that
+the metal one. Base-layer revisions are numbered across both speed grades,
+so every layout of either grade reads a distinct ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Layout
+     - Grade
+   * - 0x4D58_0010
+     - releases 1.0 and 1.1
+     - 1.0 GHz
+   * - 0x4D58_0110
+     - release 1.2, a metal fix of release 1.1's layout
+     - 1.0 GHz
+   * - 0x4D58_1010
+     - release 1.3, base-layer revision 1
+     - 1.0 GHz
+   * - 0x4D58_2010
+     - the first layout of the 1.2 GHz grade, base-layer revision 2
+     - 1.2 GHz
+
+The package constant keeps the name ``METAL_REVISION`` for the whole byte,
+since the bench imports it under that name. Each of the eight bits has its
+own pair of tie cells, a tie-high and a tie-low side by side, and is wired to
+one of them, so that a metal change can move a bit to the other cell of its pair; that
 change's patch raises the release package with it. No write or reset
 changes the field.
 
@@ -588,3 +608,51 @@ west, column 0's high half takes 0, and the low half of column
 ``COLUMNS``-1 leaves on ``dr_word``, which the top samples at that edge. Two
 shifts move every accumulator one column east, and 2 x ``COLUMNS`` shifts
 empty the tile.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (``mxu_top_1g2``, with the tile ``mxu_tile_1g2``) has the
+ports, commands, beats, registers and ordering rules of this note. It
+differs in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``clk``
+     - 1.0 GHz
+     - 1.2 GHz (0.833 ns)
+   * - ``ID``
+     - 0x4D58_1010 in release 1.3
+     - 0x4D58_2010
+   * - Bank read to accumulator update
+     - 6 cycles
+     - 7 cycles
+   * - Tile edge at which a group or shift reaches the accumulators and the
+       top samples ``dr_word``
+     - edge 6
+     - edge 7
+   * - Minimum low time of ``rst_n``
+     - 32 ``clk`` cycles (32 ns)
+     - 32 ``clk`` cycles (26.7 ns)
+   * - Earliest acknowledge of a bridged register access
+     - in the cycle after the fourth ``reg_clk`` edge that follows the
+       bridge's take
+     - in the cycle after the third edge, with the ``clk`` phase that the
+       grade's faster clock allows (seen in a gate-level run of the
+       testbench)
+
+``reg_clk`` (250 MHz), scan shift at 100 MHz, the port delays, the register
+port and the reset rules are those of the 1.0 GHz grade.
+
+The drain behaves at the ports as described under Drain port and Ordering
+and conflicts. A ``DRAIN`` gives the same 32 beats in the same order, a
+shift once issued delivers its beat whatever ``dr_ready`` does later, and
+with ``dr_ready`` at 1 the shifts follow each other and the next
+``COMPUTE`` without a gap. Each beat leaves one cycle later after its shift
+than at 1.0 GHz, which no rule of this note counts. The idle slots of the
+table under Ordering and conflicts hold in the grade as they stand: 0 at a
+bank exchange, 256 for a ``LOAD_B`` of 256 beats and 32 for a ``DRAIN``.

@@ -13,7 +13,8 @@ The unit is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile,
 ``mxu_tile``, under the top level ``mxu_top``. The top holds the buffers in
 eight SRAM macros, the feeders, the command and load control, the drain
 collection, the register block and the 288-bit fill bus that passes through
-from the L2 to the core.
+from the L2 to the core. A second speed grade runs the same design at
+1.2 GHz (1.2 GHz grade).
 
 The ports, command encoding, beat formats, register map and ordering rules
 are given in the interface note (Pollucite-MXU interface). This note gives
@@ -1192,9 +1193,10 @@ bits 15:12 and the metal revision in bits 11:8. A metal-only fix raises the
 metal nibble. A new layout of the base layers raises the base nibble and
 clears the metal one. Releases 1.0 and 1.1 read 0x00, release 1.2 (a metal
 fix of release 1.1) 0x01 and release 1.3 (base-layer revision 1) 0x10, so
-``ID`` reads 0x4D58_1010 in release 1.3. The RTL's ``METAL_REVISION`` (in
-``mxu_release_pkg``) carries the whole byte, and the testbench and the
-model take the expected ``ID`` from it.
+``ID`` reads 0x4D58_1010 in release 1.3. Base-layer revisions are
+numbered across both speed grades (Layout revision of the grade). The RTL's
+``METAL_REVISION`` (in ``mxu_release_pkg``) carries the whole byte, and the
+testbench and the model take the expected ``ID`` from it.
 
 Each bit comes from a ``mxu_revision_bit`` wrapper with a ``TIEHIx1`` and a
 ``TIELOx1`` side by side, and ``METAL_REVISION`` selects which one drives
@@ -1220,6 +1222,457 @@ Release 1.3 carries the same function in the RTL: the command block's
 ``DRAIN``, and ``empty_drain_q`` is the bit. Both levels are laid out anew
 from that RTL, so release 1.3 uses no spare cell and all of its clusters
 stand as the spare step placed them.
+
+1.2 GHz grade
+-------------
+
+The cluster's fast bin runs the unit at 1.2 GHz. The 1.2 GHz grade is a
+second build of the same RTL beside the 1.0 GHz design of release 1.3,
+which stays as it is. Function, ports, memories, modes and the eight-tile
+stack do not change, and the compute clock is the only target that moves.
+The RTL takes the grade's changes under the define ``MXU_GRADE_1G2``, and
+without it elaborates to release 1.3's design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - Levels
+     - ``mxu_tile``, ``mxu_top``
+     - ``mxu_tile_1g2``, ``mxu_top_1g2``
+   * - ``clk``
+     - 1.0 ns
+     - 0.833 ns
+   * - Bank read to accumulator update
+     - 6 cycles
+     - 7 cycles
+   * - Drain credits and buffer room
+     - 11 credits, 11 beats
+     - 12 credits, 13 beats
+   * - ``ID``
+     - 0x4D58_1010
+     - 0x4D58_2010
+   * - Power assumed for each 256x128 and 256x32 macro
+     - 3 mW and 1 mW
+     - 3.6 mW and 1.2 mW
+
+The grade's levels keep every module, instance, port, clock and mode name of
+the 1.0 GHz grade and build in separate folders (``build/mxu_tile_1g2``,
+``build/mxu_top_1g2``) from the same flow scripts. ``reg_clk`` (4.0 ns), the
+scan shift period (10 ns), the uncertainty (30 ps setup, 8 ps hold), the 5%
+derate and the SS, TT and FF corners are the same. So are the port delays.
+They stand for wire and logic outside the block, which a faster clock does
+not shorten, so they stay absolute figures rather than shares of the period.
+
+The minimum resets stay 32 ``clk`` and 8 ``reg_clk`` cycles. For ``rst_n``
+that is 26.7 ns. It still covers the bridge, which needs 12 ns for the
+other domain's synchronizer and about 18.5 ns for the cleared toggle to
+cross (19 ns at 1.0 GHz, less the shorter ``clk`` cycles).
+
+Release 1.3 at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 167 ps shorter. Release 1.3's sign-off and flat timing at SS
+give these setup slacks, beside what would be left at 0.833 ns with nothing
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 1.0 ns
+     - At 0.833 ns
+   * - Tile, operand to product registers (one 8 x 8 signed multiply)
+     - +25.0 to +26.6 ps
+     - about -141 ps
+   * - Tile, accumulator update (32 + 16 + 16 bits)
+     - about +28 ps
+     - about -139 ps
+   * - Top, own logic, functional mode
+     - +135.5 ps
+     - about -31 ps
+   * - Top, port inputs to their registers (``ld_data[295]``,
+       ``cmd_valid``)
+     - +133.8 and +134.8 ps
+     - about -33 ps
+   * - B feeders to the operand registers of ``u_tile_7``
+     - +211.8 ps
+     - about +45 ps
+   * - Flat, worst path (a tile's multiply)
+     - +16.4 ps
+     - about -151 ps
+   * - Top, shift mode, ``rst_n`` to the bridge's ``addr_hold_q``
+     - +78.8 ps
+     - +78.8 ps, since its bound stays 1.0 ns
+
+The tile's two arithmetic stages each miss by about 140 ps, which no
+repair recovers. The B broadcast still fits in one cycle, as long as the
+stack grows no taller. The top misses by about 30 ps, on its logic and on
+its port inputs.
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Edges -1 to 4 are those of the Pipeline section, so B still crosses the
+stack in one cycle at edge 4. The grade changes the stages after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 5
+     - two 8 x 8 signed products registered in every column, by a faster
+       multiplier (``mxu_multiplier``, see below), with faster cells where
+       the SLVT share allows
+   * - 6
+     - the column's two products summed into one 17-bit signed addend
+       (``addend_q``), registered
+   * - 7
+     - accumulator updated with the addend (32 + 17 bits), or shifted by
+       16 bits for a drain
+
+A bank read to accumulator update takes 7 cycles, inside the limit of 8.
+The cycle that is left is kept for the top, in case its first placed trial
+needs it.
+
+Each signed 8 x 8 product lies in [-16256, 16384], from -128 x 127 to
+-128 x -128. The sum of two lies in [-32512, 32768]. The upper end is 2^15,
+one above the largest 16-bit signed value, so the addend takes 17 signed
+bits, and the accumulator adds it sign-extended.
+
+The accumulator stage at 1.0 GHz adds three operands. The addend stage
+takes one of those adds away from it, so the update at edge 7 is a single
+32-bit add. The multiply stage has no such split. Registering it as a
+carry-save pair at edge 5 would hold the sum and carry vectors of both
+products, 32 more flops in each column and 4,096 more in the stack. At about 2.64 uW a flop
+at 1.2 GHz with the workload's activity, they would take about 10.8 mW.
+With release 1.3 scaled to 1.2 GHz (about 130.1 mW) and the addend
+registers (2,176 flops, about 5.7 mW), that gives 146.6 mW, over the
+energy budget of 143 mW (Power, drop and leakage of the grade) before any
+faster multiplier or repair is counted. The multiply stage is therefore
+closed by the multiplier's architecture and its cells.
+
+``mxu_multiplier`` leaves the product to synthesis, which builds it from
+radix-4 digits or rows of AND gates, an adder tree and a carry network
+that it sizes for the time left. A hand-written multiplier of radix-4
+Booth rows, three carry-save rows of full adders and a 16-bit Kogge-Stone
+adder was exact on all 65,536 operand pairs, as was the operator, but came
+out slower and larger in every trial synthesis of the tile: at 0.833 ns
+12,940 cells against 11,252, and where neither closed, at 400 ps and
+300 ps, about 35 ps slower. At the flow's aim of 5% inside the period the
+tile's accumulator and addend sums came out as ripple carries and missed
+by 56 ps at placement, so the grade's tile synthesis aims 15% inside the
+period. Placed at that aim, the worst multiply path had +13.2 ps, the
+addend +72.1 ps and the accumulator +52.7 ps at SS (``runs/grade_1_placed.rst``).
+
+A drain shift travels the same pipeline as a group, so it still reaches the
+accumulators after every earlier group and before every later one. The
+drain collection samples the ``dr_word`` streams at edge 7. With the drain
+buffer empty, beat 2j of shift slot 2j is on ``dr_data`` after edge 9 and
+beat 2j+1 one edge later.
+
+The control that counts the pipeline moves with it: the ``DRAIN``'s wait
+for the last group, the ``COMPUTE`` behind a ``DRAIN``, the clock gate
+enable of each stage, and the valid and shift flags. The top's own paths
+that miss at its first placed trial are fixed in the RTL where they are
+logic, by a decision registered a cycle early where the slot costs below
+still hold, and in the floorplan where they are wire.
+
+Issue slots of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot decision at edge -1 and the bank reads at edges 0 and 2 do not
+move, so the conflicts and their look-ahead (Engines) are those of the
+1.0 GHz grade. The idle slots of the interface note's table hold in the
+grade without change. A 256-group ``COMPUTE`` behind a 256-beat ``LOAD_A``
+of the other bank costs no idle slot, a ``LOAD_B`` of 256 beats costs 256
+and a ``DRAIN`` 32, which rests on the drain credits below. The
+testbench measures each cost as the difference between two command streams
+(``slots``, ``drain_load``, ``drain_stall``).
+
+Drain credits
+~~~~~~~~~~~~~
+
+A shift is issued only while the drain unit holds a credit, and the credit
+comes back when the shift's beat leaves with ``dr_ready`` high. The credit
+count is therefore the length of that loop in cycles. With fewer credits
+the shifts stop before the first credit returns, and a ``DRAIN`` costs more
+than 32 slots. The loop, counted from the cycle in which a shift is
+decided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Ends at edge
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - 0
+     - -1
+     - shift decided, credit taken
+     - the same
+   * - 1 to 6
+     - 0 to 5
+     - shift flag down the pipeline (``op_shift`` launched at edge 1)
+     - the same
+   * - 7
+     - 6
+     - accumulators shifted, ``dr_word`` sampled
+     - flag at the addend stage
+   * - 8
+     - 7
+     - both words of the pair held
+     - accumulators shifted, ``dr_word`` sampled
+   * - 9
+     - 8
+     - beat loaded into the output register
+     - both words of the pair held
+   * - 10
+     - 9
+     - beat taken with ``dr_ready`` high, credit back at the cycle's end
+     - beat loaded into the output register
+   * - 11
+     - 10
+     - credit used again
+     - beat taken with ``dr_ready`` high, credit back at the cycle's end
+   * - 12
+     - 11
+     -
+     - credit used again
+
+The first shift of a pair waits for the second one's word, and the second
+one's beat leaves one cycle after the first one's. With the shifts back to
+back, each beat is therefore on ``dr_data`` after edge 8 of its shift
+(edge 9 in the grade). ``rtl/mxu_seq.sv`` carries the flags and
+``rtl/mxu_drain.sv`` the capture, the pair buffer and the credits.
+
+A credit is out for 11 cycles at 1.0 GHz and 12 in the grade, so the grade
+has 12 credits. Any stage added to the loop later adds a credit with it.
+When ``dr_ready`` falls, every credit that is out stands for a beat in
+flight or in the buffer, so the buffer holds at least as many beats as
+there are credits. It holds an output register and pair entries of two
+beats: 1 + 2 x 5 = 11 beats at 1.0 GHz and 1 + 2 x 6 = 13 in the grade.
+
+With 11 credits the grade would issue shifts 0 to 10 in cycles 0 to 10 and
+none in cycle 11, shifts 11 to 21 in cycles 12 to 22, and shifts 22 to 31
+in cycles 24 to 33. A ``DRAIN`` would then take 34 slots, and the next
+``COMPUTE`` would start two cycles late.
+
+Port inputs
+~~~~~~~~~~~
+
+The top's port inputs lose their time to hold delay, not to logic or wire.
+Their registers already stand at their pins, and the delay cells that meet
+hold at FF against the minimum input delay of 0 were placed in release 1.3
+with a hold aim of 20 ps (30 ps on the fill inputs). Each such cell costs
+about three times as much setup at SS as it gives hold at FF. The grade
+treats the port inputs as a class of their own:
+
+* The hold aim at a port input is the difference between the repairing
+  stage's timer and sign-off, measured at those ends, plus what the stage's
+  own method can misjudge, plus a margin. The 8 ps hold uncertainty is in
+  both timers' figures already. On the fill inputs release 1.3 measured
+  6.2 ps (top run 8), and the routing stage's removal of delay cells, which
+  counts each cell's own delay on the path, understated the cost of a
+  removal by up to 10 ps. With 2 ps of margin the fill inputs' aim is
+  18.2 ps, against release 1.3's 30 ps. The other port inputs keep the
+  repair's general aim of 20 ps in the first pass, since no difference has
+  been measured at their ends.
+* The port registers were planned on an early branch of the clock tree,
+  since a shorter clock latency at the register needs less hold delay
+  ahead of it. The first pass does not build it: every fill stage 1 flop
+  hangs on one of twelve leaf nets under two branch buffers, and moving
+  those leaves one level up was not tried. It stays open.
+
+Hold at FF is still signed off with the 8 ps uncertainty of the limits.
+
+Reset and bridge bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+The paths from ``rst_n`` and ``reg_rst_n`` to their first synchronizer
+stages, and the register bridge's crossings in both directions, are bounded
+at 1.0 ns, and the grade keeps 1.0 ns. The bound comes from the bridge, not
+from the compute period. The compute end takes the held address and data
+two ``clk`` edges after the request toggle arrives, which is at least
+1.67 ns at 0.833 ns, so 1.0 ns leaves the synchronizer its margin. Tied to
+the period, the bound would put the top's worst shift path (``rst_n`` to
+``addr_hold_q``) at about -88 ps.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps the 1.0 GHz tile's height of 109 rows. Its die is 31.59 um
+tall (109 rows of 0.27 um and two margins of 1.08 um), so the stack's
+height, the feedthrough's length and the B broadcast stay as in release
+1.3. The width is what 58% starting utilization of the grade's scan
+netlist gives over that height, in 16 column slices of whole sites. The
+slices stay in order from west to east, with ``b_in`` over each column on
+the north edge and ``b_out`` below it on the south edge within one track.
+
+The register bands of a slice start at these shares of the core height,
+counted from the north. Rows are numbered from 0 at the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Share
+     - Rows
+     - Registers, and their place across the slice
+   * - Operand
+     - 6%
+     - 7 to 22
+     - ``operand_a0_q`` and ``operand_b0_q`` at 25%, ``operand_a1_q`` and
+       ``operand_b1_q`` at 75%
+   * - Product
+     - 48%
+     - 52 to 67
+     - ``product0_q`` at 25%, ``product1_q`` at 75%
+   * - Addend
+     - 64%
+     - 70 to 86
+     - ``addend_q``, 17 bits in one stack at 50%
+   * - Accumulator
+     - 80%
+     - 87 to 102
+     - ``acc_q[31:16]`` at 25%, ``acc_q[15:0]`` at 75%
+
+The multipliers take rows 23 to 51, between the operand and product bands.
+
+The B feedthrough buffers stand at the north edge over four rows instead
+of one. The buffer of B row r of a bit goes in row r, at the x of its
+pins, so that their supply current spreads (Power, drop and leakage of the
+grade).
+
+The tile's B ports take these budgets, counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Derivation
+   * - ``b_in``
+     - 545 ps input delay
+     - about 125 ps through the feeder band from edge 3, and seven
+       feedthroughs of 60 ps above ``u_tile_7`` (release 1.3's took about
+       40 ps each)
+   * - ``b_out``
+     - 198 ps output delay, 8 ps minimum
+     - ``b_out`` must leave within 605 ps of the mean clock arrival
+       (545 + 60 ps), with the 30 ps of setup uncertainty given back
+       (833 - 605 - 30 ps)
+
+``u_tile_7`` then has 258 ps from ``b_in`` to its operand registers
+(833 - 545 - 30 ps), against 320 ps at 1.0 GHz. The other tile ports keep
+the 1.0 GHz budgets, since they are set by wire in the top.
+
+The top keeps the 1.0 GHz arrangement: the north band, the macro row, the
+feeder band, the stack with its west and east columns, and the south strip
+of fill stage 1. Its outline is what 52% starting utilization outside the
+stack gives, with channels of 5 um between the tiles. Stage 1 fill flops
+stand within 5.4 um of their pins, as in release 1.3. Both levels carry
+spare clusters of about 1.5% of their standard-cell area, and the top the
+eight revision tie pairs.
+
+The grade's tiles are wider than the space that the macro row leaves
+beside release 1.3's side columns. The core width is therefore set by the
+stack, and the east column keeps release 1.3's width of about 20 um
+(``east_column_min``), so that the drain unit stands on about 73 um of it.
+With the column at its least width of 5 um the unit stood on 141 um, and
+the read multiplexers of its buffer missed by 331 ps at placement. The
+wider core left the south strip 13 rows tall, and the first M8 supply pair
+then reached over the stack's south edge, where 210 cut spacing faults
+stopped the routing ECO. The strip keeps release 1.3's 15 rows
+(``south_strip_min``). Every scan chain starts in the band nearest the
+north edge, so the scan inputs stand on the west edge beside the north
+band. At the south end of that edge the input of chain 6 missed by 366 ps
+at placement.
+
+The grade's die sizes follow from its first synthesis by these rules. They
+are frozen with the grade's RTL after its first full pass and then held as
+die-area goals in the limits.
+
+Power, drop and leakage of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power at the workload grows with the clock, so the grade's budget is the
+energy of a multiply. At the workload and TT it is at most 1.10 times
+release 1.3's, which drew 108.58 mW for 256 multiplies a ns (0.424 pJ). At
+1.2 GHz, 307.2 multiplies a ns, that is 143.3 mW, so the top with its tiles
+must draw at most 143 mW. Release 1.3 scaled to 1.2 GHz would draw about
+130.1 mW (its dynamic
+power times 1.2, with its 1.1 mW of leakage at TT unchanged). The addend
+registers add about 5.7 mW, which leaves about 7 mW for the faster
+multiplier and the repairs.
+
+The drop and power analyses take 3.6 mW for each 256x128 macro and
+1.2 mW for each 256x32, because each access takes the same energy at 1.2
+times the rate.
+
+The static drop budgets stay 0.5% in the tile and 2.5% in the top.
+
+* The top read 2.01% on its worst rail (VSS in the south strip) in release
+  1.3. At the 1.32 times the power that the energy budget allows
+  (143.3 / 108.58 mW), that becomes about 2.65%. M8 already carries straps
+  of its widest rule at its least wide-metal spacing over the whole core,
+  so it cannot be made denser. The grade's first full pass with release
+  1.3's grid read 2.77%. A trial with the M9 straps widened from 2 um to
+  3 um (``m9_width``) read 3.88% at the west edge below the macro row,
+  which was not traced, and was not kept. The grid for the grade's current
+  is open.
+* The tile read 0.359% in release 1.3, at the row of B feedthrough buffers.
+  A grade tile draws about 1.3 times the current (6.874 mW times 1.2, plus
+  272 addend registers at 2.64 uW, about 8.97 mW), in a tile about a tenth
+  wider. We estimate about 0.45%, the least margin of the budgets, so the
+  buffers spread over four rows. Release 1.2, whose larger buffers
+  spread over six rows, read 0.341%.
+
+SLVT cells stay at or below 28% of each level's cells, for the cluster's
+leakage budget. Leakage at each corner is reported beside the 1.0 GHz
+grade's, and the tile's leakage recovery stage runs on the grade as well.
+
+Layout revision of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x4D58_2010 in the grade. ``ID[15:8]`` is 0x20: base-layer
+revision 2 in bits 7:4 of that byte and metal revision 0 in bits 3:0.
+Base-layer revisions are numbered across both grades, so that one number
+names one set of base layers. Revision 0 is the layout of releases 1.0 and
+1.1 (with release 1.2's metal fix as 0x01), revision 1 is release 1.3 at
+1.0 GHz, and revision 2 is the grade's first layout. A new base layout of
+either grade takes the next free number, and a metal fix raises the metal
+nibble of the layout it changes. The interface note (Register port) lists
+each layout's ``ID`` with its grade. With
+``MXU_GRADE_1G2`` defined, ``METAL_REVISION`` in ``mxu_release_pkg`` is
+0x20, and the testbench and the model take the expected ``ID`` from it.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench runs unchanged on the grade, with the define and
+``+period_ns=0.833``. Its ``registers`` run fails there: its race of a
+``DRAIN`` against a write of 0x2 to ``ERROR`` sweeps 16 ``clk`` offsets
+and expects the outcome of a fixed phase between ``clk`` and ``reg_clk``,
+which 4.0 ns against 0.833 ns does not give (at offset 5 the read acted 9
+``clk`` cycles after the bench's reference and the write 8). Release 1.3's
+RTL passes that run at 0.833 ns only on another sequence of phases. The
+command block that sets and clears ``ERROR`` is the same in both grades and
+passes the run at 1.0 ns. The gate-level ``reset_both`` run from one random
+start expects an acknowledge at least 4 ``reg_clk`` edges after the bridge
+took an access, and the faster ``clk`` brings it after 3. Both stand in
+``signoff/pending``. Coverage and mutants, which need every run to pass,
+run on each grade level with the ``registers`` run left out
+(``signoff/mxu_tile_1g2_runs.toml``, ``signoff/mxu_top_1g2_runs.toml``),
+and a mutant draw aimed at the grade's new lines
+(``signoff/mxu_top_1g2_pipe.toml``) must land there and be caught. The
+project's checks (plan, slices, pins, spares, SLVT share, leakage,
+scan shift through every chain, four-state reset, flat timing at SS and FF
+in both modes, and the timer comparison) run on both grades. ``make
+signoff`` signs off all four levels, and a release holds both grades.
 
 Verification
 ------------

@@ -47,8 +47,6 @@ set eco_setup_floor 1
 set place_setup_repair_again 1
 
 # POWER GRID
-# The grade draws about 1.32 times release 1.3's current. Its first full pass
-# read 2.77% of drop with release 1.3's grid against the 2.5% budget. M9 is
-# the thinnest layer of the path from the bumps, and straps 1.5 times as wide
-# take a third off its resistance.
-set m9_width 3.0
+# The grade keeps release 1.3's grid. Its first full pass read 2.77% of drop
+# on it against the 2.5% budget, and a trial with M9 straps 3 um wide read
+# 3.88%, at the west edge below the macro row, which was not traced.
