@@ -738,9 +738,10 @@ has the least margin of the budgets that hold.
        entries). The specification derives the credit count from the
        loop's length, so that a stage added to the loop adds a credit.
      - Bench runs ``drain_load``, ``drain_stall`` and ``slots`` on the
-       grade at 0.833 ns. The assertion ``a_credit_loop`` in
-       ``rtl/mxu_drain.sv``, which fails when the credit count reaches
-       zero in a drain while ``dr_ready`` is high.
+       grade at 0.833 ns (pass). The assertion ``a_credit_loop`` in
+       ``rtl/mxu_drain.sv``: the credit count reaches zero only in the
+       cycle after ``dr_ready`` held back an offered beat. A scratch copy
+       with 11 credits fired it in ``drain_load`` and ``workload``.
    * - K2
      - A carry-save multiplier stage breaks the energy budget, and the
        top's grid was sized for too little current. Release 1.3 at 1.2 GHz
@@ -756,7 +757,9 @@ has the least margin of the budgets that hold.
        release 1.3's current.
      - Power at the workload at TT and energy per multiply at the grade's
        first placed trial and at sign-off (at most 143 mW). Sign-off
-       ``ir`` at both grade levels.
+       ``ir`` at both grade levels. Open after the first full pass: the
+       top read 143.02 mW and more than 2.5% of drop with release 1.3's
+       grid (``signoff/pending``).
    * - K3
      - The top's port inputs miss at 0.833 ns, and neither planned remedy
        reaches them. ``ld_data[295]`` and ``cmd_valid`` had +133.8 and
@@ -766,10 +769,12 @@ has the least margin of the budgets that hold.
        three times at SS what it gives at FF. There is no logic to move a
        cycle and no wire to shorten.
      - medium
-     - Port inputs are a class of their own. Their hold aim is the
-       measured difference between the repairing stage's timer and
-       sign-off at those ends plus 5 ps, and the port registers take an
-       early branch of the clock tree.
+     - Port inputs are a class of their own. The fill inputs' hold aim is
+       the measured difference between the routing stage's timer and
+       sign-off (6.2 ps), what a removal can cost beyond its cell's delay
+       (10 ps) and 2 ps, 18.2 ps against release 1.3's 30 ps. The early
+       clock branch for the port registers is not built in the first
+       pass.
      - The grade's first placed top trial and its sign-off: setup at SS
        and hold at FF at every port-input end.
    * - K4
@@ -783,5 +788,6 @@ has the least margin of the budgets that hold.
      - The bound stays 1.0 ns, with the bridge's reason: the compute end
        takes the held data two ``clk`` edges after the toggle arrives, at
        least 1.67 ns at 0.833 ns.
-     - Setup at SS in shift mode in the grade's top sign-off. Bench runs
-       ``registers`` and ``reset_register`` at 0.833 ns.
+     - Setup at SS in shift mode in the grade's top sign-off. Bench run
+       ``reset_register`` at 0.833 ns (pass); ``registers`` fails there on
+       the testbench's own race (``signoff/pending``).

@@ -1668,7 +1668,35 @@ took an access, and the faster ``clk`` brings it after 3. Both stand in
 run on each grade level with the ``registers`` run left out
 (``signoff/mxu_tile_1g2_runs.toml``, ``signoff/mxu_top_1g2_runs.toml``),
 and a mutant draw aimed at the grade's new lines
-(``signoff/mxu_top_1g2_pipe.toml``) must land there and be caught. The
+(``signoff/mxu_top_1g2_pipe.toml``) must land there and be caught.
+
+In CI on commit e9fa36b coverage and mutants passed at both grade levels
+with the ``registers`` run left out, and the aimed draw put 12 of its 54
+mutants on the new lines: 10 caught (among them the multipliers' operands,
+the addend's inputs, the credit count's ``shift_issue`` and the addend
+stage's valid and shift flags) and 2 set aside by the sign-off command
+(the addend gate's enable stuck at 1, which changes power only). The
+grade's survivors:
+
+* ``product_shift_q`` and ``operand_shift_q`` set, or their reset lost,
+  while the group reset is asserted (tile, top and aimed draws). The
+  reset clears the accumulators with priority over a shift, and the flag
+  has flushed by the time the reset ends, so no output can show it.
+* ``addend_shift_q``'s reset lost (tile draw). The same reasoning holds
+  one stage later.
+* ``u_seq``'s ``ahead_now == 1`` stuck at 1 in ``run_early`` (aimed draw),
+  logic of both grades: an early group 0 that the load does not confirm is
+  cancelled and issued again, so only an extra A read shows it.
+* ``u_load.ahead_q[3]`` and ``u_cmd.loads_open_now[3]`` stuck at 0, and
+  the feeder row gate's ``!rst_n`` stuck at 1 (top draw), the survivors
+  of the 1.0 GHz grade listed under Verification.
+
+Seeds 1 and 2 of the aimed draw ran once outside CI on the RTL before the
+credit count took its select form. Seed 1 left ``!valid_q`` stuck at 0 in
+the drain's ``load_out`` uncaught: ``dr_valid`` then waits for
+``dr_ready``, which breaks the valid and ready rule of the drain port and
+which the locked testbench does not check. It is listed as a weakness of
+the testbench, in logic of both grades. The
 project's checks (plan, slices, pins, spares, SLVT share, leakage,
 scan shift through every chain, four-state reset, flat timing at SS and FF
 in both modes, and the timer comparison) run on both grades. ``make

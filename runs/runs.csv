@@ -54,3 +54,10 @@ signoff_7,mxu_top,d07eedd,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top from a
 signoff_8,mxu_tile,cf2359c,signoff,25.0,0.0,13.0,,0,1711.4,release 1.3 tile after the second review; SIGNOFF PASS; final DEF and views equal to run 7
 signoff_8,mxu_top,cf2359c,signoff,78.8,0.0,15.6,,0,2526.6,release 1.3 top with ECO repairs triggered at their aims; SIGNOFF PASS; final DEF and views equal to run 7
 release_1_3_final,mxu_top,dd4a46e,signoff,78.8,0.0,15.6,,0,2526.6,release run from a clean checkout with --release; SIGNOFF PASS at both levels; views equal to run 7; CI passed on the same commit
+grade_tile_t1,mxu_tile_1g2,d2a6b17,placement,-56.0,-632.7,-4.7,,,1782.0,1.2 GHz grade tile with synthesis aiming 5% inside the period (SYNTH_AIM=0.95); accumulator and addend sums as ripple carries; ideal clocks
+grade_tile_t2,mxu_tile_1g2,d2a6b17,placement,-5.5,-710.9,-5.4,,,1826.0,synthesis aiming 15% inside the period; worst is the B feedthrough before its buffer is set at the clock tree stage; multiply +13.2 addend +72.1 accumulate +52.7
+grade_top_p1,mxu_top_1g2,21e3de2,placement,-331.2,-25972.6,-5.5,,,,release 1.3's floorplan rules on the wider tile; drain unit on 141 um of a 10.6 um east column
+grade_top_p5,mxu_top_1g2,e9fa36b,placement,55.6,0.0,-5.5,,,2607.5,east column 20 um; scan inputs by the north band; credit count selected by dr_ready; setup repaired again after legalization; shift +68.5
+grade_first_tile,mxu_tile_1g2,d2a6b17,signoff,21.4,0.0,8.5,,0,1924.3,first full pass of the grade tile; SIGNOFF FAIL on the bench's registers run (pending); 9.83 mW; drop 0.499%; leakage SS 0.146 mW
+grade_first_top_a,mxu_top_1g2,21e3de2,signoff,-36.2,,16.2,,,,first full pass of the grade top on 21e3de2 with the grade RTL before the credit select and release 1.3's fill hold aim of 30 ps; fill inputs 36 ps short at SS; 143.26 mW; drop 2.77%
+grade_first_top_b,mxu_top_1g2,e9fa36b,signoff,28.2,0.0,10.6,,,,fill hold aim 18.2 ps and M9 straps of 3 um; shift +29.9; 143.02 mW; drop 3.88% (not kept)

@@ -21,6 +21,10 @@ byte for byte) and in the release run of dd4a46e
 (`runs/release_1_3_final.rst`). The release sections
 below give releases 1.0 to 1.3.
 
+A second speed grade at 1.2 GHz (`mxu_tile_1g2`, `mxu_top_1g2`) builds
+from the same RTL and scripts beside release 1.3. It has had its first
+full pass to GDS and sign-off and is not signed off (1.2 GHz grade, below).
+
 ## Targets
 
 Figures come from sign-off run 7 (release 1.3), which run 8 repeated, unless a row says otherwise.
@@ -90,7 +94,7 @@ branches) is held in CI.
 | `flow/` | one script per layout stage for each level, driven by make |
 | `tools/` | the synthesis script, the tool hooks and the note on which tool runs each step |
 | `tests/` | the scan shift and four-state reset benches of the gate-level netlists, the view check and the failure cases of each check |
-| `signoff/` | the sign-off configuration and limits of each level, the mutant draw aimed at the command block, and the list of open items |
+| `signoff/` | the sign-off configuration and limits of each level of both grades, the mutant draws aimed at the command block and at the grade's pipeline, the grade's supply bumps, and the list of open items |
 | `doc/` | the specification, the interface note, the integration note and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -118,10 +122,16 @@ flop case among them) and the spare check with its failure case, the
 tile's equivalence proof, the early sign-off run of each placed level, the
 scan shift and reset checks of the placed netlists with their failure
 cases, the failure cases of the leakage check and of the timer
-comparison, and every bench run in the simulator. It took 38 minutes on
-three threads on the release commit, beside its release run.
+comparison, and every bench run in the simulator. For the 1.2 GHz grade it
+runs the bench of both grade levels, their coverage and mutants without the
+`registers` run (`signoff/*_1g2_runs.toml`), a mutant draw aimed at the
+grade's new pipeline (`make ci-mutants-1g2-pipe`), which must land on its
+lines and catch every mutant there, the grade tile's flow through placement
+with its plan check and equivalence proof, and its early sign-off run. It
+took 55 minutes on three threads on commit e9fa36b (22 steps), beside
+layout runs.
 
-    make signoff         # every level to GDS, the sign-off command on each, and the own checks
+    make signoff         # every level of both grades to GDS, the sign-off command on each, and the own checks
 
 `make signoff` took 39 minutes 12 seconds on twelve threads from a clean
 checkout (sign-off run 7; 49 minutes in run 8 with CI beside it). Its last step, `make timer-compare`, sets the
