@@ -758,8 +758,8 @@ has the least margin of the budgets that hold.
      - Power at the workload at TT and energy per multiply at the grade's
        first placed trial and at sign-off (at most 143 mW). Sign-off
        ``ir`` at both grade levels. Open after the first full pass: the
-       top read 143.02 mW and more than 2.5% of drop with release 1.3's
-       grid (``signoff/pending``).
+       top read 143.01 mW and 3.91% of drop with release 1.3's grid
+       (``signoff/pending``).
    * - K3
      - The top's port inputs miss at 0.833 ns, and neither planned remedy
        reaches them. ``ld_data[295]`` and ``cmd_valid`` had +133.8 and

@@ -419,8 +419,8 @@ modules with the define ``MXU_GRADE_1G2``. Its levels are ``mxu_top_1g2``
 and ``mxu_tile_1g2``, while every module, instance, port, clock and mode
 keeps its name, so the block's cell is still ``mxu_top`` and its tile
 ``mxu_tile``. ``make handoff-1g2`` writes the grade's views into
-``build/handoff_1g2``, with the same file names and the same manifest as
-``build/handoff``.
+``build/handoff_1g2``, with the same file names as ``build/handoff`` and a
+manifest of its own.
 
 For the parent, the grade differs from release 1.3 in these points:
 
@@ -444,5 +444,27 @@ For the parent, the grade differs from release 1.3 in these points:
   bit order on M7, the supply pins on M9 and the bumps' model are as
   described above.
 
-The grade has no signed-off layout yet, so this note gives no outline,
-pin, insertion delay, power, drop or leakage figures for it.
+The grade is not signed off. Its first full pass (sign-off run 9, commit
+a32d7d8) gave these figures, which can still change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mxu_top_1g2``
+     - ``mxu_tile_1g2``
+   * - Die
+     - 133.866 x 397.980 um
+     - 106.704 x 31.590 um
+   * - Power at the workload, TT
+     - 143.01 mW with the tiles
+     - 9.83 mW
+   * - Static drop, worst rail
+     - 3.91% (over the 2.5% share)
+     - 0.499%
+   * - Leakage at SS, TT, FF
+     - 1,276.7, 1,068.5, 1,055.0 uW, SRAM estimate included
+     - 146.4, 21.0, 13.3 uW
+
+The pin edges and the bump model follow the rules of this note. The
+abstract that ``make handoff-1g2`` writes gives the pin positions.

@@ -1619,11 +1619,12 @@ The static drop budgets stay 0.5% in the tile and 2.5% in the top.
   1.3. At the 1.32 times the power that the energy budget allows
   (143.3 / 108.58 mW), that becomes about 2.65%. M8 already carries straps
   of its widest rule at its least wide-metal spacing over the whole core,
-  so it cannot be made denser. The grade's first full pass with release
-  1.3's grid read 2.77%. A trial with the M9 straps widened from 2 um to
-  3 um (``m9_width``) read 3.88% at the west edge below the macro row,
-  which was not traced, and was not kept. The grid for the grade's current
-  is open.
+  so it cannot be made denser. With release 1.3's grid the grade's second
+  routed trial, whose south strip had 13 rows, read 2.77%, and sign-off
+  run 9, with the strip at 15 rows, 3.91% at the west edge below the macro
+  row. M9 straps widened from 2 um to 3 um (``m9_width``) read 3.88% there
+  and were not kept. The rise was not traced, and the grid for the
+  grade's current is open.
 * The tile read 0.359% in release 1.3, at the row of B feedthrough buffers.
   A grade tile draws about 1.3 times the current (6.874 mW times 1.2, plus
   272 addend registers at 2.64 uW, about 8.97 mW), in a tile about a tenth

@@ -61,3 +61,7 @@ grade_top_p5,mxu_top_1g2,e9fa36b,placement,55.6,0.0,-5.5,,,2607.5,east column 20
 grade_first_tile,mxu_tile_1g2,d2a6b17,signoff,21.4,0.0,8.5,,0,1924.3,first full pass of the grade tile; SIGNOFF FAIL on the bench's registers run (pending); 9.83 mW; drop 0.499%; leakage SS 0.146 mW
 grade_first_top_a,mxu_top_1g2,21e3de2,signoff,-36.2,,16.2,,,,first full pass of the grade top on 21e3de2 with the grade RTL before the credit select and release 1.3's fill hold aim of 30 ps; fill inputs 36 ps short at SS; 143.26 mW; drop 2.77%
 grade_first_top_b,mxu_top_1g2,e9fa36b,signoff,28.2,0.0,10.6,,,,fill hold aim 18.2 ps and M9 straps of 3 um; shift +29.9; 143.02 mW; drop 3.88% (not kept)
+signoff_9,mxu_tile,a32d7d8,signoff,25.0,0.0,13.0,,0,1711.4,1.0 GHz tile from a clean checkout beside the grade; SIGNOFF PASS; views equal to release 1.3's manifest
+signoff_9,mxu_top,a32d7d8,signoff,78.8,0.0,15.6,,0,2526.6,1.0 GHz top; SIGNOFF PASS; every own check passing; flat +16.4 setup +14.0 hold; base-views-check PASS
+signoff_9,mxu_tile_1g2,a32d7d8,signoff,21.4,0.0,8.5,,0,1924.3,first full pass of the grade tile from a clean checkout (make GRADE=1g2 signoff); SIGNOFF OPEN on the bench's pending rows; 9.83 mW; drop 0.499%
+signoff_9,mxu_top_1g2,a32d7d8,signoff,27.3,0.0,10.6,,0,,first full pass of the grade top; SIGNOFF OPEN; shift +29.8; 143.01 mW; drop 3.91%; flat func SS -33.6 inside the tiles

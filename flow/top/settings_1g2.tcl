@@ -47,6 +47,6 @@ set eco_setup_floor 1
 set place_setup_repair_again 1
 
 # POWER GRID
-# The grade keeps release 1.3's grid. Its first full pass read 2.77% of drop
-# on it against the 2.5% budget, and a trial with M9 straps 3 um wide read
-# 3.88%, at the west edge below the macro row, which was not traced.
+# The grade keeps release 1.3's grid, on which it reads more drop than the
+# 2.5% budget, worst at the west edge below the macro row. M9 straps 3 um
+# wide did not lower it there.

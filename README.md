@@ -83,6 +83,94 @@ release is a new layout of the base layers. The top's own logic then
 synthesizes to 9,002 cells. Coverage of the benches (100% of lines, 99% of
 branches) is held in CI.
 
+## 1.2 GHz grade
+
+The cluster's fast bin runs the unit at 1.2 GHz. The grade is a second
+build of the same RTL with `MXU_GRADE_1G2` defined, as the levels
+`mxu_tile_1g2` and `mxu_top_1g2` (`signoff/mxu_tile_1g2.toml`,
+`signoff/mxu_top_1g2.toml`), in its own folders (`build/mxu_tile_1g2`,
+`build/mxu_top_1g2`, `build/handoff_1g2`) from the same stage scripts, with
+its settings in `flow/grade_1g2.mk`, `flow/tile/settings_1g2.tcl`,
+`flow/top/settings_1g2.tcl` and `constraints/*_1g2_*.sdc`. `clk` is
+0.833 ns; everything else is the 1.0 GHz grade's. The pipeline gains an
+addend stage (bank read to accumulator update in 7 cycles), the drain has
+12 credits, and `ID` reads 0x4D58_2010 (specification, 1.2 GHz grade).
+Release 1.3 stays on main unchanged: without the define the RTL
+synthesizes to its netlists byte for byte, and `make base-views-check`
+holds the rebuilt 1.0 GHz views to release 1.3's manifest
+(`runs/release_1_3.manifest`).
+
+    make tile-1g2 top-1g2          # STEP-1g2 runs any make step on the grade
+    make signoff                   # both grades, every level, and the own checks
+
+The grade is **not signed off**. Its first full pass laid both levels out
+from the grade's RTL through GDS and judged them with the sign-off command
+in both modes: sign-off run 9 on commit a32d7d8 (`runs/grade_2_first_pass.rst`)
+gave SIGNOFF OPEN at both grade levels, every miss on a row of
+`signoff/pending`, and SIGNOFF PASS at both 1.0 GHz levels with release
+1.3's views. Placed timing at SS, with scan flops, clock gates, the derate
+and uncertainty, met the 5% bar at both levels before routing
+(`runs/grade_1_placed.rst`).
+
+### Grade RTL freeze
+
+The grade's RTL is frozen as of commit d2a6b17. After it a grade RTL change
+needs a reason from a report, a review or a failing test. The tile's
+synthesis aims 15% inside the period (`SYNTH_AIM = 0.85`).
+
+| Level | Cells at synthesis | Die | Core |
+|---|---|---|---|
+| `mxu_tile_1g2` (58%, 109 rows) | 11,603 (release 1.3: 10,359) | 106.704 x 31.590 um | 104.544 x 29.430 um |
+| `mxu_top_1g2` (52% outside the stack) | 9,468 (release 1.3: 9,002) | 133.866 x 397.980 um | 131.706 x 395.820 um |
+
+### Grade targets against the first pass
+
+Figures from sign-off run 9 (commit a32d7d8) unless the row says otherwise.
+
+| Target | Requirement | First pass | Where |
+|---|---|---|---|
+| Compute clock at SS | 1.2 GHz (0.833 ns) | setup +21.4 ps tile, +27.3 ps top; flat **-33.6 ps** inside the tiles | sign-off `slack`, `make flat-timing-1g2` |
+| Scan shift | 100 MHz | setup +21.6 ps tile, +29.8 ps top, flat +24.1 ps | sign-off `slack` |
+| Hold at FF | no violation | +8.5 ps tile, +10.6 ps top, flat +12.6 ps | sign-off `slack` |
+| Placed timing at SS | within 5% of the period (-42 ps) | tile -5.5 ps (B feedthrough before its buffer is set), top +55.6 ps | `runs/grade_1_placed.rst` |
+| Bank read to accumulator update | at most 8 cycles | 7 | specification, 1.2 GHz grade |
+| Multiplies per column per cycle | 2 | 2.0 | bench `test=workload` |
+| Issue slots of a `DRAIN`, a `LOAD_B`, a bank exchange | 32, 256, 0 | as required | bench `slots`, `drain_load` |
+| `ID` | 0x4D58_2010 | 0x4D58_2010 | goal `bench_id_register` |
+| Power at the workload, TT | at most 143 mW (0.466 pJ a multiply) | **143.01 mW**, tile 9.83 mW | sign-off `power`, goal `power_mw` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.499%, top **3.91%** | sign-off `ir` |
+| SLVT cells | at most 28% per level | tile 10.0%, top 12.4% | `make vt-check-tile-1g2 vt-check-top-1g2` |
+| Leakage at SS | beside release 1.3's | tile 146.4 uW (64.1), top's own cells 245.5 uW (192.1) | `make leakage-1g2` |
+| Top hold cells, tile scan enable buffers | beside release 1.3's 4,511 and 170 | 5,043 and 67 | `runs/grade_2_first_pass.rst` |
+| Sign-off | SIGNOFF PASS | **OPEN** at both grade levels | `signoff/pending` |
+
+### What is closed and what is open
+
+Closed in the first pass: the grade's RTL with its bench runs on RTL and
+netlists (but for the rows below), coverage and mutants with the
+`registers` run left out and a draw aimed at the new pipeline, equivalence
+of both levels, setup and hold at both levels in both modes and every
+corner, placed timing within 5%, the floorplan rules of the specification
+(tile height, slices, pins within one track, 52% at the top, 5 um
+channels, stage 1 fill flops at their pins, spares), scan shift through
+every chain (19,966 flops), the four-state reset check, SLVT shares and
+DRC and LVS.
+
+Open, each with its row in `signoff/pending`:
+
+- The locked testbench's `registers` run fails at 0.833 ns on its own race,
+  which assumes one phase between `clk` and `reg_clk`, and with it the
+  sign-off command's coverage and mutants of the grade and the figure of
+  `ERROR` after an empty drain. From one random start its gate-level
+  `reset_both` run expects the 1.0 GHz grade's 4-edge acknowledge and
+  sees 3.
+- The top's static drop, 3.91% against 2.5%: the grid for 1.32 times
+  release 1.3's current is not built (design review K2).
+- Power, 0.01 mW over 143 mW.
+- Flat functional setup at SS, -33.6 ps inside the tiles, where the
+  tile alone reads +21.4 ps; not traced.
+- The early clock branch for the port registers (K3) is not built.
+
 ## Layout of the repository
 
 | Folder | Contents |
