@@ -70,3 +70,7 @@ min = 2.0
 figure = "bench_fill_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 53276
