@@ -13,12 +13,12 @@ module mxu_tb;
   localparam int RST_CYCLES = 32;            // minimum rst_n low time in clk cycles
   localparam int REG_RST_CYCLES = 8;         // minimum reg_rst_n low time in reg_clk cycles
   localparam int REG_LATENCY = 14;           // longest compute-domain access in reg_clk cycles
-  localparam int BRIDGE_MIN_EDGES = 4;       // fewest reg_clk edges from the bridge taking an access to reg_ack
   localparam real REG_PERIOD_NS = 4.0;
   localparam int FILL_DEPTH = 5;
   localparam int SETTLE_CYCLES = 16;
   localparam int ERROR_MARGIN_CYCLES = 16;
   localparam int RACE_OFFSETS = 16;          // DRAIN offsets swept against one ERROR access
+  localparam int DRAIN_DUE_CYCLES = 32;      // longest wait for a due drain beat, beyond the groups ahead of it
 
   localparam bit [3:0] OP_LOAD_A = 4'd1;
   localparam bit [3:0] OP_LOAD_B = 4'd2;
@@ -97,6 +97,8 @@ module mxu_tb;
   string   test_name;
   real     period_ns;
   real     reg_phase_ns;
+  realtime reg_clk_start;
+  int      bridge_min_edges;                 // fewest reg_clk edges from the bridge taking an access to reg_ack
   int      cycle_limit;
   int      seed;
   bit      verbose;
@@ -152,6 +154,8 @@ module mxu_tb;
   int          bridge_high_edges;
   int          compute_resets;
   realtime     compute_enter_time;
+  realtime     clk_rise;
+  realtime     clk_rise_before;
   realtime     bridge_compute_enter_time;
   longint      compute_exit_cycle;
   bit          exit_first_cycle;
@@ -177,7 +181,12 @@ module mxu_tb;
   bit          seen_cmd_ready;
   bit          seen_ld_ready;
   bit          seen_dr_valid;
+  bit          pre_dr_valid;
   bit          hold_due;
+  int          drain_wait;                    // cycles with a drain beat due and none offered
+  int          groups_since_drain;
+  int          drain_ahead [int];             // groups taken between each DRAIN and the one before it
+  int          race_lead;                     // whole clk cycles from an access's start to the edge taking it
 
   bit [287:0]  fill_history [FILL_DEPTH];
   bit          fill_match [FILL_DEPTH];
@@ -402,6 +411,8 @@ module mxu_tb;
     drain_beat_t beat;
     int column;
     drain_groups[id] = model_groups;
+    drain_ahead[id] = groups_since_drain;
+    groups_since_drain = 0;
     if (!pending_compute) begin
       empty_drain_id = id;
       empty_drain_taken = $realtime;
@@ -455,6 +466,7 @@ module mxu_tb;
       OP_COMPUTE: begin
         model_compute(bank, base, int'(command.data[23:16]), count);
         model_groups += 32'(count);
+        groups_since_drain += count;
         pending_compute = 1'b1;
       end
       OP_DRAIN: model_drain(command.id);
@@ -499,6 +511,8 @@ module mxu_tb;
     model_groups = 0;
     groups_lower = 0;
     pending_compute = 1'b0;
+    groups_since_drain = 0;
+    drain_wait = 0;
     last_reserved = -1.0;
     last_clear_start = $realtime;
     last_clear_ack = $realtime;
@@ -557,6 +571,8 @@ module mxu_tb;
 
   function automatic void compute_edge();
     cycle++;
+    clk_rise_before = clk_rise;
+    clk_rise = $realtime;
     if (compute_checked && !compute_reset) begin
       if (cmd_valid === 1'b1 && seen_cmd_ready) take_command();
       if (ld_valid === 1'b1 && seen_ld_ready) take_beat();
@@ -592,6 +608,7 @@ module mxu_tb;
   function automatic void compute_drive();
     pre_cmd_ready = cmd_ready === 1'b1;
     pre_ld_ready = ld_ready === 1'b1;
+    pre_dr_valid = dr_valid === 1'b1;
 
     // Command port
     if (compute_checked && compute_reset) begin
@@ -651,6 +668,28 @@ module mxu_tb;
       fail($sformatf("fill_out is not fill_in of two cycles earlier: expected %h, seen %h", fill_history[2], fill_out));
   endfunction
 
+  // A beat is offered whatever dr_ready does. The head beat is due once no earlier load waits for
+  // beats, and the first beat of a DRAIN may also wait for the groups taken ahead of it. The bound
+  // leaves room over the 13 cycles that the engine's take and the first two shifts were seen to need.
+  function automatic void check_drain_due();
+    drain_beat_t beat;
+    int limit;
+    if (seen_dr_valid || expected_beats.size() == 0) begin
+      drain_wait = 0;
+      return;
+    end
+    beat = expected_beats[0];
+    if (ld_owner.size() != 0 && ld_owner[0] < beat.drain) begin
+      drain_wait = 0;
+      return;
+    end
+    drain_wait++;
+    limit = DRAIN_DUE_CYCLES + (beat.index == 0 ? drain_ahead[beat.drain] : 0);
+    if (drain_wait > limit)
+      fail($sformatf("drain beat %0d of DRAIN #%0d not offered %0d cycles after it was due, expected within %0d whatever dr_ready does",
+                     beat.index, beat.drain, drain_wait, limit));
+  endfunction
+
   function automatic void compute_sample();
     seen_cmd_ready = cmd_ready === 1'b1;
     seen_ld_ready = ld_ready === 1'b1;
@@ -673,9 +712,11 @@ module mxu_tb;
       if (seen_cmd_ready != pre_cmd_ready) fail("cmd_ready changed within a cycle, with cmd_valid");
       if (seen_ld_ready != pre_ld_ready) fail("ld_ready changed within a cycle, with ld_valid");
       if (seen_ld_ready && ld_queue.size() == 0) fail("ld_ready is high while no load command is taking beats");
+      if (seen_dr_valid != pre_dr_valid) fail("dr_valid changed within a cycle, with dr_ready");
       if (seen_dr_valid) check_drain_beat();
       else if (hold_due) fail("dr_valid fell while dr_ready was low");
       hold_due = seen_dr_valid && dr_ready !== 1'b1;
+      check_drain_due();
     end
     exit_first_cycle = 1'b0;
   endfunction
@@ -888,9 +929,9 @@ module mxu_tb;
         // in the cycle after that edge, and in no later cycle of the reset.
         if (bridge_reg_reset && reg_cycle != bridge_reg_enter_cycle)
           fail($sformatf("access to %s acknowledged while the bridge is in reset", reg_name(access.addr)));
-        if (reg_cycle < access_taken_cycle + BRIDGE_MIN_EDGES)
+        if (reg_cycle < access_taken_cycle + bridge_min_edges)
           fail($sformatf("access to %s acknowledged %0d reg_clk edges after the bridge took it, expected at least %0d",
-                         reg_name(access.addr), reg_cycle - access_taken_cycle, BRIDGE_MIN_EDGES));
+                         reg_name(access.addr), reg_cycle - access_taken_cycle, bridge_min_edges));
         if ((compute_reset && compute_enter_time <= access_start) ||
             (bridge_compute_reset && bridge_compute_enter_time <= access_start))
           fail($sformatf("access to %s acknowledged although the compute end was in reset all along",
@@ -926,6 +967,7 @@ module mxu_tb;
 
   task automatic run_reg_clock();
     #(reg_phase_ns);
+    reg_clk_start = $realtime;
     forever begin
       reg_clk = 1'b1;
       #(REG_PERIOD_NS / 2.0);
@@ -945,6 +987,23 @@ module mxu_tb;
   // Test steps act at the falling edge of clk, away from every sampling and driving point.
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit on_reg_clk_edge();
+    real since = $realtime - reg_clk_start;
+    real offset = since - REG_PERIOD_NS * $floor(since / REG_PERIOD_NS + 0.5);
+    return reg_clk_start >= 0.0 && offset > -0.0005 && offset < 0.0005;
+  endfunction
+
+  // A reset pin that changes at a rising reg_clk edge has no defined first edge at the register end,
+  // so the change moves an eighth of a clk cycle later. The release of a pulse waits as long as its
+  // fall did, to keep the low time.
+  task automatic off_reg_clk_edge(inout real delay);
+    if (delay > 0.0) #(delay);
+    if (on_reg_clk_edge()) begin
+      #(period_ns / 8.0);
+      delay += period_ns / 8.0;
+    end
   endtask
 
   function automatic int send(bit [63:0] data);
@@ -1129,24 +1188,32 @@ module mxu_tb;
   // Drives one reset of the given kind. The first command after rst_n is offered from the first
   // cycle out of reset, and its id is returned so that the caller can check when it was taken.
   task automatic pulse_reset(int kind, int extra, int stagger, bit [63:0] first_command, output int first_id);
+    real delay = 0.0;
+    real reg_delay = 0.0;
     first_id = -1;
     case (kind)
       RESET_COMPUTE: begin
+        off_reg_clk_edge(delay);
         rst_n = 1'b0;
         cycles(RST_CYCLES + extra);
+        off_reg_clk_edge(delay);
         rst_n = 1'b1;
         first_id = send(first_command);
       end
       RESET_REGISTER: begin
+        off_reg_clk_edge(delay);
         reg_rst_n = 1'b0;
         cycles(reg_reset_cycles() + extra);
+        off_reg_clk_edge(delay);
         reg_rst_n = 1'b1;
         void'(reg_start(1'b0, ADDR_ID, $urandom()));
       end
       RESET_BOTH: begin
+        off_reg_clk_edge(delay);
         rst_n = 1'b0;
         reg_rst_n = 1'b0;
         cycles((RST_CYCLES > reg_reset_cycles() ? RST_CYCLES : reg_reset_cycles()) + extra);
+        off_reg_clk_edge(delay);
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
         first_id = send(first_command);
@@ -1157,15 +1224,19 @@ module mxu_tb;
         fork
           begin
             if (stagger < 0) cycles(-stagger);
+            off_reg_clk_edge(delay);
             rst_n = 1'b0;
             cycles(RST_CYCLES + extra);
+            off_reg_clk_edge(delay);
             rst_n = 1'b1;
             first_id = send(first_command);
           end
           begin
             if (stagger > 0) cycles(stagger);
+            off_reg_clk_edge(reg_delay);
             reg_rst_n = 1'b0;
             cycles(reg_reset_cycles() + extra);
+            off_reg_clk_edge(reg_delay);
             reg_rst_n = 1'b1;
             void'(reg_start(1'b0, ADDR_ID, $urandom()));
           end
@@ -1767,12 +1838,36 @@ module mxu_tb;
   endtask
 
   // EMPTY DRAIN
-  // The access starts at a fixed reg_clk phase, so the bridge acts on it in the same clk cycle each
-  // time, and the DRAIN follows it by `offset` cycles. The engine is idle and took a DRAIN last, so it
-  // takes the new DRAIN in the cycle after the transfer and sets empty_drain at the edge ending it.
+  // Waits for a reg_clk edge such that an access started at the next clk fall is taken in the last
+  // quarter of a clk cycle, as many whole clk cycles after its start as the accesses before it.
+  // Where reg_clk is not a whole number of clk cycles, most edges do not qualify.
+  task automatic reg_clk_at_phase();
+    real clock;
+    real fall;
+    real ahead;
+    for (int count = 0; count < 64; count++) begin
+      @(posedge reg_clk);
+      clock = clk_rise - clk_rise_before;
+      fall = clk_rise + clock / 2.0;
+      if (fall <= $realtime) fall += clock;
+      ahead = ($realtime + REG_PERIOD_NS - fall) / clock;
+      if (fall - $realtime > clock / 8.0 && fall - $realtime < REG_PERIOD_NS / 4.0 &&
+          ahead - $floor(ahead) >= 0.25 && ahead - $floor(ahead) < 0.5 &&
+          (race_lead < 0 || race_lead == int'($floor(ahead)))) begin
+        race_lead = int'($floor(ahead));
+        return;
+      end
+    end
+    fail("bench error: no reg_clk edge in 64 starts a register access at the phase of the empty_drain race");
+  endtask
+
+  // Every access starts at the same clk phase of reg_clk, so the bridge acts on each in the same clk
+  // cycle after its start, and the DRAIN follows the start by `offset` cycles. The engine is idle and
+  // took a DRAIN last, so it takes the new DRAIN in the cycle after the transfer and sets empty_drain
+  // at the edge ending it.
   task automatic drain_behind_access(bit we, int offset, output bit [31:0] value);
     int id;
-    @(posedge reg_clk);
+    reg_clk_at_phase();
     @(negedge clk);
     id = reg_start(we, ADDR_ERROR, 32'd2);
     cycles(offset);
@@ -1999,6 +2094,7 @@ module mxu_tb;
     int first_id;
     int id;
     bit [31:0] value;
+    real delay;
 
     // While idle: SCRATCH clears, the compute domain keeps everything
     prepare_state();
@@ -2017,10 +2113,13 @@ module mxu_tb;
     prepare_state();
     id = reg_start(1'b0, ADDR_GROUPS, $urandom());
     while (!access_active) cycles(1);
+    delay = 0.0;
+    off_reg_clk_edge(delay);
     reg_rst_n = 1'b0;
     cycles(16);
     access_abandon = 1'b1;
     cycles(reg_reset_cycles());
+    off_reg_clk_edge(delay);
     reg_rst_n = 1'b1;
     wait_out_of_reset();
     cycles(20 * 4);
@@ -2133,6 +2232,13 @@ module mxu_tb;
     dr_low_to = -1;
     pre_cmd_ready = 1'b0;
     pre_ld_ready = 1'b0;
+    pre_dr_valid = 1'b0;
+    drain_wait = 0;
+    groups_since_drain = 0;
+    race_lead = -1;
+    clk_rise = 0.0;
+    clk_rise_before = 0.0;
+    reg_clk_start = -1.0;
     seen_cmd_ready = 1'b0;
     seen_ld_ready = 1'b0;
     seen_dr_valid = 1'b0;
@@ -2192,6 +2298,14 @@ module mxu_tb;
     register_accesses = 0;
   endfunction
 
+  // The compute end takes a request through two synchronizer stages and acts at the clk edge after
+  // them, and its acknowledge toggle leaves at the next one, more than three clk cycles after the
+  // take. The register end sees the toggle at the first reg_clk edge after that, through two
+  // synchronizer stages, and registers done and then reg_ack.
+  function automatic int bridge_edges(real clock_ns);
+    return int'($floor(3.0 * clock_ns / REG_PERIOD_NS)) + 4;
+  endfunction
+
   // reg_clk edges fall between the points at which the bench drives and samples clk ports.
   function automatic real reg_phase(string name);
     case (name)
@@ -2205,12 +2319,14 @@ module mxu_tb;
 
   initial begin : main
     int fill_latency;
+    real start_delay;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     reg_phase_ns = (1.0 + reg_phase(test_name)) * period_ns;
+    bridge_min_edges = bridge_edges(period_ns);
     cycle_limit = 400000;
     init_state();
 
@@ -2247,6 +2363,8 @@ module mxu_tb;
     // Start-up reset, long enough for both domains from any state
     cycles(40);
     $asserton;
+    start_delay = 0.0;
+    off_reg_clk_edge(start_delay);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     wait_out_of_reset();
