@@ -301,12 +301,26 @@ cycle, that is a new access. Accesses to ``ID`` and ``SCRATCH`` are
 acknowledged in the cycle after the request is first seen. Accesses to the
 other registers cross to the compute domain and take up to 14 ``reg_clk``
 cycles with ``clk`` running. The bridge takes such an access at the first
-``reg_clk`` edge that samples ``reg_req`` high, and acknowledges it at the
-earliest in the cycle after the fourth edge that follows. An access still
+``reg_clk`` edge that samples ``reg_req`` high. An access still
 waiting when the bridge's register end leaves reset is taken again at the
 second edge after that, or at the first if ``reg_req`` was first sampled
 high after the register end entered reset or the register domain was reset
 as well.
+
+The earliest acknowledge follows from the two clock periods. The compute
+end samples the request through two synchronizer stages on ``clk`` and
+registers the access at the third ``clk`` edge after the take. It carries
+the access out at the fourth, where its acknowledge toggle changes too, so
+the toggle changes more than 3 ``clk`` periods after the take. The register
+end samples the toggle at the first ``reg_clk`` edge after that change,
+passes it through two synchronizer stages and registers the access as done,
+and ``reg_ack`` rises at the next edge. ``reg_ack`` is therefore 1 at the
+earliest in the cycle after edge E of those that follow the take, where
+``T_clk`` and ``T_reg`` are the two periods::
+
+    E = floor(3 * T_clk / T_reg) + 4
+
+With ``T_reg`` at 4.0 ns, E is 4 for ``T_clk`` at 1.0 ns and at 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -638,15 +652,11 @@ differs in these points:
    * - Minimum low time of ``rst_n``
      - 32 ``clk`` cycles (32 ns)
      - 32 ``clk`` cycles (26.7 ns)
-   * - Earliest acknowledge of a bridged register access
-     - in the cycle after the fourth ``reg_clk`` edge that follows the
-       bridge's take
-     - in the cycle after the third edge, with the ``clk`` phase that the
-       grade's faster clock allows (seen in a gate-level run of the
-       testbench)
 
 ``reg_clk`` (250 MHz), scan shift at 100 MHz, the port delays, the register
-port and the reset rules are those of the 1.0 GHz grade.
+port and the reset rules are those of the 1.0 GHz grade. The earliest
+acknowledge of a bridged access, as derived under Register port, is in the
+cycle after the fourth ``reg_clk`` edge after the take in both grades.
 
 The drain behaves at the ports as described under Drain port and Ordering
 and conflicts. A ``DRAIN`` gives the same 32 beats in the same order, a

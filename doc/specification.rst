@@ -1654,22 +1654,41 @@ each layout's ``ID`` with its grade. With
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench runs unchanged on the grade, with the define and
-``+period_ns=0.833``. Its ``registers`` run fails there: its race of a
-``DRAIN`` against a write of 0x2 to ``ERROR`` sweeps 16 ``clk`` offsets
-and expects the outcome of a fixed phase between ``clk`` and ``reg_clk``,
-which 4.0 ns against 0.833 ns does not give (at offset 5 the read acted 9
-``clk`` cycles after the bench's reference and the write 8). Release 1.3's
-RTL passes that run at 0.833 ns only on another sequence of phases. The
-command block that sets and clears ``ERROR`` is the same in both grades and
-passes the run at 1.0 ns. The gate-level ``reset_both`` run from one random
-start expects an acknowledge at least 4 ``reg_clk`` edges after the bridge
-took an access, and the faster ``clk`` brings it after 3. Both stand in
-``signoff/pending``. Coverage and mutants, which need every run to pass,
-run on each grade level with the ``registers`` run left out
-(``signoff/mxu_tile_1g2_runs.toml``, ``signoff/mxu_top_1g2_runs.toml``),
-and a mutant draw aimed at the grade's new lines
-(``signoff/mxu_top_1g2_pipe.toml``) must land there and be caught.
+The testbench runs on the grade with the define and ``+period_ns=0.833``.
+A 4.0 ns ``reg_clk`` is no whole number of 0.833 ns cycles, so the phase
+between the clocks moves from one ``reg_clk`` edge to the next. The bench
+of release 1.3 assumed a fixed phase in two places, which the bench now
+handles at any period:
+
+* The race of a ``DRAIN`` against a read and a write of 0x2 to ``ERROR`` in
+  the ``registers`` run started each access at the next ``reg_clk`` edge.
+  At 0.833 ns the bridge then acted on the read and the write of one offset
+  in different ``clk`` cycles (at offset 5 the read acted 9 cycles after
+  the start and the write 8), and the run failed. Each access now starts at
+  the first ``clk`` fall after a ``reg_clk`` edge whose next edge, which
+  takes the access, lies in the last quarter of a ``clk`` cycle, and as
+  many whole ``clk`` cycles after the start as for the accesses before it.
+  At 1.0 ns every edge qualifies, so the run is unchanged. At 0.833 ns the
+  reads see the set up to offset 4, and at offset 5 the set and the clear
+  meet and the bit stays set.
+* A reset pin that the bench changes at the very instant of a rising
+  ``reg_clk`` edge gives the register end no defined first edge. In the
+  gate-level ``reset_both`` run from one random start, the release of both
+  pins fell on such an edge, the netlist left reset one edge before the
+  bench's model, and the bench saw a bridged access acknowledged 3 edges
+  after the take it expected. The bench now moves such a change an eighth
+  of a ``clk`` cycle later, and a release waits at least as long as its
+  fall did, so the low time never drops below the minimum. At 1.0 ns the
+  pins never change on a ``reg_clk`` edge.
+
+The least acknowledge time that the bench holds a bridged access to is the
+edge that the interface note derives from the two periods (Register port),
+the fourth in both grades. With these changes coverage and mutants pass
+on each grade level with every run, as they do with the ``registers`` run
+left out (``signoff/mxu_tile_1g2_runs.toml``,
+``signoff/mxu_top_1g2_runs.toml``, which CI runs), and a mutant draw aimed
+at the grade's new lines (``signoff/mxu_top_1g2_pipe.toml``) must land
+there and be caught.
 
 In CI on commit e9fa36b coverage and mutants passed at both grade levels
 with the ``registers`` run left out, and the aimed draw put 12 of its 54
@@ -1695,9 +1714,10 @@ grade's survivors:
 Seeds 1 and 2 of the aimed draw ran once outside CI on the RTL before the
 credit count took its select form. Seed 1 left ``!valid_q`` stuck at 0 in
 the drain's ``load_out`` uncaught: ``dr_valid`` then waits for
-``dr_ready``, which breaks the valid and ready rule of the drain port and
-which the locked testbench does not check. It is listed as a weakness of
-the testbench, in logic of both grades. The
+``dr_ready``, which breaks the rule that a beat is offered whatever
+``dr_ready`` does. The bench's drain check (Verification) now catches it
+in the ``backpressure`` run of either grade, where ``dr_ready`` is held at
+0 while a ``DRAIN``'s beats are due. The
 project's checks (plan, slices, pins, spares, SLVT share, leakage,
 scan shift through every chain, four-state reset, flat timing at SS and FF
 in both modes, and the timer comparison) run on both grades. ``make
@@ -1746,6 +1766,47 @@ team's simulator, four-state and from random two-state starts.
    * - ``random``, ``random_reset``
      - random command streams with back-pressure, without and with resets
 
+Every run also holds the ports to the interface note in every cycle. Two of
+those checks depend on the grade or came with it:
+
+* A bridged register access is not acknowledged before the edge that the
+  interface note derives from the two clock periods (Register port).
+* ``dr_valid`` holds through each cycle, holds until its beat is taken, and
+  rises whatever ``dr_ready`` does. The bench counts the cycles in which
+  the oldest beat due is not offered and fails past 32, to which a
+  ``DRAIN``'s first beat adds the groups of the ``COMPUTE`` commands taken
+  since the ``DRAIN`` before it. A beat counts as due once no earlier load
+  waits for beats. The engine's take and a ``DRAIN``'s first two shifts took
+  at most 13 of those cycles in the runs of either grade, and the
+  ``backpressure``, ``commands`` and ``registers`` runs hold ``dr_ready`` at
+  0 for 100 cycles or more while beats are due.
+
+``make bench-faults`` (``tests/bench_faults/bench_faults.mk``) shows each
+of these checks failing once on a broken copy of the RTL, at both grades. A
+target passes only if its run fails with the check's own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Change in the copy
+     - Run
+     - Check that fails
+   * - ``bench-fault-clear-wins``
+     - the clear of ``ERROR.empty_drain`` wins over the set
+     - ``registers``
+     - the ``empty_drain`` race, where set and clear meet
+   * - ``bench-fault-ack-sync-stage``
+     - one synchronizer stage on the bridge's acknowledge toggle
+     - ``registers``
+     - earliest acknowledge (3 edges against 4)
+   * - ``bench-fault-drain-valid-waits``
+     - ``!valid_q`` stuck at 0 in the drain's ``load_out``
+     - ``backpressure``
+     - a due drain beat not offered
+
+Each has a ``-1g2`` twin, which builds the copy as the 1.2 GHz grade.
+
 Mutant survivors of the draws so far, each without a test that can reach
 it:
 
@@ -1765,9 +1826,10 @@ after a ``DRAIN``, after a ``COMPUTE``, queued behind a ``DRAIN`` or a
 not the transfer), loads and a dropped command between two ``DRAIN``
 commands, each bit's write-1 clear alone with both set, and a set and a
 clear in one ``clk`` cycle. For the last, a ``DRAIN`` is sent 0 to 15 cycles
-after a read and then after a write of 0x2 that start at one ``reg_clk``
-phase; the reads must turn from 1 to 0 within the sweep and the writes
-leave the complement, so the offset at which they meet keeps the bit set.
+after a read and then after a write of 0x2 that start at one ``clk`` phase
+of ``reg_clk`` (Verification of the grade); the reads must turn from 1 to 0
+within the sweep and the writes leave the complement, so the offset at
+which they meet keeps the bit set.
 The bench's own expectation of ``ERROR`` knows both bits in every run.
 
 The default mutant draw of the top lands no mutant on the new lines.
@@ -1793,16 +1855,44 @@ four survivors:
 The same draw with ``--seed 1`` and ``--seed 2`` was run once outside CI.
 Each put one mutant on the new logic (the ``ERROR`` address of the clear
 stuck at 1, and the ``DRAIN`` flag of the set stuck at 1), and
-``registers`` caught both. Their other survivors were not analysed:
-``load_next_valid`` stuck at 1 in ``load_leaves``, ``compute_oldest[0]``
-stuck at 1 in two of the queue's selects, bit 3 of ``load_pos_now`` stuck at
-0, ``rst_n`` stuck at 1 in the reset of ``ready_q`` and ``a_read[1]`` stuck
-at 1.
+``registers`` caught both. Their other survivors change no port:
+
+* ``load_next_valid`` stuck at 1 in ``load_leaves`` (seed 1). The load
+  engine raises ``load_take`` only together with ``next_valid``, so the
+  term changes nothing. An equivalence check of the top, with the tiles
+  and macros as black boxes and the registers matched, proved this once
+  outside CI. The sign-off command's own proof cuts the load engine out and
+  cannot decide it.
+* ``compute_oldest[0]`` stuck at 1 in the select of ``compute_next_drain``
+  (seed 1) and of ``compute_next_ahead`` (seed 2). An entry's age bits are
+  copied from the valid bits when it is written, and every other entry
+  clears its bit of the entry about to be written, so the valid entries
+  are in a total order, and while any compute entry is valid exactly one
+  is the oldest. Its select comes after entry 0's and overrides it. With no
+  compute entry valid the two heads differ, but the compute engine loads
+  them only when it takes a command, and the set of ``empty_drain`` and
+  its ``COMPUTE`` flag need a take too, which needs
+  ``compute_next_valid``.
+* Bit 3 of ``load_pos_now`` stuck at 0 where a ``COMPUTE`` takes its count
+  (seed 1). The position counts loads that have not written their last
+  beat, which are at most the three other queue entries and the active
+  load when a load command is written, so it never passes 5. As for
+  ``loads_open_now[3]``, the bit is never set.
+* ``rst_n`` stuck at 1 in the reset of ``ready_q`` (seed 2). In reset
+  ``cmd_ready`` is 0, so no command is written, and the queue is empty from
+  the first reset edge on, so from the second edge ``ready_q`` takes the
+  room of an empty queue, 1, which is its reset value. Only an internal
+  reset of a single cycle, from ``rst_n`` low for less than the minimum,
+  could show it.
+* ``a_read[1]`` stuck at 1 in ``a_enable[1]`` (seed 2). Bank 1 of A then
+  reads in every cycle without a write. The feeders take bank 1's data only
+  in the cycle after a read that the compute engine issued on it, from that
+  read's address, so, as for ``a_enable[0]``, power changes and no port.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``
-edge, resets shorter than the minimum, the 2^32 wrap of ``GROUPS`` and
-``COMMANDS``, or, in release 1.1's bench, an ``ERROR`` set and cleared in
-one cycle. ``STATUS``,
-``GROUPS`` and ``COMMANDS`` are checked exactly only while the unit is idle,
-and within bounds during traffic.
+edge (or an eighth of a cycle after it, off a ``reg_clk`` edge), resets
+shorter than the minimum, the 2^32 wrap of ``GROUPS`` and ``COMMANDS``,
+or, in release 1.1's bench, an ``ERROR`` set and cleared in one cycle.
+``STATUS``, ``GROUPS`` and ``COMMANDS`` are checked exactly only while the
+unit is idle, and within bounds during traffic.
