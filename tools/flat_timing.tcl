@@ -1,0 +1,7 @@
+# INPUTS ONE BY ONE
+# The router's timer takes the inputs of a gate that carry one signal as
+# switching together, and the sign-off timer times each input alone. On the
+# 1.2 GHz grade's accumulate chains that read 76 ps worse in the stack than
+# sign-off reads the tile (13 to 16 ps at each full adder), so the flat check
+# times the inputs one by one, as the sign-off of each level does.
+set_joint_inputs 0
