@@ -193,7 +193,8 @@ FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_
 flat-timing: $(FLAT_REPORTS)
 	@cat $^
 
-$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl $(TOP_SDC)
+$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl \
+        tools/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(FLAT)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ \
 	TOP_SDC_func=$(word 1,$(TOP_SDC)) TOP_SDC_shift=$(word 2,$(TOP_SDC)) \

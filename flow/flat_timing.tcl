@@ -35,6 +35,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_$mode)
 set_propagated_clock [all_clocks]
 
+# TIMER SETTINGS
+# The timer reads the stack by the rules that sign-off reads each level by.
+source tools/flat_timing.tcl
+
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report.max
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.min
