@@ -36,33 +36,56 @@ endef
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on a failure. The last line counts the steps.
+# Three lanes run side by side, each step of a lane after the one before and
+# at the lane's own thread count. The layout lane builds the 1.0 GHz levels
+# and checks their netlists; the others run the grade's tile layout, the
+# benches, mutant draws and simulations, which build nothing that the
+# layout lane reads, in two shares of about equal time. A step's output goes
+# to its log, which is shown when it fails. A lane stops at its first
+# failure, and the last line counts the steps.
 CI = build/ci
-CI_STEPS = ci-model ci-bench-mxu_tile ci-bench-mxu_top ci-mutants-cmd tile-ci ci-early-tile \
-    top-ci ci-early-top checks check-faults spare-checks-placed leakage-check-fault timer-compare-fault \
-    sim sim-start ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2 \
-    ci-mutants-1g2-pipe tile-ci-1g2 ci-early-tile-1g2
+CI_LANES = layout grade bench
+CI_STEPS_layout = tile-ci ci-early-tile top-ci ci-early-top checks check-faults spare-checks-placed
+CI_THREADS_layout = 6
+CI_STEPS_grade = tile-ci-1g2 ci-early-tile-1g2 leakage-check-fault timer-compare-fault ci-bench-mxu_top \
+    ci-mutants-1g2-pipe sim sim-start
+CI_THREADS_grade = 4
+CI_STEPS_bench = ci-model ci-bench-mxu_tile ci-mutants-cmd ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 \
+    ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2
+CI_THREADS_bench = 5
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
-.PHONY: ci ci-model $(filter-out %-1g2,$(CI_STEPS))
+.PHONY: ci ci-model $(addprefix ci-lane-,$(CI_LANES)) $(filter-out %-1g2,$(CI_STEPS))
 ci:
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	done; \
-	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@mkdir -p $(CI)/logs
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)) \
+	  && echo "ci: $(words $(CI_STEPS)) passed, 0 failed" \
+	  || { echo "ci: failed: $$(cat $(CI)/logs/*.failed 2>/dev/null)"; exit 1; }
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@mkdir -p $(CI)/logs && rm -f $(CI)/logs/$*.failed
+	@for step in $(CI_STEPS_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS_$*) $$step > $(CI)/logs/$$step.log 2>&1; then \
+	    echo "== $$step passed ($* lane, $$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "== $$step FAILED ($* lane, $$(( $$(date +%s) - start )) s)"; tail -60 $(CI)/logs/$$step.log; \
+	    echo $$step > $(CI)/logs/$*.failed; exit 1; \
+	  fi; \
+	done
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model
 
 # The bench, its stand-in checks and the mutants on the RTL
 ci-bench-mxu_tile ci-bench-mxu_top ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2:
-	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants --out $(CI)/$@
+	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/$@
 
 # The 1.2 GHz grade's coverage and mutants need every run of the testbench to
 # pass. The registers run cannot at 0.833 ns (signoff/pending), so these
 # configurations leave it out.
 ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2:
-	signoff run signoff/$(@:ci-runs-%=%)_runs.toml --only design,bench,coverage,mutants --out $(CI)/$@
+	signoff run signoff/$(@:ci-runs-%=%)_runs.toml --only design,bench,coverage,mutants -j $(THREADS) --out $(CI)/$@
 
 # A mutant draw aimed at the 1.2 GHz grade's pipeline, which must put mutants
 # on its new lines and catch them, and the draw check on a table without them
@@ -72,7 +95,7 @@ PIPE_LINES = rtl/mxu_tile.sv:define=MXU_GRADE_1G2 rtl/mxu_column.sv:define=MXU_G
     rtl/mxu_drain.sv:names=LOOP,PAIRS,BEATS,CREDITS,credit_q,credit_kept,credit_returned rtl/mxu_multiplier.sv:all
 PIPE_CHECK = python3 tests/mutants/check_draw.py --logic "the grade's new pipeline" --accept u_addend_gate.enable
 ci-mutants-1g2-pipe:
-	signoff run signoff/mxu_top_1g2_pipe.toml --only mutants --out $(PIPE_DRAW)
+	signoff run signoff/mxu_top_1g2_pipe.toml --only mutants -j $(THREADS) --out $(PIPE_DRAW)
 	$(PIPE_CHECK) $(PIPE_DRAW)/mutants/mutants.csv $(PIPE_LINES)
 	@grep -v 'rtl/mxu_\(tile\|column\|seq\|drain\|multiplier\)\.sv:' $(PIPE_DRAW)/mutants/mutants.csv \
 	    > $(PIPE_DRAW)/mutants_without_new.csv
@@ -86,7 +109,7 @@ ci-mutants-1g2-pipe:
 # empty-drain logic and catch them, and the draw check on a table without them
 CMD_DRAW = $(CI)/ci-mutants-cmd
 ci-mutants-cmd:
-	signoff run signoff/mxu_top_cmd.toml --only mutants --out $(CMD_DRAW)
+	signoff run signoff/mxu_top_cmd.toml --only mutants -j $(THREADS) --out $(CMD_DRAW)
 	python3 tests/mutants/check_draw.py $(CMD_DRAW)/mutants/mutants.csv rtl/mxu_cmd.sv
 	@grep -v 'computed_q\|empty_drain\|empty_clear\|drain_start\|compute_start' $(CMD_DRAW)/mutants/mutants.csv \
 	    > $(CMD_DRAW)/mutants_without_new.csv
@@ -98,10 +121,10 @@ ci-mutants-cmd:
 
 # Constraints and taps of each placed level
 ci-early-tile: $(TILE)/5_place.def
-	signoff run signoff/$(TILE_LEVEL).toml --early $< --out $(CI)/ci-early-$(TILE_LEVEL)
+	signoff run signoff/$(TILE_LEVEL).toml --early $< -j $(THREADS) --out $(CI)/ci-early-$(TILE_LEVEL)
 
 ci-early-top: $(TOP)/5_place.def
-	signoff run signoff/$(TOP_LEVEL).toml --early $< --out $(CI)/ci-early-$(TOP_LEVEL)
+	signoff run signoff/$(TOP_LEVEL).toml --early $< -j $(THREADS) --out $(CI)/ci-early-$(TOP_LEVEL)
 
 # SPEED GRADES
 # STEP-1g2 runs STEP on the levels of the 1.2 GHz grade.

@@ -193,4 +193,4 @@ $(TILE)/reports/pin_check.rpt: $(TILE)/8_final.def $(TILE)/views/mxu_tile.lef fl
 
 # SIGN-OFF
 tile-signoff: tile-handoff
-	signoff run signoff/$(TILE_LEVEL).toml --out $(TILE)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TILE_LEVEL).toml -j $(THREADS) --out $(TILE)/signoff $(SIGNOFF_FLAGS)

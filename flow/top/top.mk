@@ -270,7 +270,7 @@ endif
 
 # SIGN-OFF
 top-signoff: top-handoff
-	signoff run signoff/$(TOP_LEVEL).toml --out $(TOP)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --out $(TOP)/signoff $(SIGNOFF_FLAGS)
 
 # FILL RUNS
 # Slew, delay and coupling of every long fill run on a routed database and its
