@@ -79,6 +79,16 @@ foreach pair [list $west_pair $east_pair] {
         -pitch $column_pitch -offset [expr {$pair - $core_x0 - $m5_pair / 2}] -number_of_straps 1
 }
 
+# West band pair
+# One more M5 pair midway between the core's west edge and the first gap, for
+# a floorplan whose first gap stands about a column from the edge. The stack
+# cuts it, so it feeds the bands north of the stack and the south strip.
+if {$west_band_pair} {
+    set band_pair [expr {($core_x0 + double([lindex $columns 0]) / $dbu) / 2}]
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
+        -pitch $column_pitch -offset [expr {$band_pair - $core_x0 - $m5_pair / 2}] -number_of_straps 1
+}
+
 # Horizontal mesh
 # M8 carries no signal, so it takes the layer's widest straps at the least
 # wide-metal spacing, each net every 6 um, across the whole core, the tiles
@@ -97,10 +107,11 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
 # M9 straps of m9_width stand in every gap and at each third of a
 # column between, the nets taking turns. The bumps stand on the straps in
 # the gaps, which are every third strap, so each gap's net alternates from
-# gap to gap as well.
+# gap to gap as well. The net of the westmost strap, m9_first_net, decides
+# which gaps carry the bumps of each rail.
 set m9_step [expr {round($column_pitch / 3 * $dbu) / double($dbu)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
-    -pitch [expr {2 * $m9_step}] -offset $first -starts_with GROUND
+    -pitch [expr {2 * $m9_step}] -offset $first -starts_with $m9_first_net
 
 # The channels between tiles carry the B bus on M5 and no cells, so the M5
 # straps stay out of them, and the west pair stops at the fill repeater rows,
@@ -136,11 +147,26 @@ set m7_spacing 0.4
 set m7_pair [expr {$m7_width + $m7_spacing}]
 set tile_first [expr {fmod(double([lindex $columns 0]) / $dbu - $stack_x0, $column_pitch)}]
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch $column_pitch -offset [expr {$tile_first - $m7_pair / 2}]
+
+# The drop analysis puts a tile's current on the middle of each supply pin.
+# With tile_power_inward, the pairs west of the tile's middle have VSS on their
+# west side and those east of it VDD on their west side, so that the VDD
+# straps on either side of the middle stand nearest to it.
+if {$tile_power_inward} {
+    set tile_middle [expr {($stack_x1 - $stack_x0) / 2}]
+    set west_gaps [expr {int(ceil(($tile_middle - $tile_first) / $column_pitch))}]
+    add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing -starts_with GROUND \
+        -pitch $column_pitch -offset [expr {$tile_first - $m7_pair / 2}] -number_of_straps $west_gaps
+    add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing -starts_with POWER \
+        -pitch $column_pitch -offset [expr {$tile_first + $west_gaps * $column_pitch - $m7_pair / 2}]
+} else {
+    add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing \
+        -pitch $column_pitch -offset [expr {$tile_first - $m7_pair / 2}]
+}
+
 # The grid builder stands V6 cuts 34 nm apart by default, and the deck asks
-# for 45.
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+# for 45. Cuts 80 nm apart both ways keep 48 nm of spacing.
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $tile_cut_pitch
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # SRAM MACROS

@@ -104,8 +104,16 @@ set scan_band 2.16
 set tap_distance 25
 
 # POWER GRID
-# Width of the M9 straps
+# Width of the M9 straps, and the net of the westmost one
 set m9_width 2.0
+set m9_first_net GROUND
+
+# An M5 pair between the core's west edge and the first gap
+set west_band_pair 0
+
+# Order of the M7 pairs over the tiles, and the V6 cut pitch on the tiles' pins
+set tile_power_inward 0
+set tile_cut_pitch {0.34 0.08}
 
 # ROUTING
 # Delay cells come out of the fill inputs while each keeps this hold slack

@@ -47,6 +47,22 @@ set eco_setup_floor 1
 set place_setup_repair_again 1
 
 # POWER GRID
-# The grade keeps release 1.3's grid, on which it reads more drop than the
-# 2.5% budget, worst at the west edge below the macro row. M9 straps 3 um
-# wide did not lower it there.
+# The grade's first gap stands 12.3 um from the core's west edge, against
+# 6.2 um in release 1.3, and the west pair stops at the repeater rows, so the
+# rails of the feeder and north bands ran 12.3 um to their first M5 pair and
+# read 3.91% there. A pair midway between the edge and the first gap feeds them.
+set west_band_pair 1
+
+# With VDD on the westmost M9 strap, the VDD bumps land on the gaps at 23.6,
+# 64.6 and 126.0 um, so the middle column stands 5 um from the tiles' middles,
+# where the drop analysis puts their current, instead of 15 um. On the layout
+# of sign-off run 9 VDD and VSS read 2.32% and 2.39% this way, and 2.52% and
+# 2.21% the other way round. M9 straps wider than 2 um break the deck's
+# spacing of 1 um between wide straps (M9.S.8), which sign-off does not judge.
+set m9_first_net POWER
+
+# Each tile pin carries 1.32 times release 1.3's current from its middle to
+# the nearest M7 strap of its net, so VDD takes the side of each pair that
+# faces the middle, and the V6 arrays have 21 cuts instead of 6.
+set tile_power_inward 1
+set tile_cut_pitch {0.08 0.08}
