@@ -15,7 +15,7 @@ TILE_LEVEL = mxu_tile_1g2
 TILE_RTL = rtl/mxu_clock_gate.sv rtl/mxu_multiplier.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_tile.sv
 TILE_SDC = constraints/mxu_tile_1g2_func.sdc constraints/mxu_tile_1g2_shift.sdc constraints/mxu_tile_1g2_ports.sdc
 TILE_VIEW_SDC = constraints/mxu_top_1g2_tile_view.sdc
-TILE_GRADE_SETTINGS = flow/tile/settings_1g2.tcl
+TILE_GRADE_SETTINGS = flow/tile/settings_1g2.tcl tools/tile/settings_1g2.tcl
 
 TOP = build/mxu_top_1g2
 TOP_LEVEL = mxu_top_1g2

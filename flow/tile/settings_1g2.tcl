@@ -28,6 +28,20 @@ set slice_plan {
     acc_q          0 15  0.75 accumulator  0
 }
 
+# POWER GRID
+# At release 1.3's pitch of 5.4 um the topmost VDD strap lay 4.8 um below the
+# rows of B feedthrough buffers, and the tile's worst drop (0.499%) stood
+# there. At 5.184 um a VDD strap runs 0.6 um below those rows.
+set strap_pitch_m6 5.184
+
 # CLOCK TREE AND PORT BUFFERS
 # The feedthrough buffers of the four B rows of a bit stand in four rows.
 set feedthrough_rows 4
+
+# Leaf clusters of up to 32 registers. The tree builder's own clusters held
+# about 16 in the grade's slices, which took 113 buffers against 100.
+set_cts_config -sink_clustering_size 32
+
+# LAYOUT TOOL
+# Settings of the layout tool beyond OpenROAD's commands
+source [file join tools tile settings_1g2.tcl]
