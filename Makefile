@@ -23,6 +23,7 @@ include flow/tile.mk
 include flow/top/top.mk
 include flow/handoff.mk
 include tools/checks.mk
+include tests/bench_faults/bench_faults.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
 # only when that changes, so a stage runs again on new content but not on a
@@ -50,8 +51,7 @@ CI_THREADS_layout = 6
 CI_STEPS_grade = tile-ci-1g2 ci-early-tile-1g2 leakage-check-fault timer-compare-fault ci-bench-mxu_top \
     ci-mutants-1g2-pipe sim sim-start
 CI_THREADS_grade = 4
-CI_STEPS_bench = ci-model ci-bench-mxu_tile ci-mutants-cmd ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2 \
-    ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2
+CI_STEPS_bench = ci-model ci-bench-mxu_tile bench-faults ci-mutants-cmd ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
 CI_THREADS_bench = 5
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
@@ -80,12 +80,6 @@ ci-model:
 # The bench, its stand-in checks and the mutants on the RTL
 ci-bench-mxu_tile ci-bench-mxu_top ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/$@
-
-# The 1.2 GHz grade's coverage and mutants need every run of the testbench to
-# pass. The registers run cannot at 0.833 ns (signoff/pending), so these
-# configurations leave it out.
-ci-runs-mxu_tile_1g2 ci-runs-mxu_top_1g2:
-	signoff run signoff/$(@:ci-runs-%=%)_runs.toml --only design,bench,coverage,mutants -j $(THREADS) --out $(CI)/$@
 
 # A mutant draw aimed at the 1.2 GHz grade's pipeline, which must put mutants
 # on its new lines and catch them, and the draw check on a table without them
