@@ -219,6 +219,16 @@ $(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_
 	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(TILE)/8_final.spef \
 	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
 
+# DROP MAP
+# Each rail's static drop at the top as the sign-off run solved it, with each
+# tile and macro filled with its own node's drop, on one scale to 4%.
+.PHONY: top-drop-map
+top-drop-map: $(TOP)/reports/drop_map.png
+
+$(TOP)/reports/drop_map.png: $(TOP)/signoff/ir/VDD.voltage.csv $(TOP)/8_final.def flow/top/drop_map.py
+	python3 flow/top/drop_map.py $(TOP)/signoff/ir $(TOP)/8_final.def $@ --max 4 \
+	    --lef $(TILE)/views/mxu_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
 # SPARE CHECKS
 # Each level's spare and revision cells stand, and are connected, as the spare
 # step left them. The placed check also runs on a copy of the tile's map with
