@@ -205,18 +205,33 @@ leakage-check-fault:
 	  echo "leakage check: a report over the bound detected"; \
 	fi
 
-# Both modes at the slow and fast corners, on the flow's final parasitics
+# Both modes at the slow and fast corners. Each level's final wires are
+# extracted by OpenROAD from its DEF, as sign-off and the ECO stages extract
+# them: the layout tool's own extraction reads long nets faster, and put the
+# clock of the top's fill stage 1 flops 19 ps early at SS.
+$(FLAT)/mxu_tile.spef: $(TILE)/8_final.def flow/extract.tcl flow/tile/parasitics.tcl
+	@mkdir -p $(FLAT)
+	LEVEL=flow/tile DEF=$< SPEF=$@ LEF_FILES="$(TILE_CELL_LEF)" \
+	    openroad -no_init -exit flow/extract.tcl > $(FLAT)/mxu_tile_extract.log 2>&1 \
+	    || { tail -20 $(FLAT)/mxu_tile_extract.log; exit 1; }
+
+$(FLAT)/mxu_top.spef: $(TOP)/8_final.def flow/extract.tcl flow/top/parasitics.tcl $(TOP_TILE_VIEWS)/mxu_tile.lef
+	@mkdir -p $(FLAT)
+	LEVEL=flow/top DEF=$< SPEF=$@ LEF_FILES="$(TOP_CELL_LEF) $(TOP_TILE_VIEWS)/mxu_tile.lef" \
+	    openroad -no_init -exit flow/extract.tcl > $(FLAT)/mxu_top_extract.log 2>&1 \
+	    || { tail -20 $(FLAT)/mxu_top_extract.log; exit 1; }
+
 FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode)_$(corner).rpt))
 flat-timing: $(FLAT_REPORTS)
 	@cat $^
 
-$(FLAT)/%.rpt: $(TOP)/8_final.v $(TOP)/8_final.spef $(TILE)/8_final.v $(TILE)/8_final.spef flow/flat_timing.tcl \
+$(FLAT)/%.rpt: $(TOP)/8_final.v $(FLAT)/mxu_top.spef $(TILE)/8_final.v $(FLAT)/mxu_tile.spef flow/flat_timing.tcl \
         tools/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(FLAT)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ \
 	TOP_SDC_func=$(word 1,$(TOP_SDC)) TOP_SDC_shift=$(word 2,$(TOP_SDC)) \
-	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(TOP)/8_final.spef \
-	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(TILE)/8_final.spef \
+	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(FLAT)/mxu_top.spef \
+	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(FLAT)/mxu_tile.spef \
 	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
 
 # DROP MAP
