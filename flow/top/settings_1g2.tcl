@@ -27,12 +27,15 @@ set pin_groups {
 }
 
 # ROUTING
-# The fill inputs' hold aim is what the routing stage's reading can be off by,
-# 6.2 ps, and what a removal can cost beyond its cell's delay, 10 ps, with
-# 2 ps to spare. Release 1.3's 30 ps left the fill inputs 41.5 ps short of
-# setup at SS in the grade's first routed trial, since each delay cell costs
-# about three times at SS what it gives at FF.
-set fill_hold_margin 18.2
+# The fill inputs' hold aim. Each delay cell costs about three times at SS
+# what it gives at FF, so the aim sets the fill inputs' setup as much as their
+# hold. With the grade's final tile the routing stage's reading lay 7.3 ps
+# above sign-off's hold at FF. Routed trials on that tile read, in sign-off:
+#   aim 18.2 ps   func setup at SS -1.5 ps   hold at FF 11.0 ps
+#   aim 16.0 ps   func setup at SS 12.9 ps   hold at FF  8.9 ps
+#   aim 15.0 ps   func setup at SS 14.4 ps   hold at FF  8.0 ps
+#   aim 12.0 ps   func setup at SS  2.9 ps   hold at FF  5.8 ps (the ECO added cells back)
+set fill_hold_margin 16.0
 
 # ECO
 # The grade's first pass holds sign-off's own bars, zero slack, with the
