@@ -791,3 +791,134 @@ has the least margin of the budgets that hold.
      - Setup at SS in shift mode in the grade's top sign-off. Bench run
        ``reset_register`` at 0.833 ns (pass); ``registers`` fails there on
        the testbench's own race (``signoff/pending``).
+
+1.2 GHz grade, first pass
+-------------------------
+
+The grade's first full pass (sign-off run 9) was reviewed by reading its
+records, scripts, reports and pictures. Eight findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The ``registers`` run's empty-drain race starts each access at one
+       ``reg_clk`` edge and expects the bridge to act in the same ``clk``
+       cycle every time, which holds only while 4.0 ns is a whole number
+       of ``clk`` periods. At 0.833 ns the phase moves (at offset 5 the
+       read acted 9 cycles after the reference and the write 8).
+     - high
+     - Every access starts at the first ``clk`` fall after a ``reg_clk``
+       edge whose next edge falls in the last quarter of a ``clk`` cycle,
+       and the bench checks that each access takes the same number of
+       cycles to act. Reads turn from 1 to 0 once, writes leave the
+       complement, and the set wins where they meet.
+     - Bench ``registers`` at both grades (pass). ``make bench-faults``:
+       an RTL copy in which the clear wins fails it at both grades (DRAIN
+       offsets 4 and 5). At 1.0 ns every run prints the FIGURE lines it
+       printed before.
+   * - L2
+     - The least acknowledge, ``BRIDGE_MIN_EDGES = 4``, is the 1.0 GHz
+       grade's figure, and the gate-level ``reset_both`` run from one
+       random start saw 3 at 0.833 ns.
+     - medium
+     - The bench derives the figure from the two periods: the compute
+       end's toggle changes more than three ``clk`` periods after the
+       take, and the register end then needs two synchronizer stages and
+       two registers, ``floor(3 T_clk / T_reg) + 4`` edges, which is 4 at
+       both grades. The 3 came from the bench: the reset pins were
+       released exactly on a ``reg_clk`` edge, which the netlist took one
+       edge before the bench's model. Reset pins now change off an edge.
+       The interface note's grade row of 3 edges was wrong and was
+       corrected.
+     - Gate-level ``reset_both`` from every start at both grade levels
+       (pass). ``make bench-faults``: an RTL copy with one acknowledge
+       synchronizer stage fewer fails at both grades. A copy with one
+       request-side stage fewer is not visible in the edge count at
+       either grade.
+   * - L3
+     - The aimed draw's seed 1 left ``!valid_q`` stuck at 0 in the
+       drain's ``load_out`` uncaught: ``dr_valid`` then waits for
+       ``dr_ready``, and no run checks the drain port's rule. Five
+       survivors of seeds 1 and 2 were not analysed.
+     - medium
+     - Every run checks that the oldest due drain beat is offered within
+       32 cycles (plus the groups ahead of a DRAIN's first beat) whatever
+       ``dr_ready`` does, and that ``dr_valid`` does not change within a
+       cycle. The five survivors have written reasons in the
+       specification: ``load_next_valid`` was proven equivalent at the
+       ports once by an equivalence check in a scratch folder, the other
+       four by reasoning over the RTL only.
+     - ``make bench-faults``: the ``!valid_q`` copy fails ``backpressure``
+       at both grades. The four survivors argued by reasoning have no
+       proof.
+   * - L4
+     - The top reads 3.91% of drop at (2.35, 295.65) um against 2.5%, and
+       the rises between the grade's trials (2.77%, 3.88%) were not
+       traced.
+     - high
+     - Traced (``runs/grade_4_drop.rst``): the grade's first fill gap
+       stands 12.3 um from the core's west edge (6.2 um in release 1.3),
+       the west pair stops at the repeater rows, and the feeder and north
+       bands' rails ran 12.3 um to their first M5 pair. The 2.77% trial's
+       worst point was ``u_tile_7``, which run 9 reads the same. The grid
+       gains an M5 pair in the west band, VDD on the westmost M9 strap,
+       VDD inward on the M7 pairs over the tiles and 21-cut V6 arrays,
+       each behind a grade setting.
+     - Sign-off ``ir`` of the grade top in ``make signoff``. The 2.3% aim
+       was missed by a few hundredths in the routed trial (2.33% VDD,
+       2.36% VSS).
+   * - L5
+     - The tile reads 0.499% of drop against 0.5%, with no margin.
+     - medium
+     - The worst point was a B feedthrough buffer 4.8 um above the
+       topmost VDD strap. M6 straps at 5.184 um put a VDD strap 0.6 um
+       below the feedthrough rows.
+     - Sign-off ``ir`` of the grade tile (0.308% in the routed trial).
+   * - L6
+     - The top reads 143.01 mW against 143 mW; the tile draws 1.43 times
+       release 1.3's power for 1.2 times the rate.
+     - medium
+     - By group: the clock tree's leaves held about 16 registers; leaf
+       clusters of 32 cut the tile's clock buffers from 113 to 100 and its
+       clock power from 1.25 to 1.10 mW. The synthesis aim cannot move in
+       the frozen outline (at 0.90 the slices lose two sites and the
+       multiply path misses at placement). Lower leakage-recovery margins
+       saved 0.03 mW for 7 ps of setup and were not kept. The top's 5,043
+       hold cells draw 0.62 mW, 1,614 of them on the drain entries' scan
+       inputs; scan order was not changed.
+     - Sign-off ``power`` and goal ``power_mw`` of the grade top.
+   * - L7
+     - Flat functional setup at SS reads -33.6 ps inside ``u_tile_0`` and
+       ``u_tile_3`` (``addend_q[5]`` to ``acc_q[31]`` of column 13), where
+       the tile's sign-off reads +21.4 ps for all its paths. At 1.0 GHz
+       the flat reading lies 8.6 ps under the tile's.
+     - high
+     - Traced in ``runs/grade_3_flat.rst``. The stack gives the tile
+       nothing that its constraints do not bound (the same path reads
+       the same alone and in the stack on the same timer and parasitics).
+       The flat check's timer took inputs of a gate that carry one signal
+       as switching together, which sign-off does not (76 ps on the
+       chain), and the flow's extraction reads 5 to 9 ps more than
+       sign-off's (the whole 1.0 GHz gap). The flat check now times
+       inputs one by one.
+     - Flat timing at SS and FF in both modes, both grades, in
+       ``make signoff``. The joint switching of inputs stays unmodelled
+       by sign-off and by the flat check.
+   * - L8
+     - The first pass split the grade's sign-off over two clean clones for
+       time, CI took 54.5 minutes against an aim of 20, and the records
+       left the rises of the drop untraced.
+     - low
+     - One ``make signoff`` on one clean checkout builds and judges all
+       four levels in sequence. CI runs in three lanes side by side at
+       pinned thread counts (6, 4 and 5), each step's log kept and its time
+       printed; every sign-off run takes the thread count of its make call.
+     - Sign-off run 10 and CI on its commit (figures in
+       ``runs/grade_6_signoff_10.rst``).

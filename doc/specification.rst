@@ -1471,21 +1471,40 @@ with a hold aim of 20 ps (30 ps on the fill inputs). Each such cell costs
 about three times as much setup at SS as it gives hold at FF. The grade
 treats the port inputs as a class of their own:
 
-* The hold aim at a port input is the difference between the repairing
-  stage's timer and sign-off, measured at those ends, plus what the stage's
-  own method can misjudge, plus a margin. The 8 ps hold uncertainty is in
-  both timers' figures already. On the fill inputs release 1.3 measured
-  6.2 ps (top run 8), and the routing stage's removal of delay cells, which
-  counts each cell's own delay on the path, understated the cost of a
-  removal by up to 10 ps. With 2 ps of margin the fill inputs' aim is
-  18.2 ps, against release 1.3's 30 ps. The other port inputs keep the
-  repair's general aim of 20 ps in the first pass, since no difference has
-  been measured at their ends.
+* The hold aim at a port input bounds the delay cells that the routing
+  stage leaves on it. The first pass derived the fill inputs' aim from the
+  difference between the routing stage's timer and sign-off measured in
+  release 1.3 (6.2 ps), the cost of a removal beyond its cell's own delay
+  (10 ps) and 2 ps of margin, 18.2 ps against release 1.3's 30 ps. With
+  the grade's final tile the difference at these ends was 7.3 ps, and the
+  fill inputs' setup at SS fell to -1.5 ps in sign-off. Routed trials on
+  that tile set the aim at 16.0 ps:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Aim
+       - Func setup at SS
+       - Hold at FF
+     * - 18.2 ps
+       - -1.5 ps
+       - +11.0 ps
+     * - 16.0 ps
+       - +12.9 ps
+       - +8.9 ps
+     * - 15.0 ps
+       - +14.4 ps
+       - +8.0 ps
+     * - 12.0 ps
+       - +2.9 ps
+       - +5.8 ps
+
+  At 12 ps the ECO stage's hold repair put delay cells back. The other port
+  inputs keep the repair's general aim of 20 ps.
 * The port registers were planned on an early branch of the clock tree,
   since a shorter clock latency at the register needs less hold delay
-  ahead of it. The first pass does not build it: every fill stage 1 flop
-  hangs on one of twelve leaf nets under two branch buffers, and moving
-  those leaves one level up was not tried. It stays open.
+  ahead of it. It was not built: with the aim above the fill inputs meet
+  +10 ps of setup at SS and +8 ps of hold at FF without it.
 
 Hold at FF is still signed off with the 8 ps uncertainty of the limits.
 
@@ -1619,18 +1638,29 @@ The static drop budgets stay 0.5% in the tile and 2.5% in the top.
   1.3. At the 1.32 times the power that the energy budget allows
   (143.3 / 108.58 mW), that becomes about 2.65%. M8 already carries straps
   of its widest rule at its least wide-metal spacing over the whole core,
-  so it cannot be made denser. With release 1.3's grid the grade's second
-  routed trial, whose south strip had 13 rows, read 2.77%, and sign-off
-  run 9, with the strip at 15 rows, 3.91% at the west edge below the macro
-  row. M9 straps widened from 2 um to 3 um (``m9_width``) read 3.88% there
-  and were not kept. The rise was not traced, and the grid for the
-  grade's current is open.
+  and M9 straps wider than 2 um break the spacing rule between wide
+  straps (M9.S.8). With release 1.3's grid sign-off run 9 read 3.91% at the
+  west edge of the feeder band. The grade's first fill gap stands 12.3 um
+  from the core's west edge (6.2 um in release 1.3), and north of the
+  repeater rows the rails there ran 12.3 um to their first M5 pair. The
+  grade's grid adds an M5 pair midway between the edge and the first gap,
+  puts VDD on the westmost M9 strap so that the middle VDD bump column
+  stands 5 um from the tiles' middles, puts VDD on the side of each M7 pair
+  over a tile that faces the tile's middle, and gives the V6 arrays on the
+  tiles' pins 21 cuts. A routed trial read 2.33% on VDD and 2.36% on VSS,
+  worst at ``u_tile_7`` and in the south strip. Each change is a setting
+  of the grade, and the 1.0 GHz grid is unchanged.
 * The tile read 0.359% in release 1.3, at the row of B feedthrough buffers.
-  A grade tile draws about 1.3 times the current (6.874 mW times 1.2, plus
-  272 addend registers at 2.64 uW, about 8.97 mW), in a tile about a tenth
-  wider. We estimate about 0.45%, the least margin of the budgets, so the
-  buffers spread over four rows. Release 1.2, whose larger buffers
-  spread over six rows, read 0.341%.
+  A grade tile draws about 1.3 times the current, and with release 1.3's
+  M6 pitch of 5.4 um the topmost VDD strap lay 4.8 um below the
+  feedthrough rows, which read 0.499% in run 9. The grade's M6 straps
+  stand 5.184 um apart, so that a VDD strap runs 0.6 um below those rows,
+  and the tile reads about 0.31%.
+
+The grade's tile keeps its leaf clusters to 32 registers at most, where the
+tree builder's own held about 16 in the slices. That takes the tile's clock
+buffers from 113 to 100 and its clock power from 1.25 to 1.10 mW, the main
+part of the 0.21 mW that the tile saved against run 9.
 
 SLVT cells stay at or below 28% of each level's cells, for the cluster's
 leakage budget. Leakage at each corner is reported beside the 1.0 GHz
@@ -1684,9 +1714,7 @@ handles at any period:
 The least acknowledge time that the bench holds a bridged access to is the
 edge that the interface note derives from the two periods (Register port),
 the fourth in both grades. With these changes coverage and mutants pass
-on each grade level with every run, as they do with the ``registers`` run
-left out (``signoff/mxu_tile_1g2_runs.toml``,
-``signoff/mxu_top_1g2_runs.toml``, which CI runs), and a mutant draw aimed
+on each grade level with every run, and a mutant draw aimed
 at the grade's new lines (``signoff/mxu_top_1g2_pipe.toml``) must land
 there and be caught.
 
@@ -1722,6 +1750,18 @@ project's checks (plan, slices, pins, spares, SLVT share, leakage,
 scan shift through every chain, four-state reset, flat timing at SS and FF
 in both modes, and the timer comparison) run on both grades. ``make
 signoff`` signs off all four levels, and a release holds both grades.
+
+The flat check times the top with its eight tiles as modules, by the rules
+that sign-off times each level by: each level's final wires as OpenROAD
+extracts them from its DEF, and each input of a gate timed alone. The
+layout tool's own extraction put the top's fill stage 1 flops' clock 19 ps
+early at SS, and its default of timing inputs that carry one signal as
+switching together read the grade's accumulate chains 76 ps slower than
+sign-off (``runs/grade_3_flat.rst``). The joint switching of a gate's
+inputs is therefore not judged by any check. The top's port budgets count
+from the register nearest the mean clock arrival, which in the stack takes
+in the tiles' registers, so the fill inputs' hold at FF reads a few ps
+lower there than in the top's sign-off.
 
 Verification
 ------------
