@@ -65,3 +65,14 @@ signoff_9,mxu_tile,a32d7d8,signoff,25.0,0.0,13.0,,0,1711.4,1.0 GHz tile from a c
 signoff_9,mxu_top,a32d7d8,signoff,78.8,0.0,15.6,,0,2526.6,1.0 GHz top; SIGNOFF PASS; every own check passing; flat +16.4 setup +14.0 hold; base-views-check PASS
 signoff_9,mxu_tile_1g2,a32d7d8,signoff,21.4,0.0,8.5,,0,1924.3,first full pass of the grade tile from a clean checkout (make GRADE=1g2 signoff); SIGNOFF OPEN on the bench's pending rows; 9.83 mW; drop 0.499%
 signoff_9,mxu_top_1g2,a32d7d8,signoff,27.3,0.0,10.6,,0,,first full pass of the grade top; SIGNOFF OPEN; shift +29.8; 143.01 mW; drop 3.91%; flat func SS -33.6 inside the tiles
+grade_tile_p1,mxu_tile_1g2,b434284+,signoff-partial,21.9,0.0,11.9,,,,stage timer reads inputs one by one; 9.875 mW; drop 0.463%
+grade_tile_p2,mxu_tile_1g2,b434284+,signoff-partial,12.3,0.0,12.2,,,,p1 with recovery margins 12/-11 ps and M6 pitch 5.184 um; 9.847 mW; drop 0.342%
+grade_tile_p3,mxu_tile_1g2,b434284+,signoff-partial,10.3,0.0,11.6,,,,p2 with leaf clusters of 32; 9.561 mW; clock 1.10 mW; drop 0.307%
+grade_tile_p4,mxu_tile_1g2,b434284+,signoff-partial,14.1,0.0,11.9,,,,p3 with recovery setup margin 14 ps; 9.564 mW
+grade_tile_f1,mxu_tile_1g2,d4d0ef5,signoff-partial,21.4,0.0,12.0,,,,kept tile: p3 with release 1.3's recovery margins; 9.616 mW; drop 0.308%
+grade_top_pdn1,mxu_top_1g2,9e5226e,signoff-partial,15.4,0.0,11.5,,0,,new grid on run 9's tile; drop 2.33% VDD 2.36% VSS; shift +20.7
+grade_top_pdn2,mxu_top_1g2,9e5226e+,signoff-partial,25.6,0.0,4.5,,0,,second M5 pair in the strip's gaps; drop 2.32%/2.15%; hold at FF under 8 ps (not kept)
+grade_top_f1,mxu_top_1g2,d4d0ef5,signoff-partial,-1.5,0.0,11.0,,,,kept tile and new grid; fill hold aim 18.2 ps; fill_in[133] misses; shift +3.2
+grade_top_h15,mxu_top_1g2,8b5b207+,signoff-partial,3.2,0.0,8.0,,,,fill hold aim 15.0 ps; func +14.4; shift +3.2 (rst_n to u_regs.rdata_q)
+grade_top_h16,mxu_top_1g2,b7a4b07+,signoff-partial,3.2,0.0,8.9,,,,fill hold aim 16.0 ps (kept); func +12.9; shift +3.2 (rst_n to u_regs.rdata_q)
+grade_top_h12,mxu_top_1g2,8b5b207+,signoff-partial,2.9,0.0,5.8,,,,fill hold aim 12.0 ps; the ECO put delay cells back

@@ -19,21 +19,22 @@ mxu_tile,timed_endpoints,7820
 mxu_tile,wire_length_um,58545.4
 mxu_tile_1g2,bench_columns,16
 mxu_tile_1g2,bench_cycles,6446
+mxu_tile_1g2,bench_error_after_empty_drain,2
 mxu_tile_1g2,bench_fill_latency_cycles,2
 mxu_tile_1g2,bench_id_register,1.29762e+09
 mxu_tile_1g2,bench_mults_per_cycle,256
-mxu_tile_1g2,cell_area_um2,1924.3
+mxu_tile_1g2,cell_area_um2,1916.09
 mxu_tile_1g2,core_area_um2,3076.73
 mxu_tile_1g2,die_area_um2,3370.78
 mxu_tile_1g2,excepted_endpoints,0
 mxu_tile_1g2,exceptions,2
-mxu_tile_1g2,hold_slack_ns,0.008478
+mxu_tile_1g2,hold_slack_ns,0.011976
 mxu_tile_1g2,period_ns,0.833
-mxu_tile_1g2,power_mw,9.82983
-mxu_tile_1g2,setup_slack_ns,0.021395
+mxu_tile_1g2,power_mw,9.61563
+mxu_tile_1g2,setup_slack_ns,0.021392
 mxu_tile_1g2,synth_cells,11603
 mxu_tile_1g2,timed_endpoints,8948
-mxu_tile_1g2,wire_length_um,59347.1
+mxu_tile_1g2,wire_length_um,58952.7
 mxu_top,bench_columns,16
 mxu_top,bench_cycles,6443
 mxu_top,bench_error_after_empty_drain,2
@@ -76,20 +77,21 @@ mxu_top-eco,timed_endpoints,27424
 mxu_top-eco,wire_length_um,382253
 mxu_top_1g2,bench_columns,16
 mxu_top_1g2,bench_cycles,6446
+mxu_top_1g2,bench_error_after_empty_drain,2
 mxu_top_1g2,bench_fill_latency_cycles,2
 mxu_top_1g2,bench_id_register,1.29762e+09
 mxu_top_1g2,bench_mults_per_cycle,256
-mxu_top_1g2,cell_area_um2,2720.54
+mxu_top_1g2,cell_area_um2,2720.29
 mxu_top_1g2,core_area_um2,52131.9
 mxu_top_1g2,die_area_um2,53276
 mxu_top_1g2,excepted_endpoints,294
 mxu_top_1g2,exceptions,10
-mxu_top_1g2,hold_slack_ns,0.010559
+mxu_top_1g2,hold_slack_ns,0.008918
 mxu_top_1g2,max_delays_ns,1
 mxu_top_1g2,mults_per_column_cycle,2
 mxu_top_1g2,period_ns,0.833
-mxu_top_1g2,power_mw,143.011
-mxu_top_1g2,setup_slack_ns,0.027347
-mxu_top_1g2,synth_cells,9468
+mxu_top_1g2,power_mw,141.434
+mxu_top_1g2,setup_slack_ns,0.003249
+mxu_top_1g2,synth_cells,9401
 mxu_top_1g2,timed_endpoints,28465
-mxu_top_1g2,wire_length_um,383153
+mxu_top_1g2,wire_length_um,383720
