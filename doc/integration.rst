@@ -444,8 +444,8 @@ For the parent, the grade differs from release 1.3 in these points:
   bit order on M7, the supply pins on M9 and the bumps' model are as
   described above.
 
-The grade is not signed off. Its first full pass (sign-off run 9, commit
-a32d7d8) gave these figures, which can still change:
+Sign-off run 10 (commit 0ad6710) signed the grade's levels off with these
+figures. The grade is not released yet, so they can still change:
 
 .. list-table::
    :header-rows: 1
@@ -457,14 +457,14 @@ a32d7d8) gave these figures, which can still change:
      - 133.866 x 397.980 um
      - 106.704 x 31.590 um
    * - Power at the workload, TT
-     - 143.01 mW with the tiles
-     - 9.83 mW
+     - 141.43 mW with the tiles
+     - 9.616 mW
    * - Static drop, worst rail
-     - 3.91% (over the 2.5% share)
-     - 0.499%
+     - 2.45% (VSS, south strip)
+     - 0.308%
    * - Leakage at SS, TT, FF
-     - 1,276.7, 1,068.5, 1,055.0 uW, SRAM estimate included
-     - 146.4, 21.0, 13.3 uW
+     - 1,287.8, 1,070.6, 1,056.4 uW, SRAM estimate included
+     - 119.6, 16.7, 10.5 uW
 
 The pin edges and the bump model follow the rules of this note. The
 abstract that ``make handoff-1g2`` writes gives the pin positions.

@@ -22,8 +22,9 @@ byte for byte) and in the release run of dd4a46e
 below give releases 1.0 to 1.3.
 
 A second speed grade at 1.2 GHz (`mxu_tile_1g2`, `mxu_top_1g2`) builds
-from the same RTL and scripts beside release 1.3. It has had its first
-full pass to GDS and sign-off and is not signed off (1.2 GHz grade, below).
+from the same RTL and scripts beside release 1.3. Sign-off run 10 gave
+SIGNOFF PASS at both grade levels and both 1.0 GHz levels in one
+`make signoff` (1.2 GHz grade, below); the grade is not released yet.
 
 ## Targets
 
@@ -103,73 +104,78 @@ holds the rebuilt 1.0 GHz views to release 1.3's manifest
     make tile-1g2 top-1g2          # STEP-1g2 runs any make step on the grade
     make signoff                   # both grades, every level, and the own checks
 
-The grade is **not signed off**. Its first full pass laid both levels out
-from the grade's RTL through GDS and judged them with the sign-off command
-in both modes: sign-off run 9 on commit a32d7d8 (`runs/grade_2_first_pass.rst`)
-gave SIGNOFF OPEN at both grade levels, every miss on a row of
-`signoff/pending`, and SIGNOFF PASS at both 1.0 GHz levels with release
-1.3's views. Placed timing at SS, with scan flops, clock gates, the derate
-and uncertainty, met the 5% bar at both levels before routing
-(`runs/grade_1_placed.rst`).
+The grade is **signed off** at commit 0ad6710: sign-off run 10, one
+`make signoff` from a clean checkout, gave SIGNOFF PASS at all four levels,
+`mxu_tile`, `mxu_top`, `mxu_tile_1g2` and `mxu_top_1g2`, with
+`signoff/pending` empty, every own check passing and the 1.0 GHz views equal
+to release 1.3's (`runs/grade_6_signoff_10.rst`). It is not a release; the
+release of the grade is a later step.
+
+The first full pass (sign-off run 9 on commit a32d7d8,
+`runs/grade_2_first_pass.rst`) left both grade levels SIGNOFF OPEN. The
+closure mended the testbench at the grade's clock ratio, traced the flat
+miss to the flat check's timer and extraction (`runs/grade_3_flat.rst`),
+rebuilt the top's grid for the grade's current (`runs/grade_4_drop.rst`),
+cut the tile's clock power (`runs/grade_5_power.rst`) and set the fill
+inputs' hold aim from routed trials. Placed timing at SS met the 5% bar at
+both levels before routing (`runs/grade_1_placed.rst`).
 
 ### Grade RTL freeze
 
-The grade's RTL is frozen as of commit d2a6b17. After it a grade RTL change
-needs a reason from a report, a review or a failing test. The tile's
-synthesis aims 15% inside the period (`SYNTH_AIM = 0.85`).
+The grade's RTL is frozen as of commit d2a6b17 and did not change in the
+closure. The tile's synthesis aims 15% inside the period
+(`SYNTH_AIM = 0.85`); at 0.90 the tile no longer fits its frozen outline.
 
 | Level | Cells at synthesis | Die | Core |
 |---|---|---|---|
 | `mxu_tile_1g2` (58%, 109 rows) | 11,603 (release 1.3: 10,359) | 106.704 x 31.590 um | 104.544 x 29.430 um |
 | `mxu_top_1g2` (52% outside the stack) | 9,468 (release 1.3: 9,002) | 133.866 x 397.980 um | 131.706 x 395.820 um |
 
-### Grade targets against the first pass
+### Grade targets
 
-Figures from sign-off run 9 (commit a32d7d8) unless the row says otherwise.
+Figures from sign-off run 10 (commit 0ad6710); run 9's in brackets.
 
-| Target | Requirement | First pass | Where |
+| Target | Requirement | Run 10 (run 9) | Where |
 |---|---|---|---|
-| Compute clock at SS | 1.2 GHz (0.833 ns) | setup +21.4 ps tile, +27.3 ps top; flat **-33.6 ps** inside the tiles | sign-off `slack`, `make flat-timing-1g2` |
-| Scan shift | 100 MHz | setup +21.6 ps tile, +29.8 ps top, flat +24.1 ps | sign-off `slack` |
-| Hold at FF | no violation | +8.5 ps tile, +10.6 ps top, flat +12.6 ps | sign-off `slack` |
-| Placed timing at SS | within 5% of the period (-42 ps) | tile -5.5 ps (B feedthrough before its buffer is set), top +55.6 ps | `runs/grade_1_placed.rst` |
+| Compute clock at SS | 1.2 GHz (0.833 ns) | setup +21.4 ps tile, +12.9 ps top (+27.3); flat +16.8 ps (-33.6) | sign-off `slack`, `make flat-timing-1g2` |
+| Scan shift | 100 MHz | setup +21.4 ps tile, **+3.2 ps** top (+29.8), flat +7.4 ps | sign-off `slack` |
+| Hold at FF | no violation | +12.0 ps tile (+8.5), +8.9 ps top (+10.6), flat +5.3 ps | sign-off `slack` |
 | Bank read to accumulator update | at most 8 cycles | 7 | specification, 1.2 GHz grade |
 | Multiplies per column per cycle | 2 | 2.0 | bench `test=workload` |
-| Issue slots of a `DRAIN`, a `LOAD_B`, a bank exchange | 32, 256, 0 | as required | bench `slots`, `drain_load` |
 | `ID` | 0x4D58_2010 | 0x4D58_2010 | goal `bench_id_register` |
-| Power at the workload, TT | at most 143 mW (0.466 pJ a multiply) | **143.01 mW**, tile 9.83 mW | sign-off `power`, goal `power_mw` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.499%, top **3.91%** | sign-off `ir` |
-| SLVT cells | at most 28% per level | tile 10.0%, top 12.4% | `make vt-check-tile-1g2 vt-check-top-1g2` |
-| Leakage at SS | beside release 1.3's | tile 146.4 uW (64.1), top's own cells 245.5 uW (192.1) | `make leakage-1g2` |
-| Top hold cells, tile scan enable buffers | beside release 1.3's 4,511 and 170 | 5,043 and 67 | `runs/grade_2_first_pass.rst` |
-| Sign-off | SIGNOFF PASS | **OPEN** at both grade levels | `signoff/pending` |
+| Power at the workload, TT | at most 143 mW (0.466 pJ a multiply) | 141.43 mW (143.01), 0.460 pJ; tile 9.616 mW (9.83) | sign-off `power`, goal `power_mw` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.308% (0.499%), top 2.45% VSS, 2.23% VDD (3.91%) | sign-off `ir` |
+| Die area | at most 3,371 and 53,276 um2 | 3,370.8 and 53,276.0 um2 | goal `die_area_um2` |
+| SLVT cells | at most 28% per level | tile 8.3%, top 14.5% | `make vt-check-tile-1g2 vt-check-top-1g2` |
+| Leakage at SS | beside release 1.3's | tile 119.6 uW (146.4), top's own cells 1,287.8 uW with the SRAM estimate | `make leakage-1g2` |
+| Sign-off | SIGNOFF PASS | PASS at all four levels | run 10 |
 
 ### What is closed and what is open
 
-Closed in the first pass: the grade's RTL with its bench runs on RTL and
-netlists (but for the rows below), coverage and mutants with the
-`registers` run left out and a draw aimed at the new pipeline, equivalence
-of both levels, setup and hold at both levels in both modes and every
-corner, placed timing within 5%, the floorplan rules of the specification
-(tile height, slices, pins within one track, 52% at the top, 5 um
-channels, stage 1 fill flops at their pins, spares), scan shift through
-every chain (19,966 flops), the four-state reset check, SLVT shares and
-DRC and LVS.
+Closed: the testbench runs every run at both grades on the RTL and the
+netlists (the `registers` race at any clock ratio, the acknowledge figure
+derived from the two periods, the drain port's valid and ready rule, with
+failure cases in `make bench-faults`), coverage and mutants of the grade
+with every run, the top's drop under 2.5%, power under 143 mW and the
+141.5 mW aim, the tile's drop under 0.45%, flat timing at SS and FF in both
+modes, the fill inputs' setup and hold without an early clock branch (K3),
+and one `make signoff` for all four levels. Review rows L1 to L8 are in
+`doc/design_review.rst`.
 
-Open, each with its row in `signoff/pending`:
+Open, none of them a sign-off item:
 
-- The locked testbench's `registers` run fails at 0.833 ns on its own race,
-  which assumes one phase between `clk` and `reg_clk`, and with it the
-  sign-off command's coverage and mutants of the grade and the figure of
-  `ERROR` after an empty drain. From one random start its gate-level
-  `reset_both` run expects the 1.0 GHz grade's 4-edge acknowledge and
-  sees 3.
-- The top's static drop, 3.91% against 2.5%: the grid for 1.32 times
-  release 1.3's current is not built (design review K2).
-- Power, 0.01 mW over 143 mW.
-- Flat functional setup at SS, -33.6 ps inside the tiles, where the
-  tile alone reads +21.4 ps; not traced.
-- The early clock branch for the port registers (K3) is not built.
+- The grade top's shift setup at SS is +3.2 ps on `rst_n` to
+  `u_regs.rdata_q` against the reset's 1.0 ns bound, under the +10 ps aim.
+  It fell from +20.7 ps with the tile whose clock leaves cluster 32
+  registers, so it was traded for the tile's clock power, and the ECO
+  stage could not raise it.
+- The grade's flat hold at FF reads +5.3 ps on the fill inputs, under the
+  +8 ps aim, where the top's sign-off reads +8.9 ps: in the stack the port
+  budgets' reference takes in the tiles' registers.
+- The top's drop aim of 2.3% is missed on VSS (2.45%, south strip).
+- The joint switching of a gate's inputs is modelled by no check.
+- The top's 4,902 hold cells draw about 0.6 mW; the scan order of the
+  drain entries, which carry a third of them, was not changed.
 
 ## Layout of the repository
 
@@ -204,25 +210,33 @@ listed in `tools/README.rst`.
 `make ci` runs the model's tests, the bench, coverage and mutants of both
 levels under the sign-off command, a mutant draw aimed at the command block
 (`make ci-mutants-cmd`), which must land on the logic of
-`ERROR.empty_drain` and catch every mutant there, the tile and top flows
+`ERROR.empty_drain` and catch every mutant there, the testbench's failure
+cases on patched copies of the RTL at both grades (`make bench-faults`:
+the clear of `ERROR.empty_drain` winning over the set, one acknowledge
+synchronizer stage fewer, a drain that waits for `dr_ready` before it
+offers a beat), the tile and top flows
 through placement with their floorplan and scan checks (the moved stage 1
 flop case among them) and the spare check with its failure case, the
 tile's equivalence proof, the early sign-off run of each placed level, the
 scan shift and reset checks of the placed netlists with their failure
 cases, the failure cases of the leakage check and of the timer
 comparison, and every bench run in the simulator. For the 1.2 GHz grade it
-runs the bench of both grade levels, their coverage and mutants without the
-`registers` run (`signoff/*_1g2_runs.toml`), a mutant draw aimed at the
-grade's new pipeline (`make ci-mutants-1g2-pipe`), which must land on its
-lines and catch every mutant there, the grade tile's flow through placement
-with its plan check and equivalence proof, and its early sign-off run. It
-took 55 minutes on three threads on commit e9fa36b (22 steps), beside
-layout runs.
+runs the bench, coverage and mutants of both grade levels with every run,
+a mutant draw aimed at the grade's new pipeline (`make ci-mutants-1g2-pipe`),
+which must land on its lines and catch every mutant there, the grade tile's
+flow through placement with its plan check and equivalence proof, and its
+early sign-off run. The steps run in three lanes side by side, at 6, 4 and
+5 threads (`CI_LANES` in the Makefile); each step's log is kept in
+`build/ci/logs` and shown when the step fails.
+It took 25 minutes from a clean checkout of commit 0ad6710 (21 steps; the
+layout lane is the longest, 25 minutes), beside a `make signoff` run.
 
     make signoff         # every level of both grades to GDS, the sign-off command on each, and the own checks
 
-`make signoff` took 39 minutes 12 seconds on twelve threads from a clean
-checkout (sign-off run 7; 49 minutes in run 8 with CI beside it). Its last step, `make timer-compare`, sets the
+`make signoff` builds and judges all four levels in sequence, the 1.0 GHz
+levels first. It took 111.5 minutes on twelve threads from a clean checkout
+of 0ad6710 (sign-off run 10, with CI beside it); release 1.3's levels alone
+took 39 minutes 12 seconds in sign-off run 7. The 1.0 GHz part's last step, `make timer-compare`, sets the
 slack of every end as the tile's leakage recovery and the top's ECO stage
 read it beside the sign-off run's (`build/*/reports/timer_vs_signoff.rpt`);
 it is a report for the run records, not a check.
