@@ -135,9 +135,10 @@ endif
 FLAT ?= build/flat
 FINAL_CHECKS ?= tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
     spare-checks
-GRADE_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare
+GRADE_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare base-views-check \
+    check-views
 ifeq ($(GRADE),)
-SIGNOFF_STEPS = $(GRADE_STEPS) base-views-check \
+SIGNOFF_STEPS = $(GRADE_STEPS) \
     $(addsuffix -1g2,$(filter-out leakage-check,$(GRADE_STEPS)) top-bumps-check leakage)
 else
 SIGNOFF_STEPS = $(GRADE_STEPS)

@@ -73,18 +73,19 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py
 	python3 flow/manifest.py $(HANDOFF) $@
 	@cat $@
 
-# RELEASE 1.3 VIEWS
-# The 1.0 GHz grade still builds release 1.3's views byte for byte.
-# runs/release_1_3.manifest is the manifest of a clean build of release 1.3
-# (commit dd4a46e), written by flow/manifest.py.
-BASE_MANIFEST = runs/release_1_3.manifest
+# RELEASED VIEWS
+# Each grade builds its released views byte for byte: the 1.0 GHz grade
+# those of release 1.3 (commit dd4a46e), the 1.2 GHz grade those of
+# release 1.4. Each manifest is that of a clean build, written by
+# flow/manifest.py.
+VIEWS_MANIFEST ?= $(if $(GRADE),runs/release_1_4_$(GRADE).manifest,runs/release_1_3.manifest)
 
 .PHONY: base-views-check
-base-views-check: $(HANDOFF)/MANIFEST $(BASE_MANIFEST)
-	@if cmp -s $(HANDOFF)/MANIFEST $(BASE_MANIFEST); then \
-	  echo "PASS  views equal release 1.3's, $$(grep -vc '^#' $(BASE_MANIFEST)) files"; \
+base-views-check: $(HANDOFF)/MANIFEST $(VIEWS_MANIFEST)
+	@if cmp -s $(HANDOFF)/MANIFEST $(VIEWS_MANIFEST); then \
+	  echo "PASS  views equal $(VIEWS_MANIFEST), $$(grep -vc '^#' $(VIEWS_MANIFEST)) files"; \
 	else \
-	  diff $(BASE_MANIFEST) $(HANDOFF)/MANIFEST; echo "FAIL  views differ from release 1.3's"; exit 1; \
+	  diff $(VIEWS_MANIFEST) $(HANDOFF)/MANIFEST; echo "FAIL  views differ from $(VIEWS_MANIFEST)"; exit 1; \
 	fi
 
 # LEAKAGE AT EACH CORNER
@@ -107,10 +108,12 @@ $(TOP)/reports/leakage_%.rpt: $(TOP)/8_final.odb $(TOP)/8_final.spef flow/leakag
 # views, the leakage reports, the view check and the power of a sign-off run
 # of the top. Rerun after the final layout and commit the tables.
 TOP_POWER_REPORT ?= $(TOP)/signoff/report.json
+GRADE_SUFFIX = $(GRADE:%=_%)
+INTEGRATION_TABLES ?= doc/integration$(GRADE_SUFFIX)
 
 .PHONY: integration-figures
 integration-figures: $(HANDOFF)/MANIFEST $(LEAKAGE_REPORTS) check-views flow/integration_figures.py
-	python3 flow/integration_figures.py build $(TOP_POWER_REPORT) doc/integration
+	python3 flow/integration_figures.py build $(TOP_POWER_REPORT) $(INTEGRATION_TABLES) $(GRADE_SUFFIX)
 
 # VIEW CHECK
 # A parent with registers around one mxu_top is timed through the top's
