@@ -24,6 +24,7 @@ include flow/top/top.mk
 include flow/handoff.mk
 include tools/checks.mk
 include tests/bench_faults/bench_faults.mk
+include tools/survivors.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
 # only when that changes, so a stage runs again on new content but not on a

@@ -922,3 +922,73 @@ records, scripts, reports and pictures. Eight findings came out of it.
        printed; every sign-off run takes the thread count of its make call.
      - Sign-off run 10 and CI on its commit (figures in
        ``runs/grade_6_signoff_10.rst``).
+
+Release 1.4
+-----------
+
+The grade's closure (sign-off run 10) was reviewed by reading its records,
+reports and notes ahead of the release. Four findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The grade top keeps +3.2 ps of shift setup at SS on ``rst_n`` to
+       ``u_regs.rdata_q[19]`` under the 1.0 ns crossing bound, against the
+       +10 ps aim, and the integration note does not say what a tester
+       must hold on the reset pins during shift.
+     - medium
+     - Read at SS in shift mode (``runs/grade_7_shift_reset.rst``): the
+       mean clock arrival and the 400 ps budget take 735.9 ps of the
+       bound, and legalization had put the reset's buffer 31 um of wire
+       from its pin, past the register port's hold cells. One attempt on
+       the top alone, with run 10's tile: the reset buffers fixed at their
+       pins. It gave +30.5 ps, but the fill inputs' functional setup fell
+       to +4.8 ps (flat +6.6 ps), under the +10 ps aim, so run 10's layout
+       is kept and the margin stays listed with its cause. The
+       integration note gives the tester's rules for both reset pins in
+       scan test.
+     - Sign-off of the grade top (trial p1 and the release run), flat
+       timing of both. The attempt is kept as a patch in the record.
+   * - M2
+     - Four survivors of the command engine's draws with seeds 1 and 2
+       (design review L3) are argued by reasoning only, and five survivors
+       of the grade's aimed draw with the same seeds are named nowhere.
+     - medium
+     - ``make survivor-proofs`` (not in CI) holds a patched copy of the RTL
+       for each of the four (five cases) to the unpatched top at its ports
+       and must find a planted fault on ``ready_q``. First run: no case
+       proven. ``compute_oldest[0]`` (both selects), ``load_pos_now`` bit 3
+       and ``a_read[1]`` are undecided; ``ready_q``'s reset differs at
+       ``cmd_ready``, but only after a reset of one cycle, below the
+       32-cycle minimum. The specification lists each with the proof's
+       outcome, and the aimed draw's five unnamed survivors as not
+       analysed.
+     - ``make survivor-proofs`` (the planted fault found). A testbench
+       check for each survivor waits for the next change of the locked
+       testbench.
+   * - M3
+     - Thin margins: the top's drop of 2.45% on VSS against its 2.5% share
+       (aim 2.3%), and the flat hold of +5.3 ps on the fill inputs (aim
+       +8 ps).
+     - low
+     - No layout change. The integration note gives the hierarchy's sum on
+       each rail against the 3% limit (VDD 0.31% + 2.23%, VSS 0.27% +
+       2.45%, leaving the parent 0.46% and 0.27%) and explains the flat
+       check's port reference, which takes in the tiles' registers and
+       falls 3.5 ps earlier at FF than the top's sign-off reference.
+     - Sign-off ``ir`` of both grade levels and the flat check in the
+       release run.
+   * - M4
+     - The README had grown to 490 lines with every release's notes.
+     - low
+     - The README is a block owner's page of about 150 lines, and the
+       release notes of 1.0 to 1.4 are in ``doc/releases.rst``, unchanged
+       in substance.
+     - Reading of both files against the old README.

@@ -1735,9 +1735,19 @@ grade's survivors:
 * ``u_seq``'s ``ahead_now == 1`` stuck at 1 in ``run_early`` (aimed draw),
   logic of both grades: an early group 0 that the load does not confirm is
   cancelled and issued again, so only an extra A read shows it.
-* ``u_load.ahead_q[3]`` and ``u_cmd.loads_open_now[3]`` stuck at 0, and
-  the feeder row gate's ``!rst_n`` stuck at 1 (top draw), the survivors
-  of the 1.0 GHz grade listed under Verification.
+* ``u_load.ahead_q[3]`` and ``u_cmd.loads_open_now[3]`` stuck at 0 (top
+  draw), survivors of the 1.0 GHz grade listed under Verification, and the
+  feeder row gate's ``!rst_n`` stuck at 1 (top draw), which is not
+  analysed.
+* Seeds 1 and 2 of the aimed draw, which ran without the ``registers``
+  run, left five more survivors that are not analysed: ``u_feed``'s
+  ``rst_n`` pin stuck at 1 (seed 1), ``group_reset[0]`` stuck at 0 in the
+  logic of ``u_tile_4``'s ``operand_valid_q`` (seed 1), the reset
+  condition stuck at 1 in the logic of ``u_seq.read_q`` (seed 2),
+  ``ahead_now == 0`` stuck at 0 in ``u_seq.complete`` (seed 2), and
+  ``!rst_n`` stuck at 0 in the enable of drain entry 3's clock gate (seed
+  2). Seed 2's ``addend_shift_q`` set during the group reset falls under
+  the reason for the shift flags above.
 
 Seeds 1 and 2 of the aimed draw ran once outside CI on the RTL before the
 credit count took its select form. Seed 1 left ``!valid_q`` stuck at 0 in
@@ -1928,6 +1938,53 @@ stuck at 1, and the ``DRAIN`` flag of the set stuck at 1), and
   reads in every cycle without a write. The feeders take bank 1's data only
   in the cycle after a read that the compute engine issued on it, from that
   read's address, so, as for ``a_enable[0]``, power changes and no port.
+
+``make survivor-proofs`` (not part of CI) tries to prove the last four of
+these at the top's ports: a patched copy of the RTL for each
+(``tests/survivors``, ``compute_oldest[0]`` as two cases, one for each
+select) is held to the unpatched top with the tiles and SRAM macros as
+boxes, first with the registers paired by name and then with every
+register free after a reset of the minimum length on both pins. A sixth
+patch plants a fault on ``ready_q`` that changes ``cmd_ready``, which the
+check must find. In its first run (on the tree of commit b0395ff, 53
+minutes on four threads) no survivor was proven, and the planted fault was
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+     - What the check found
+   * - ``compute_oldest[0]`` in the select of ``compute_next_drain``
+     - undecided
+     - With paired registers the next values of ``empty_drain_q``,
+       ``computed_q`` and ``u_seq.drain_q`` differ in states with no
+       partner in the other design; from reset no relation between the
+       registers was found within the 900 s budget.
+   * - ``compute_oldest[0]`` in the select of ``compute_next_ahead``
+     - undecided
+     - As above, at ``u_seq.ahead_q``.
+   * - Bit 3 of ``load_pos_now`` stuck at 0
+     - undecided
+     - As above, at bits 3, 7, 11 and 15 of ``u_cmd.ahead_q``.
+   * - ``rst_n`` stuck at 1 in the reset of ``ready_q``
+     - not equivalent
+     - ``cmd_ready`` differs in a trace that holds ``rst_n`` low for a
+       single ``clk`` cycle after the first reset, which the interface
+       rules out (32 cycles at least). The check cannot hold later resets
+       to their minimum. The trace was not replayed in simulation.
+   * - ``a_read[1]`` stuck at 1 in ``a_enable[1]``
+     - undecided
+     - With the macros as boxes the macros' enable pins differ, which says
+       nothing of the ports. With the testbench's SRAM models in their
+       place the 900 s budget ran out.
+
+The reasons above are therefore still the only argument for these
+survivors, and an undecided proof is no proof. A testbench check for each,
+and for ``ready_q`` a check that a reset of the minimum length leaves
+``cmd_ready`` as the model says, waits for the next change of the locked
+testbench. The log lines are in ``tools/survivors.rst``.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``
