@@ -988,7 +988,9 @@ reports and notes ahead of the release. Four findings came out of it.
    * - M4
      - The README had grown to 490 lines with every release's notes.
      - low
-     - The README is a block owner's page of about 150 lines, and the
-       release notes of 1.0 to 1.4 are in ``doc/releases.rst``, unchanged
-       in substance.
+     - The README is a block owner's page of 168 lines, and the release
+       notes of 1.0 to 1.4 are in ``doc/releases.rst``, unchanged in
+       substance. The pointers to release 1.2's build that rows H5 and H6
+       place in the README now stand there, and the README's ``ID`` row
+       keeps the nibble rule.
      - Reading of both files against the old README.

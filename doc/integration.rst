@@ -8,15 +8,19 @@ the views below. Its ports and their behaviour are given in the interface
 note (Pollucite-MXU interface), its structure and budgets in the
 specification (Pollucite-MXU specification).
 
-This note describes release 1.3, in which both levels are laid out anew
-from RTL that holds release 1.2's fix. Both levels are signed off (SIGNOFF
-PASS in sign-off runs 7 and 8), and every view is written from the routed
-databases of run 7, which run 8 rebuilt byte for byte. Against releases 1.1 and 1.2 every view of both
-levels changes, and the outline, the pins, the supply pins and the bumps'
-model stay.
+This note describes release 1.4, which holds two grades of the block. The
+1.0 GHz grade is release 1.3's, in which both levels are laid out anew from
+RTL that holds release 1.2's fix. Both levels are signed off (SIGNOFF PASS
+in sign-off runs 7 and 8), and every view is written from the routed
+databases of run 7, which run 8, sign-off run 10 and the release runs of
+1.3 and 1.4 rebuilt byte for byte. Against releases 1.1 and 1.2 every view
+of both levels changes, and the outline, the pins, the supply pins and the
+bumps' model stay. The 1.2 GHz grade is described in its own section at the
+end, with what differs for the parent.
 
 Tables that say they are generated are written by
-``make integration-figures`` from the views and reports of one run. They
+``make integration-figures`` (``make integration-figures-1g2`` for the
+grade) from the views and reports of one run. For the 1.0 GHz grade they
 and the figures written out below come from the build of sign-off run 7,
 with the views written by ``make handoff`` on it.
 
@@ -414,15 +418,19 @@ typical-only view and is an estimate.
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade is handed over as a separate block, built from the same
-modules with the define ``MXU_GRADE_1G2``. Its levels are ``mxu_top_1g2``
-and ``mxu_tile_1g2``, while every module, instance, port, clock and mode
-keeps its name, so the block's cell is still ``mxu_top`` and its tile
-``mxu_tile``. ``make handoff-1g2`` writes the grade's views into
-``build/handoff_1g2``, with the same file names as ``build/handoff`` and a
-manifest of its own.
+Release 1.4 adds the 1.2 GHz grade. It is handed over as a separate block,
+built from the same modules with the define ``MXU_GRADE_1G2``. Its levels
+are ``mxu_top_1g2`` and ``mxu_tile_1g2``, while every module, instance,
+port, clock and mode keeps its name, so the block's cell is still
+``mxu_top`` and its tile ``mxu_tile``. ``make handoff-1g2`` writes the
+grade's views into ``build/handoff_1g2``, with the same file names and
+kinds of view as ``build/handoff`` and a manifest of its own, which equals
+``runs/release_1_4_1g2.manifest``. The views are written from the routed
+databases of sign-off run 10 (commit 0ad6710), which the release run
+rebuilt byte for byte. The 1.0 GHz views are still those of release 1.3.
 
-For the parent, the grade differs from release 1.3 in these points:
+What differs for the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``clk`` runs at 0.833 ns. ``reg_clk`` (4.0 ns) and scan shift (10 ns) are
   unchanged.
@@ -433,19 +441,140 @@ For the parent, the grade differs from release 1.3 in these points:
   0.833 ns. That of ``reg_rst_n`` is 8 ``reg_clk`` cycles (32 ns). The reset
   pins and the register bridge keep their 1.0 ns bound.
 * ``ID`` reads 0x4D58_2010.
-* Power and drop take 3.6 mW for each 256x128 macro and 1.2 mW for each
-  256x32, the same energy per access at 1.2 times the rate. The
-  specification budgets the block at 143 mW at most at the workload and
-  TT, and keeps the shares of the drop limit at 0.5% in the tile and 2.5%
-  in the top.
-* The outline comes from the grade's floorplan. The tile keeps release
-  1.3's height and is wider, so the top's outline and pin positions can
-  differ from release 1.3's. The pin edges, the fill bus's pass-through in
-  bit order on M7, the supply pins on M9 and the bumps' model are as
-  described above.
+* The pipeline has one stage more (7 cycles from bank read to accumulator
+  update) and the drain keeps 12 credits, so software that counts cycles
+  uses the interface note's grade figures.
+* The outline is 133.866 x 397.980 um (tile 106.704 x 31.590 um), so the
+  pin positions differ from release 1.3's. The pin edges, the fill bus's
+  pass-through in bit order on M7 and the supply pins on M9 follow the
+  rules above, with VDD on the westmost M9 strap where release 1.3 has VSS.
+  The bumps' model is the one above over the grade's straps
+  (``signoff/mxu_top_1g2_bumps.toml``).
+* The block draws 141.43 mW at the workload against 108.58 mW, and its
+  current per rail rises in proportion, so the parent's grid must feed each
+  strap as closely as the bump model does.
 
-Sign-off run 10 (commit 0ad6710) signed the grade's levels off with these
-figures. The grade is not released yet, so they can still change:
+Views and tables
+~~~~~~~~~~~~~~~~
+
+The tables below are generated by ``make integration-figures-1g2`` from the
+grade's hand-off views and the reports of sign-off run 10's build.
+
+.. include:: integration_1g2/pins.rst
+
+.. include:: integration_1g2/pins_fill.rst
+
+.. include:: integration_1g2/supply.rst
+
+The insertion delay from each clock pin to the block's registers, as the
+timing views give it with an ideal edge at the pin:
+
+.. include:: integration_1g2/clocks.rst
+
+Power at the workload, at TT, with the SRAM macros at 3.6 mW for each
+256x128 macro and 1.2 mW for each 256x32 (the same energy per access at
+1.2 times the rate), so every figure that includes them is an estimate:
+
+.. include:: integration_1g2/power.rst
+
+Leakage at each corner, from a session for each level and corner:
+
+.. include:: integration_1g2/leakage.rst
+
+The scan chains of the grade's final layout:
+
+.. include:: integration_1g2/scan.rst
+
+The view check of the grade top's abstract and functional timing view
+against its routed block, as under View check:
+
+.. include:: integration_1g2/view_check.rst
+
+Timing views per corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the grade's timing views is written in a session with its own
+corner alone, as for release 1.3. The tile's views give a clock-to-output
+delay of 237.3 ps at SS, 171.2 ps at TT and 133.9 ps at FF on the first arc
+of ``mxu_tile_*.lib`` at its least load, so the fast view carries the fast
+corner's delays.
+
+Drop against the supply limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail for the block and the parent
+together, shared 0.5% to the tile and 2.5% to the top, as in release 1.3.
+Sign-off run 10 measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile's own drop
+     - Top's drop
+     - Block's drop
+     - Left to the parent
+   * - VDD
+     - 0.31%
+     - 2.23%
+     - 2.54%
+     - 0.46%
+   * - VSS
+     - 0.27%
+     - 2.45%
+     - 2.73%
+     - 0.27%
+
+The block's drop adds the tile's worst point to the top's worst point. The
+top's worst points stand in the south strip (x 59.8 and 69.2 um, y 4.6 and
+4.9 um), away from every tile, and the tile's own worst points are at its
+clock buffers, so the sum is an upper bound. The top's VSS drop is within
+its 2.5% share but above the specification's 2.3% aim, so the grade leaves
+the parent 0.27% on VSS against 0.63% in release 1.3, and the parent's grid
+and bumps must feed the M9 straps at least as closely as the bump model.
+
+Reset pins in scan test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 both reset pins act on the logic directly, so their
+paths are timed in shift mode. Every path from ``rst_n`` or ``reg_rst_n``
+is bounded by 1.0 ns, counted from the ``clk`` (or ``reg_clk``) edge as the
+block's registers see it, and the pin's 400 ps budget is part of that
+1.0 ns. The grade's worst such path, ``rst_n`` through the register bridge's
+test-mode bypass to ``u_regs.rdata_q``, meets the bound with +3.2 ps at SS
+(sign-off run 10, ``runs/grade_7_shift_reset.rst``). A tester must
+therefore:
+
+* hold ``rst_n`` and ``reg_rst_n`` at 1 through every shift and capture
+  cycle of a pattern that does not test the resets;
+* in a pattern that changes a reset pin, change it no later than 400 ps
+  after the edge of its own clock, as the parent's budget allows, and apply
+  no capture edge of either clock within 1.0 ns of that edge;
+* keep ``test_mode`` at 1 and ``scan_en`` steady while a reset pin changes.
+
+Release 1.3's top keeps +78.8 ps on the same bound.
+
+Flat timing and its port reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat check times the top with its eight tiles as modules on both
+levels' final wires. Its hold at FF reads +5.3 ps on the fill inputs in
+sign-off run 10, where the top's sign-off reads +8.9 ps. The difference is
+the port budgets' reference: the top's constraints count each budget from
+the register nearest the mean clock arrival over every register of the
+design that they are read into. In the top's sign-off that design holds the
+top's own registers and the tiles as timing views, and the reference at FF
+is ``u_load.high_q[227]`` at 194.3 ps. In the flat check it holds the
+tiles' registers as well, and the reference falls at 190.8 ps, so every
+input's hold reads 3.5 ps less. A parent that times the block flat, with
+the block's own constraints, sees the same, and a parent that times it
+through the views sees the top's sign-off figure.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+Sign-off run 10 and release 1.4's release run (b0395ff) gave SIGNOFF PASS
+at both grade levels with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -453,18 +582,18 @@ figures. The grade is not released yet, so they can still change:
    * - Figure
      - ``mxu_top_1g2``
      - ``mxu_tile_1g2``
-   * - Die
-     - 133.866 x 397.980 um
-     - 106.704 x 31.590 um
+   * - Worst setup slack, SS
+     - +12.9 ps functional, +3.2 ps shift
+     - +21.4 ps
+   * - Worst hold slack, FF
+     - +8.9 ps
+     - +12.0 ps
+   * - Flat timing, setup SS and hold FF
+     - +16.8 ps functional, +7.4 ps shift, hold +5.3 ps
+     - within the top's figure
+   * - Static IR drop, worst rail
+     - 2.45% (VSS)
+     - 0.31% (VDD)
    * - Power at the workload, TT
      - 141.43 mW with the tiles
      - 9.616 mW
-   * - Static drop, worst rail
-     - 2.45% (VSS, south strip)
-     - 0.308%
-   * - Leakage at SS, TT, FF
-     - 1,287.8, 1,070.6, 1,056.4 uW, SRAM estimate included
-     - 119.6, 16.7, 10.5 uW
-
-The pin edges and the bump model follow the rules of this note. The
-abstract that ``make handoff-1g2`` writes gives the pin positions.

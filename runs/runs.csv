@@ -76,3 +76,5 @@ grade_top_f1,mxu_top_1g2,d4d0ef5,signoff-partial,-1.5,0.0,11.0,,,,kept tile and 
 grade_top_h15,mxu_top_1g2,8b5b207+,signoff-partial,3.2,0.0,8.0,,,,fill hold aim 15.0 ps; func +14.4; shift +3.2 (rst_n to u_regs.rdata_q)
 grade_top_h16,mxu_top_1g2,b7a4b07+,signoff-partial,3.2,0.0,8.9,,,,fill hold aim 16.0 ps (kept); func +12.9; shift +3.2 (rst_n to u_regs.rdata_q)
 grade_top_h12,mxu_top_1g2,8b5b207+,signoff-partial,2.9,0.0,5.8,,,,fill hold aim 12.0 ps; the ECO put delay cells back
+grade_top_p1,mxu_top_1g2,1e04962+,signoff,4.8,0.0,12.6,,,53276.0,reset buffers fixed at their pins (runs/grade_7_pinned_reset.patch); shift +30.5; func +4.8 on fill_in[131]; drop 2.39%; not kept
+release_1_4,mxu_top_1g2,b0395ff,signoff,3.2,0.0,8.9,,,53276.0,release run; SIGNOFF PASS under --release at all four levels; layouts equal to sign-off run 10
