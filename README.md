@@ -18,12 +18,13 @@ stage more, and `ID` reads 0x4D58_2010 (specification, 1.2 GHz grade).
 
 ## Targets
 
-The 1.0 GHz figures are those of sign-off run 7 (release 1.3), whose
-layouts and views run 8 and release 1.3's release run rebuilt byte for
-byte. The 1.2 GHz figures are those of sign-off run 10 (commit 0ad6710),
-which release 1.4's release run (b0395ff) repeated with the same layouts. A
-cell that names another run says so, and "passed" marks a check that run 10
-passed without a figure in its record. The SRAM macros have a typical view
+The 1.0 GHz figures are those of sign-off run 7 (commit d07eedd, release
+1.3), whose layouts and views run 8 (cf2359c), release 1.3's release run
+(dd4a46e) and release 1.4's release run (b0395ff) rebuilt byte for byte.
+The 1.2 GHz figures are those of sign-off run 10 (commit 0ad6710), which
+release 1.4's release run repeated with the same layouts. A cell that names
+another run says so, and "passed" marks a check that run 10 passed without
+a figure in its record. The SRAM macros have a typical view
 only, so every timing, power and leakage figure that includes them is an
 estimate.
 
