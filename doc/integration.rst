@@ -442,8 +442,8 @@ What differs for the parent
   pins and the register bridge keep their 1.0 ns bound.
 * ``ID`` reads 0x4D58_2010.
 * The pipeline has one stage more (7 cycles from bank read to accumulator
-  update) and the drain keeps 12 credits, so software that counts cycles
-  uses the interface note's grade figures.
+  update), so each drain beat leaves one cycle later after its shift. The
+  interface note (1.2 GHz grade) gives these figures.
 * The outline is 133.866 x 397.980 um (tile 106.704 x 31.590 um), so the
   pin positions differ from release 1.3's. The pin edges, the fill bus's
   pass-through in bit order on M7 and the supply pins on M9 follow the
