@@ -88,6 +88,35 @@ base-views-check: $(HANDOFF)/MANIFEST $(VIEWS_MANIFEST)
 	  diff $(VIEWS_MANIFEST) $(HANDOFF)/MANIFEST; echo "FAIL  views differ from $(VIEWS_MANIFEST)"; exit 1; \
 	fi
 
+# OUTLINE AND PINS
+# Each level's outline and rows are fixed in its settings at release 1.4's
+# values, and its LEF keeps release 1.4's outline and pin shapes, read from
+# the LEF itself and held to the table that flow/lef_pins.py wrote from
+# release 1.4's clean build. The failure case moves one pin by one track in a
+# LEF drafted from the table, which the check must find.
+LEF_REFERENCE = runs/release_1_4$(if $(GRADE),_$(GRADE))
+LEF_FAULT = build/checks$(if $(GRADE),_$(GRADE))/lef
+
+.PHONY: lef-check lef-check-fault
+lef-check: $(HANDOFF)/mxu_tile/mxu_tile.lef $(HANDOFF)/mxu_top/mxu_top.lef flow/lef_pins.py
+	python3 flow/lef_pins.py check $(HANDOFF)/mxu_tile/mxu_tile.lef $(LEF_REFERENCE)_mxu_tile.pins
+	python3 flow/lef_pins.py check $(HANDOFF)/mxu_top/mxu_top.lef $(LEF_REFERENCE)_mxu_top.pins
+
+lef-check-fault: flow/lef_pins.py
+	@mkdir -p $(LEF_FAULT)
+	@python3 flow/lef_pins.py draft runs/release_1_4_mxu_tile.pins $(LEF_FAULT)/drafted.lef
+	@python3 flow/lef_pins.py check $(LEF_FAULT)/drafted.lef runs/release_1_4_mxu_tile.pins >/dev/null \
+	  || { echo "lef check: the drafted LEF failed"; exit 1; }
+	@sed '/PIN b_in\[5\]$$/,/END b_in\[5\]/s/RECT 4.7520 31.5060 4.7760 31.5900/RECT 4.8000 31.5060 4.8240 31.5900/' \
+	    $(LEF_FAULT)/drafted.lef > $(LEF_FAULT)/moved_pin.lef
+	@if cmp -s $(LEF_FAULT)/drafted.lef $(LEF_FAULT)/moved_pin.lef; then \
+	  echo "lef check: the failure case moved no pin"; exit 1; fi
+	@if python3 flow/lef_pins.py check $(LEF_FAULT)/moved_pin.lef runs/release_1_4_mxu_tile.pins; then \
+	  echo "lef check: a moved pin NOT DETECTED"; exit 1; \
+	else \
+	  echo "lef check: a moved pin detected"; \
+	fi
+
 # LEAKAGE AT EACH CORNER
 # Sign-off gives the power at the workload at the typical corner only. These
 # sessions give each level's leakage at every corner on its routed parasitics.

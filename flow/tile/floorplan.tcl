@@ -47,6 +47,9 @@ if {[info exists core_rows]} {
 }
 set core_height [expr {$rows * $row_height}]
 set slice_sites [expr {round($core_target / $core_height / $columns / $site_width)}]
+if {[info exists core_slice_sites]} {
+    set slice_sites $core_slice_sites
+}
 set core_width [expr {$columns * $slice_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -10,6 +10,12 @@ set sdc(shift) constraints/mxu_tile_shift.sdc
 # slices wide. M1 carries only rails and cell pins.
 set core_utilization 58
 set outline_aspect 3
+# Release 1.5 keeps release 1.4's outline: 109 rows and 107 sites a slice
+# (94.608 x 31.590 um), which release 1.4's netlist gave from the two lines
+# above. With them fixed, a changed netlist moves no pin and no edge of the
+# LEF, and the plan check holds its utilization to the window instead.
+set core_rows 109
+set core_slice_sites 107
 set core_margin 1.08
 set pin_layer_vertical M5
 set pin_layer_horizontal M4

@@ -7,6 +7,8 @@ set sdc(shift) constraints/mxu_tile_1g2_shift.sdc
 # that the stack and the B feedthrough keep their length, and takes the width
 # that the starting utilization gives.
 set core_rows 109
+# Release 1.5 keeps release 1.4's width: 121 sites a slice (106.704 um).
+set core_slice_sites 121
 
 # PLACEMENT
 # The addend registers stand between the product and accumulator bands, and

@@ -215,6 +215,12 @@ if {[info exists east_column_min]} {
 set core_width [snap_up [expr {max($macro_row_width, $tile_width + $side_column_min + $east_column_least)}] \
     $site_width]
 set west_column $side_column_min
+if {[info exists core_width_fixed]} {
+    if {$core_width > $core_width_fixed + 1e-6} {
+        error [format "core width %.3f um needed, %.3f um fixed" $core_width $core_width_fixed]
+    }
+    set core_width $core_width_fixed
+}
 
 # BAND HEIGHTS
 proc band_rows {area} {
@@ -242,6 +248,9 @@ proc core_height {} {
 set stack_box [expr {$tile_width * $stack_height}]
 set used_area [expr {$cell_area + $macro_area}]
 set target_height [expr {($used_area * 100.0 / $core_utilization + $stack_box) / $core_width}]
+if {[info exists core_height_fixed]} {
+    set target_height $core_height_fixed
+}
 set extra [expr {$target_height - [core_height]}]
 if {$extra > 0} {
     set share [expr {$band_area(north) / ($band_area(north) + $band_area(feeder))}]
@@ -249,6 +258,9 @@ if {$extra > 0} {
     set feeder_height [snap_up [expr {$feeder_height + $extra * (1 - $share)}] $row_height]
 }
 set core_height [snap_up [core_height] $row_height]
+if {[info exists core_height_fixed] && abs($core_height - $core_height_fixed) > 1e-6} {
+    error [format "core height %.3f um, %.3f um fixed" $core_height $core_height_fixed]
+}
 set utilization [expr {100.0 * $used_area / ($core_width * $core_height - $stack_box)}]
 
 set margin $core_margin

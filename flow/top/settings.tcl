@@ -13,6 +13,11 @@ set synchronizer_stages {*sync_stage1* *sync_stage2*}
 # Utilization counts the top's own cells and the SRAM macros over the core
 # outside the stack's bounding box, with every flop counted as its scan twin.
 set core_utilization 52
+# Release 1.5 keeps release 1.4's core, 119.718 x 404.730 um, which release
+# 1.4's netlist gave from the target above; the bands share its height as
+# before, and the plan check holds the utilization to its window.
+set core_width_fixed 119.718
+set core_height_fixed 404.730
 set core_margin 1.08
 set tile_channel 5.0
 set block_halo 0.54

@@ -9,6 +9,10 @@ set sdc(shift) constraints/mxu_top_1g2_shift.sdc
 # its buffer's read multiplexers missed by 331 ps at placement.
 set east_column_min 20.0
 
+# Release 1.5 keeps release 1.4's core, 131.706 x 395.820 um.
+set core_width_fixed 131.706
+set core_height_fixed 395.820
+
 # The wider core leaves the south strip 13 rows tall, and the first M8 supply
 # pair, which straddles the strip's middle, then reaches 0.15 um over the
 # stack's south edge, where the tile grid's V7 cuts met the core grid's via
