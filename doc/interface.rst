@@ -460,6 +460,12 @@ so every layout of either grade reads a distinct ``ID``:
    * - 0x4D58_2010
      - the first layout of the 1.2 GHz grade, base-layer revision 2
      - 1.2 GHz
+   * - 0x4D58_3010
+     - release 1.5's power recovery, base-layer revision 3
+     - 1.0 GHz
+   * - 0x4D58_4010
+     - release 1.5's power recovery of the grade, base-layer revision 4
+     - 1.2 GHz
 
 The package constant keeps the name ``METAL_REVISION`` for the whole byte,
 since the bench imports it under that name. Each of the eight bits has its
@@ -640,8 +646,8 @@ differs in these points:
      - 1.0 GHz
      - 1.2 GHz (0.833 ns)
    * - ``ID``
-     - 0x4D58_1010 in release 1.3
-     - 0x4D58_2010
+     - 0x4D58_1010 in releases 1.3 and 1.4, 0x4D58_3010 in release 1.5
+     - 0x4D58_2010 in release 1.4, 0x4D58_4010 in release 1.5
    * - Bank read to accumulator update
      - 6 cycles
      - 7 cycles

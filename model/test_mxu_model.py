@@ -453,24 +453,24 @@ def test_revision_from_rtl_package():
 
 
 def test_release_revision_and_id():
-    # Release 1.3: base-layer revision 1, metal revision 0
-    assert mxu.METAL_REVISION == 0x10
-    assert mxu.base_revision(mxu.METAL_REVISION) == 1
+    # Release 1.5 at 1.0 GHz: base-layer revision 3, metal revision 0
+    assert mxu.METAL_REVISION == 0x30
+    assert mxu.base_revision(mxu.METAL_REVISION) == 3
     assert mxu.metal_fix(mxu.METAL_REVISION) == 0
     model = mxu.Mxu()
-    assert model.read_register(mxu.ADDR_ID) == 0x4D58_1010
+    assert model.read_register(mxu.ADDR_ID) == 0x4D58_3010
     drained(model)
     assert error(model) == mxu.ERROR_EMPTY_DRAIN
 
 
 def test_grade_revision_and_id():
-    # The 1.2 GHz grade's first layout: base-layer revision 2, metal revision 0
-    assert mxu.METAL_REVISION_1G2 == 0x20
-    assert mxu.read_metal_revision(PACKAGE, defines=mxu.GRADE_1G2.defines) == 0x20
-    assert mxu.base_revision(mxu.METAL_REVISION_1G2) == 2
+    # Release 1.5 in the 1.2 GHz grade: base-layer revision 4, metal revision 0
+    assert mxu.METAL_REVISION_1G2 == 0x40
+    assert mxu.read_metal_revision(PACKAGE, defines=mxu.GRADE_1G2.defines) == 0x40
+    assert mxu.base_revision(mxu.METAL_REVISION_1G2) == 4
     assert mxu.metal_fix(mxu.METAL_REVISION_1G2) == 0
     model = mxu.Mxu(grade=mxu.GRADE_1G2)
-    assert model.read_register(mxu.ADDR_ID) == 0x4D58_2010
+    assert model.read_register(mxu.ADDR_ID) == 0x4D58_4010
     drained(model)
     assert error(model) == mxu.ERROR_EMPTY_DRAIN
 
@@ -514,7 +514,7 @@ def test_unbalanced_conditionals(tmp_path, lines):
 
 @pytest.mark.parametrize("revision, release_id, base, metal", [
     (0x00, 0x4D58_0010, 0, 0), (0x01, 0x4D58_0110, 0, 1), (0x10, 0x4D58_1010, 1, 0), (0x11, 0x4D58_1110, 1, 1),
-    (0x20, 0x4D58_2010, 2, 0),
+    (0x20, 0x4D58_2010, 2, 0), (0x30, 0x4D58_3010, 3, 0), (0x40, 0x4D58_4010, 4, 0),
 ])
 def test_revision_nibbles(revision, release_id, base, metal):
     assert mxu.base_revision(revision) == base
@@ -522,7 +522,7 @@ def test_revision_nibbles(revision, release_id, base, metal):
     assert mxu.Mxu(metal_revision=revision).read_register(mxu.ADDR_ID) == release_id
 
 
-@pytest.mark.parametrize("revision", [0x01, 0x10, 0x11, 0x20])
+@pytest.mark.parametrize("revision", [0x01, 0x10, 0x11, 0x20, 0x30, 0x40])
 def test_empty_drain_from_release_1_2_on(revision):
     model = mxu.Mxu(metal_revision=revision)
     drained(model)

@@ -10,11 +10,13 @@ package mxu_release_pkg;
   //
   // In the 1.0 GHz grade, release 1.0 and 1.1 read 8'h00, release 1.2 (metal
   // fix) 8'h01 and release 1.3 (base layout 1) 8'h10. The 1.2 GHz grade's
-  // first layout is base layout 2 and reads 8'h20.
+  // first layout is base layout 2 and reads 8'h20. Release 1.5's power
+  // recovery lays both grades anew: base layout 3 at 1.0 GHz (8'h30) and
+  // base layout 4 in the 1.2 GHz grade (8'h40).
 `ifdef MXU_GRADE_1G2
-  localparam logic [7:0] METAL_REVISION = 8'h20;
+  localparam logic [7:0] METAL_REVISION = 8'h40;
 `else
-  localparam logic [7:0] METAL_REVISION = 8'h10;
+  localparam logic [7:0] METAL_REVISION = 8'h30;
 `endif
 
 endpackage
