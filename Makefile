@@ -22,6 +22,7 @@ include tools/sim.mk
 include flow/tile.mk
 include flow/top/top.mk
 include flow/handoff.mk
+include flow/power.mk
 include tools/checks.mk
 include tests/bench_faults/bench_faults.mk
 include tools/survivors.mk

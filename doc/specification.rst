@@ -1773,6 +1773,83 @@ from the register nearest the mean clock arrival, which in the stack takes
 in the tiles' registers, so the fill inputs' hold at FF reads a few ps
 lower there than in the top's sign-off.
 
+Power recovery (release 1.5)
+----------------------------
+
+One unit serves each of the die's 24 clusters, so release 1.5 is a power
+recovery of both grades as their next base layers: the same function,
+ports, pins, outlines, memories, modes and timing margins as release 1.4,
+at lower power at the workload. The testbench stays locked as it stands.
+
+Figures
+~~~~~~~
+
+*Own logic* is the eight tiles and the top's own cells: the top's power
+run less the SRAM macros' estimate. The top's run counts each tile copy at
+the power of the tile's own run, so the SRAM estimate is the top's macro
+power less eight times the tile's. Sign-off's power is zero-delay activity
+on the bench's uniform random operands, so a saving that counts comes from
+clock, register and functional switching; glitch and zero-operand ideas,
+and registers removed ahead of deep logic, are judged by a separate timed
+estimate that counts toward no target. Energy is power times the run's
+``workload_ns``, with ``bench_cycles`` unchanged.
+
+The *second activity* is the locked bench's run ``test=random,seed=1``:
+24 rounds of random commands with command gaps up to 40%, load gaps up to
+50%, drain stalls up to 60%, register accesses and both data modes, where
+the workload runs computes back to back. It is named here before any
+trial. Its power comes from a tile run and a top run of their own
+(``signoff/*_act2.toml``, ``--only power``, each in its own folder under
+``build/power_act2``), the top's naming the tile's report of the same
+run (``make power-act2``).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.0 GHz
+     - 1.2 GHz
+   * - Own logic at the workload, TT
+     - at most 61.58 mW (94% of 65.51)
+     - at most 84.63 mW (94% of 90.03)
+   * - Block at the workload, TT
+     - at most 104.65 mW
+     - at most 136.04 mW
+   * - Own logic's share of the workload's energy, ``bench_cycles``
+       unchanged
+     - at most 94% of release 1.4's
+     - the same
+   * - Own logic at the second activity
+     - not above release 1.4's on the same run
+     - the same
+   * - SRAM macros' estimate
+     - not above 43.07 mW
+     - not above 51.41 mW
+   * - Leakage at SS of each level
+     - not above release 1.4's
+     - the same
+   * - ``ID``
+     - 0x4D58_3010 (base-layer revision 3)
+     - 0x4D58_4010 (base-layer revision 4)
+
+Everything else holds as in release 1.4: function, throughput, latency
+(read to accumulator at most 8 cycles, fill exactly 2), the locked limits,
+the die-area goals, SLVT at most 28%, setup at least +10 ps and hold at
+least +8 ps at every level, in every mode and in the flat check, and drop
+within each level's share. Release 1.4's three margins under those aims
+(grade top shift setup +3.2 ps, grade flat hold +5.3 ps, grade top VSS
+drop 2.45%) may not get thinner.
+
+Each level's outline and rows are fixed in its settings at release 1.4's
+values (tile 109 rows of 107 and 121 sites a slice; top cores 119.718 x
+404.730 and 131.706 x 395.820 um), and ``make lef-check`` holds each LEF's
+outline and pin shapes to the table written from release 1.4's
+(``runs/release_1_4*.pins``, by ``flow/lef_pins.py``). Utilization stays
+inside each plan check's window (58% and 52%, plus or minus one point).
+
 Verification
 ------------
 

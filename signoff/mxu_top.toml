@@ -5,6 +5,9 @@ patience = 3
 # The routed tile's own views, with which the top is laid out
 [vars]
 tile_views = "build/mxu_tile/views"
+# The tile's power report, whose power each tile copy counts at; the
+# second activity's run names the tile's report of that activity
+tile_report = "build/mxu_tile/signoff/report.json"
 
 [files]
 synth = "build/mxu_top/1_synth/mxu_top.v"
@@ -22,7 +25,7 @@ name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
 gds = "build/mxu_tile/8_final.gds"
 lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT.lib", fast = "$tile_views/mxu_tile_FF.lib" }
-report = "build/mxu_tile/signoff/report.json"
+report = "$tile_report"
 
 # Scan and test ports, and the clock and reset pins, which the locked port
 # entries leave out
@@ -108,11 +111,11 @@ min = 0.0126
 figure = "power_mw"
 max = 109.69
 
-# Base-layer revision 1, metal revision 0
+# Base-layer revision 3, metal revision 0 (release 1.5)
 [[goal]]
 figure = "bench_id_register"
-min = 0x4D581010
-max = 0x4D581010
+min = 0x4D583010
+max = 0x4D583010
 
 # ERROR reads empty_drain alone after a DRAIN that follows reset
 [[goal]]

@@ -6,6 +6,9 @@ patience = 3
 # The routed tile's own views, with which the top is laid out
 [vars]
 tile_views = "build/mxu_tile_1g2/views"
+# The tile's power report, whose power each tile copy counts at; the
+# second activity's run names the tile's report of that activity
+tile_report = "build/mxu_tile_1g2/signoff/report.json"
 
 [files]
 synth = "build/mxu_top_1g2/1_synth/mxu_top.v"
@@ -23,7 +26,7 @@ name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
 gds = "build/mxu_tile_1g2/8_final.gds"
 lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT.lib", fast = "$tile_views/mxu_tile_FF.lib" }
-report = "build/mxu_tile_1g2/signoff/report.json"
+report = "$tile_report"
 
 # Scan and test ports, and the clock and reset pins, which the locked port
 # entries leave out
@@ -101,11 +104,11 @@ reason = "the top's own flops are swapped for scan flops after the floorplan and
 figure = "power_mw"
 max = 143.0
 
-# Base-layer revision 2, metal revision 0
+# Base-layer revision 4, metal revision 0 (release 1.5)
 [[goal]]
 figure = "bench_id_register"
-min = 0x4D582010
-max = 0x4D582010
+min = 0x4D584010
+max = 0x4D584010
 
 # ERROR reads empty_drain alone after a DRAIN that follows reset
 [[goal]]
