@@ -248,14 +248,27 @@ proc core_height {} {
 set stack_box [expr {$tile_width * $stack_height}]
 set used_area [expr {$cell_area + $macro_area}]
 set target_height [expr {($used_area * 100.0 / $core_utilization + $stack_box) / $core_width}]
-if {[info exists core_height_fixed]} {
-    set target_height $core_height_fixed
-}
 set extra [expr {$target_height - [core_height]}]
 if {$extra > 0} {
     set share [expr {$band_area(north) / ($band_area(north) + $band_area(feeder))}]
     set north_height [snap_up [expr {$north_height + $extra * $share}] $row_height]
     set feeder_height [snap_up [expr {$feeder_height + $extra * (1 - $share)}] $row_height]
+}
+# A fixed core keeps the bands that the utilization target gives, and the
+# rows that it lacks or has over go to the north band or come from the
+# feeder band, then the north band. Release 1.4's netlist gives its own
+# bands this way.
+if {[info exists core_height_fixed]} {
+    while {[snap_up [core_height] $row_height] < $core_height_fixed - 1e-6} {
+        set north_height [expr {$north_height + $row_height}]
+    }
+    foreach band {feeder north} {
+        set least [band_rows $band_area($band)]
+        while {[snap_up [core_height] $row_height] > $core_height_fixed + 1e-6
+               && [set ${band}_height] - $row_height >= $least - 1e-6} {
+            set ${band}_height [expr {[set ${band}_height] - $row_height}]
+        }
+    }
 }
 set core_height [snap_up [core_height] $row_height]
 if {[info exists core_height_fixed] && abs($core_height - $core_height_fixed) > 1e-6} {
