@@ -1785,9 +1785,11 @@ Figures
 ~~~~~~~
 
 *Own logic* is the eight tiles and the top's own cells: the top's power
-run less the SRAM macros' estimate. The top's run counts each tile copy at
-the power of the tile's own run, so the SRAM estimate is the top's macro
-power less eight times the tile's. Sign-off's power is zero-delay activity
+run less the SRAM macros' estimate. The top's sign-off run counts each tile
+copy at the power of the tile's own sign-off run, so the SRAM estimate is
+the top's macro power less eight times the tile's. A tile report of a run
+with ``--only`` is not counted, and ``flow/power_table.py`` then adds the
+eight tiles itself. Sign-off's power is zero-delay activity
 on the bench's uniform random operands, so a saving that counts comes from
 clock, register and functional switching; glitch and zero-operand ideas,
 and registers removed ahead of deep logic, are judged by a separate timed

@@ -8,9 +8,12 @@ FOLDERS is four report.json files and two leakage reports, in this order:
 the tile's and the top's sign-off reports (the workload), the tile's and the
 top's second-activity reports, and the tile's and the top's leakage at SS.
 
-Own logic is the top's power less the SRAM macros' estimate, which is the
-top's macro power less eight times the tile's; the top counts each tile copy
-at the tile report's power. Energy is power times the run's workload_ns.
+Own logic is the eight tiles and the top's own cells, and the block adds the
+SRAM macros' estimate. Sign-off's top run counts each tile copy at the tile
+report's power only for a report of a whole run, and says so in a note; for
+a tile report of a run with --only (the second activity, trials) it counts
+the tiles at none, and the table adds eight times the tile's power itself.
+Energy is power times the run's workload_ns.
 'record' writes these figures as a baseline. 'check' prints them beside the
 baseline, judges each target of the specification's power recovery section,
 and exits 1 when one is missed or a figure cannot be read.
@@ -31,18 +34,37 @@ TARGETS = {
 SHARE = 0.94
 
 
-def figures(path):
+def figures(path, tiles=False):
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise SystemExit(f"FAIL  cannot read {path}: {error}")
-    values = report.get("figures", {})
+    values = dict(report.get("figures", {}))
+    if tiles:
+        values["tiles_counted"] = tiles_counted(report, path)
     for key in ("power_mw", "macro_power_mw", "workload_ns", "clock_power_mw", "sequential_power_mw",
                 "combinational_power_mw", "leakage_power_mw"):
         if not isinstance(values.get(key), (int, float)):
             raise SystemExit(f"FAIL  {path} has no figure {key}")
     return values
+
+
+def tiles_counted(report, path):
+    """Whether the top's power run counted each tile copy at its report's
+    power. Sign-off does so only for a tile report of a whole run, and says
+    so in a note of its power check; else a tile counts at its Liberty view's
+    power alone, which holds none."""
+    checks = report.get("checks")
+    if isinstance(checks, dict):
+        power = checks.get("power")
+    elif isinstance(checks, list):
+        power = next((check for check in checks if check.get("name") == "power"), None)
+    else:
+        power = None
+    if power is None:
+        raise SystemExit(f"FAIL  {path} has no power check")
+    return any(note.startswith("each mxu_tile counts with") for note in power.get("notes", []))
 
 
 def leakage(path):
@@ -59,11 +81,15 @@ def leakage(path):
 
 def activity(tile_path, top_path):
     tile = figures(tile_path)
-    top = figures(top_path)
-    sram = top["macro_power_mw"] - TILES * tile["power_mw"]
-    own = top["power_mw"] - sram
+    top = figures(top_path, tiles=True)
+    counted = top["tiles_counted"]
+    tiles = TILES * tile["power_mw"]
+    sram = top["macro_power_mw"] - (tiles if counted else 0.0)
+    block = top["power_mw"] + (0.0 if counted else tiles)
+    own = block - sram
     return {
-        "block_mw": top["power_mw"],
+        "tiles_counted": counted,
+        "block_mw": block,
         "own_mw": own,
         "sram_mw": sram,
         "tile_mw": tile["power_mw"],
@@ -77,7 +103,7 @@ def activity(tile_path, top_path):
         "top_logic_mw": top["combinational_power_mw"],
         "workload_ns": top["workload_ns"],
         "own_energy_nj": own * top["workload_ns"] / 1000.0,
-        "block_energy_nj": top.get("workload_energy_nj"),
+        "block_energy_nj": block * top["workload_ns"] / 1000.0,
         "bench_cycles": top.get("bench_cycles"),
     }
 

@@ -14,11 +14,19 @@ its own folder. Tile runs took 5 min 17 s and 6 min 13 s, the top runs 4 to
 level (``make leakage``), which the 1.0 GHz top's release run had not
 written and which was run on the same build.
 
+The top's sign-off run counts each tile copy at the tile run's power only
+when the tile's report is that of a whole run, and says so in a note ("each
+mxu_tile counts with the 6.874 mW of its own run"). Named a report of a run
+with ``--only``, as at the second activity, it counts the tiles at their
+timing views' power, which is none. The table then adds eight times the
+tile's power of the same activity itself, so that own logic is the top's own
+cells and eight tiles at both activities. The second activity's block energy
+is that sum times the run's length, not sign-off's ``workload_energy_nj``.
+
 ``flow/power_table.py record`` wrote the figures to
 ``runs/release_1_4_power.json`` and ``runs/release_1_4_1g2_power.json``,
-which ``flow/power_table.py check`` holds each later run to. Own logic is
-the top's power less the SRAM macros' estimate, which is the top's macro
-power less eight times the tile's.
+which ``flow/power_table.py check`` holds each later run to. The SRAM
+macros' estimate is the top's macro power less the tiles that it counted.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +38,9 @@ power less eight times the tile's.
      - 1.2 GHz, second activity
    * - Block
      - 108.583
-     - 52.028
+     - 81.767
      - 141.434
-     - 62.743
+     - 104.272
    * - Own logic
      - 65.510
      - 38.903
@@ -40,9 +48,9 @@ power less eight times the tile's.
      - 53.085
    * - SRAM macros' estimate
      - 43.073
-     - 13.125
+     - 42.864
      - 51.410
-     - 9.659
+     - 51.187
    * - Tile
      - 6.874
      - 3.717
@@ -90,9 +98,9 @@ power less eight times the tile's.
      - 285.071
    * - Block energy, ``workload_energy_nj`` (nJ)
      - 704.595
-     - 371.531
+     - 583.898
      - 766.241
-     - 336.939
+     - 559.953
    * - Run (ns)
      - 6489.000
      - 7141.000
