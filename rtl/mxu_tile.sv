@@ -1,6 +1,12 @@
 // One output row of C, hardened once and stacked eight times.
 module mxu_tile #(
-  parameter int COLUMNS = 16
+  parameter int COLUMNS = 16,
+  // Pairs of columns, from the west, that share their A operand registers
+`ifdef MXU_GRADE_1G2
+  parameter int SHARED_PAIRS = 6
+`else
+  parameter int SHARED_PAIRS = 2
+`endif
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -58,6 +64,7 @@ module mxu_tile #(
   logic [GROUPS-1:0] addend_clk;
 `endif
   logic [GROUPS-1:0] acc_clk;
+  logic [GROUPS-1:0] acc_enable;     // the accumulator gate's enable
   logic [GROUPS-1:0] acc_shift;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -123,16 +130,20 @@ module mxu_tile #(
       .gated_clk (addend_clk[g])
     );
 
+    assign acc_enable[g] = addend_valid_q | addend_shift_q | group_reset[g];
+
     mxu_clock_gate u_acc_gate (
       .clk       (clk),
-      .enable    (addend_valid_q | addend_shift_q | group_reset[g]),
+      .enable    (acc_enable[g]),
       .scan_en   (scan_en),
       .gated_clk (acc_clk[g])
     );
 `else
+    assign acc_enable[g] = product_valid_q | product_shift_q | group_reset[g];
+
     mxu_clock_gate u_acc_gate (
       .clk       (clk),
-      .enable    (product_valid_q | product_shift_q | group_reset[g]),
+      .enable    (acc_enable[g]),
       .scan_en   (scan_en),
       .gated_clk (acc_clk[g])
     );
@@ -140,35 +151,60 @@ module mxu_tile #(
   end
 
   // COLUMNS
+  // In the first SHARED_PAIRS pairs from the west, the even column
+  // registers the pair's A operands and the odd column takes them from it;
+  // every other column registers its own. That is as many pairs as each
+  // grade's fixed outline keeps inside its utilization window (specification,
+  // "Power recovery"): two at 1.0 GHz and six in the 1.2 GHz grade.
   logic [COLUMNS:0][15:0] chain_low;   // low halves, west to east
+  logic [COLUMNS-1:0][7:0] operand_a0;
+  logic [COLUMNS-1:0][7:0] operand_a1;
 
   assign chain_low[0] = '0;
 
   for (genvar n = 0; n < COLUMNS; n++) begin : g_column
     localparam int GROUP = n / 4;
+    localparam bit READS_PAIR = n % 2 == 1 && n / 2 < SHARED_PAIRS;
 
     logic [31:0] b_column;
+    logic [7:0]  value0;
+    logic [7:0]  value1;
+
+    if (READS_PAIR) begin : g_pair
+      assign value0 = operand_a0[n - 1];
+      assign value1 = operand_a1[n - 1];
+    end else begin : g_own
+      assign value0 = group_value0[GROUP];
+      assign value1 = group_value1[GROUP];
+    end
 
     assign b_column = {b_in[COLUMNS*8*3+8*n +: 8],
                        b_in[COLUMNS*8*2+8*n +: 8],
                        b_in[COLUMNS*8*1+8*n +: 8],
                        b_in[8*n +: 8]};
 
-    mxu_column u_column (
+    mxu_column #(
+      .OWN_A (!READS_PAIR)
+    ) u_column (
       .operand_clk (operand_clk[GROUP]),
       .product_clk (product_clk[GROUP]),
 `ifdef MXU_GRADE_1G2
       .addend_clk  (addend_clk[GROUP]),
 `endif
+      .clk         (clk),
       .acc_clk     (acc_clk[GROUP]),
+      .acc_enable  (acc_enable[GROUP]),
+      .scan_en     (scan_en),
       .reset       (group_reset[GROUP]),
       .shift       (acc_shift[GROUP]),
       .select0     (group_select0[GROUP]),
       .select1     (group_select1[GROUP]),
-      .value0      (group_value0[GROUP]),
-      .value1      (group_value1[GROUP]),
+      .value0      (value0),
+      .value1      (value1),
       .b_column    (b_column),
       .west_low    (chain_low[n]),
+      .operand_a0  (operand_a0[n]),
+      .operand_a1  (operand_a1[n]),
       .acc_low     (chain_low[n+1])
     );
   end

@@ -30,6 +30,10 @@ set checked 0
 set faults {}
 for {set column 0} {$column < $columns} {incr column} {
     foreach {register low high share band first} $slice_plan {
+        if {[lsearch -exact $pair_registers $register] >= 0 && $column / 2 < $shared_pairs} {
+            if {$column % 2 == 1} continue
+            set share $pair_share($register)
+        }
         for {set bit $low} {$bit <= $high} {incr bit} {
             set name "g_column\[$column\].u_column.$register\[$bit\]"
             if {![dict exists $registers $column $register $bit]} {

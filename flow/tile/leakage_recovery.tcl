@@ -17,5 +17,8 @@ set setup_margin 25.0
 set port_margin 1.0
 set port_ends {b_out*}
 set hold_margin 12.0
+if {[info exists leakage_setup_margin]} {
+    set setup_margin $leakage_setup_margin
+}
 
 source [file join [file dirname [info script]] .. leakage_recovery.tcl]

@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
 set slice_registers {}
 for {set column 0} {$column < $columns} {incr column} {
     foreach {register low high share band first} $slice_plan {
+        if {[lsearch -exact $pair_registers $register] >= 0 && $column / 2 < $shared_pairs} {
+            if {$column % 2 == 1} continue
+            set share $pair_share($register)
+        }
         for {set bit $low} {$bit <= $high} {incr bit} {
             if {![dict exists $registers $column $register $bit]} {
                 error "no register g_column\[$column\].u_column.$register\[$bit\] in the netlist"

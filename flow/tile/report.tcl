@@ -33,7 +33,7 @@ set classes [open $reports.classes.rpt w]
 foreach {class from to} {
     multiply    {}     g_column*product*_q*
     addend      {}     g_column*addend_q*
-    accumulate  {}     g_column*acc_q*
+    accumulate  {}     g_column*acc_*_q*
     b_select    b_in*  g_column*operand_b*
 } {
     set cells [get_cells -quiet $to]

@@ -34,6 +34,14 @@ set scan_band 2.16
 # buffers, against 129 without spares and 134 with this offset.
 set spare_offset 3.0
 
+# CLOCK TREE
+# Leaf clusters of up to 32 registers. The tree builder's own clusters held
+# about 16 in the slices: 113 buffers against 100 in the grade, whose clock
+# power fell from 1.25 to 1.10 mW with them (release 1.4). Release 1.5 takes
+# them into the 1.0 GHz tile, whose 70 leaf buffers drew 0.53 of its
+# 0.73 mW of clock power in release 1.4.
+set_cts_config -sink_clustering_size 32
+
 # POWER GRID
 set tap_distance 25
 set strap_pitch_m6 5.4
@@ -50,6 +58,14 @@ set slice_band(accumulator) 0.80
 # and first row of the band. The accumulator's high half is on the west side,
 # next to the low half of the column to its west, which it takes in a drain
 # shift.
+# In the first shared_pairs pairs of columns from the west (mxu_tile's
+# SHARED_PAIRS), the pair's A operands are the even column's registers alone,
+# so they stand at pair_share, on either side of the line between the pair's
+# slices, and the odd column has none.
+set pair_registers {operand_a0_q operand_a1_q}
+set shared_pairs 2
+set pair_share(operand_a0_q) 0.75
+set pair_share(operand_a1_q) 1.25
 set slice_plan {
     operand_a0_q   0  7  0.25 operand      0
     operand_b0_q   0  7  0.25 operand      8
@@ -57,8 +73,8 @@ set slice_plan {
     operand_b1_q   0  7  0.75 operand      8
     product0_q     0 15  0.25 product      0
     product1_q     0 15  0.75 product      0
-    acc_q         16 31  0.25 accumulator  0
-    acc_q          0 15  0.75 accumulator  0
+    acc_high_q     0 15  0.25 accumulator  0
+    acc_low_q      0 15  0.75 accumulator  0
 }
 
 set place_density 0.65

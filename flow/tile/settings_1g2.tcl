@@ -18,6 +18,8 @@ set slice_band(operand) 0.06
 set slice_band(product) 0.48
 set slice_band(addend) 0.64
 set slice_band(accumulator) 0.80
+# Six pairs share their A operand registers (mxu_tile's SHARED_PAIRS).
+set shared_pairs 6
 set slice_plan {
     operand_a0_q   0  7  0.25 operand      0
     operand_b0_q   0  7  0.25 operand      8
@@ -26,8 +28,8 @@ set slice_plan {
     product0_q     0 15  0.25 product      0
     product1_q     0 15  0.75 product      0
     addend_q       0 16  0.50 addend       0
-    acc_q         16 31  0.25 accumulator  0
-    acc_q          0 15  0.75 accumulator  0
+    acc_high_q     0 15  0.25 accumulator  0
+    acc_low_q      0 15  0.75 accumulator  0
 }
 
 # POWER GRID
@@ -40,9 +42,12 @@ set strap_pitch_m6 5.184
 # The feedthrough buffers of the four B rows of a bit stand in four rows.
 set feedthrough_rows 4
 
-# Leaf clusters of up to 32 registers. The tree builder's own clusters held
-# about 16 in the grade's slices, which took 113 buffers against 100.
-set_cts_config -sink_clustering_size 32
+# LEAKAGE RECOVERY
+# The grade's tile closes at about +21 ps, under the recovery's +25 ps, so
+# the recovery keeps +18 ps instead. With the upper halves' clock gates the
+# routed tile left 1,363 SLVT cells and read 0.133 mW at SS, over release
+# 1.4's 0.120 mW.
+set leakage_setup_margin 18.0
 
 # LAYOUT TOOL
 # Settings of the layout tool beyond OpenROAD's commands

@@ -20,7 +20,7 @@ set min_channel 5.0
 set top_layer M7
 set supply_layers {M8 M9}
 set target_chain_clocks {{} {} {} {} reg_clk clk clk}
-set max_chain_length 3360          ;# the shortest chain through the stack, 8 x 420
+set max_chain_length 3296          ;# the shortest chain through the 1.0 GHz stack, 8 x 412
 set max_stage1_distance 5.4        ;# flop rows from the die edge, 4.05, and one flop width
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
