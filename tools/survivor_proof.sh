@@ -7,8 +7,36 @@ shift 3
 steps=("$@")
 libs=$PLATFORM_DIR/lib/NLDM
 wall=${SURVIVOR_WALL_S:-900}
-rtl_files="mxu_release_pkg mxu_clock_gate mxu_sync mxu_reset_sync mxu_sram_256x128 mxu_sram_256x32 mxu_fill
-    mxu_revision_bit mxu_regs mxu_reg_bridge mxu_cmd mxu_load mxu_seq mxu_feed mxu_drain mxu_tile mxu_top"
+
+# LEVEL
+# The top's cases take the tiles as boxes. The tile has no macros, so its
+# cases have no models step.
+case ${SURVIVOR_LEVEL:-top} in
+    top)
+        top=mxu_top
+        rtl_files="mxu_release_pkg mxu_clock_gate mxu_sync mxu_reset_sync mxu_sram_256x128 mxu_sram_256x32 mxu_fill
+            mxu_revision_bit mxu_regs mxu_reg_bridge mxu_cmd mxu_load mxu_seq mxu_feed mxu_drain mxu_tile mxu_top"
+        ref_options=(--blackbox mxu_tile --remove-port scan_out)
+        clocks="'clk', 'reg_clk'"
+        constants="scan_en: 0, test_mode: 0"
+        resets="rst_n: 0, reg_rst_n: 0"
+        ;;
+    tile)
+        top=mxu_tile
+        rtl_files="mxu_clock_gate mxu_multiplier mxu_column mxu_tile_row mxu_tile"
+        ref_options=()
+        clocks="'clk'"
+        constants="scan_en: 0"
+        resets="rst_n: 0"
+        ;;
+    *)
+        echo "$name: UNDECIDED, no level ${SURVIVOR_LEVEL}"; exit 1
+        ;;
+esac
+define_args=()
+for define in ${SURVIVOR_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
 
 # PATCHED COPY
 rm -rf "$out"
@@ -39,9 +67,11 @@ quote_list() {
     (IFS=,; echo "${list[*]}")
 }
 
-# $1 folder of the RTL, $2 reference to write, $3 models or boxes
+# $1 folder of the RTL, $2 reference to write, $3 models or boxes, $4 defines
+# or none
 write_reference() {
-    local sources="" module lib_args=() lib
+    local sources="" module lib_args=() lib defines=("${define_args[@]}")
+    [ "${4:-}" = none ] && defines=()
     for module in $rtl_files; do
         sources="$sources $1/$module.sv"
     done
@@ -55,7 +85,7 @@ write_reference() {
             lib_args+=(--lib "$lib")
         done
     fi
-    gatesyn ref --top mxu_top "${lib_args[@]}" --blackbox mxu_tile --remove-port scan_out \
+    gatesyn ref --top $top "${lib_args[@]}" "${defines[@]}" "${ref_options[@]}" \
         -o "$2" --findings "$2.findings" $sources > "$2.log" 2>&1
 }
 
@@ -76,7 +106,7 @@ write_gates() {
             done
         fi
         echo "read_verilog -icells $1"
-        echo "hierarchy -top mxu_top"
+        echo "hierarchy -top $top"
         echo "techmap"
         echo "setundef -zero"
         echo "write_verilog -noattr -noexpr $2"
@@ -96,15 +126,15 @@ run_checker() {
 input_paths:
   - ['in/$2', 'in/$2.boxes']
   - ['in/$3', 'in/$2.boxes']
-verilog_design1_top: 'mxu_top'
-verilog_design2_top: 'mxu_top'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$libraries]
 coarse_cells: true
 fine_cells: both
 golden_x: free
-clock: ['clk', 'reg_clk']
+clock: [$clocks]
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+constants: {$constants}
 threads: $THREADS
 budget_wall_s: $wall
 report_json: 'report.json'
@@ -117,7 +147,7 @@ JOB
         reset|models)
             cat >> "$folder/job.yaml" <<JOB
 mode: reset
-reset: {rst_n: 0, reg_rst_n: 0}
+reset: {$resets}
 reset_cycles: 32
 JOB
             ;;
@@ -126,9 +156,29 @@ JOB
     echo $?
 }
 
+# DEFINES
+# A define that the reference writer drops would leave the other grade's
+# design under proof, so the unpatched design must change with the defines.
+if [ ${#define_args[@]} -gt 0 ]; then
+    mkdir -p "$out/defines"
+    write_reference rtl "$out/defines/with.v" boxes
+    write_reference rtl "$out/defines/without.v" boxes none
+    if cmp -s <(grep -v generated-by "$out/defines/with.v") <(grep -v generated-by "$out/defines/without.v"); then
+        echo "$name: UNDECIDED, the defines ${SURVIVOR_DEFINES} change nothing" | tee "$out/verdict"; exit 0
+    fi
+    for side in with without; do
+        grep -o '\.Q([^)]*)' "$out/defines/$side.v" | sort -u > "$out/defines/$side.registers"
+    done
+    {
+        echo "defines ${SURVIVOR_DEFINES}: $(wc -l < "$out/defines/with.registers") register words with them," \
+            "$(wc -l < "$out/defines/without.registers") without"
+        comm -23 "$out/defines/with.registers" "$out/defines/without.registers" | head -4 | sed 's/^/only with them: /'
+    } >> "$log"
+fi
+
 # STEPS
 # matched: registers paired by name, macros and tiles as boxes
-# reset: registers free after both resets held for 32 cycles, same boxes
+# reset: registers free after the resets held for 32 cycles, same boxes
 # models: as reset, with the SRAM macros as the bench's models
 verdict=""
 for step in "${steps[@]}"; do
