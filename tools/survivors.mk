@@ -55,7 +55,8 @@ $(SURVIVORS)/%/verdict: tests/survivors/%.patch $(SURVIVOR_INPUTS)
 # in a folder of its own. tile_fault_real opens the upper half's gate of
 # column 15 outside a group, which changes dr_word.
 TILE_SURVIVORS = build/survivors_$(TILE_LEVEL)
-TILE_SURVIVOR_CASES = tile_gate_reset_1 tile_gate_changes_shift_1 tile_gate_changes_1 tile_carry_bit16_0
+TILE_SURVIVOR_CASES = tile_gate_reset_1 tile_gate_changes_shift_1 tile_gate_changes_1 tile_high_changes_1 \
+    tile_carry_bit16_0
 TILE_SURVIVOR_STEPS = matched reset
 TILE_SURVIVOR_RTL = rtl/mxu_clock_gate.sv rtl/mxu_multiplier.sv rtl/mxu_column.sv rtl/mxu_tile_row.sv rtl/mxu_tile.sv
 TILE_SURVIVOR_INPUTS = tools/survivor_proof.sh $(TILE_SURVIVOR_RTL) $(GRADE_FILES)
