@@ -39,13 +39,21 @@ set pin_groups {
 #   aim 16.0 ps   func setup at SS 12.9 ps   hold at FF  8.9 ps
 #   aim 15.0 ps   func setup at SS 14.4 ps   hold at FF  8.0 ps
 #   aim 12.0 ps   func setup at SS  2.9 ps   hold at FF  5.8 ps (the ECO added cells back)
-set fill_hold_margin 16.0
+# Release 1.5's tile reaches its registers up to 3.4 ps later at SS and
+# 3 ps later at FF, and the top's tree moved with it: at 16.0 ps the fill
+# inputs kept 11.5 ps of hold and -8.2 ps of setup. At 14.0 ps (and at
+# 14.5 ps, which gave the same cells) the fill inputs meet both aims.
+set fill_hold_margin 14.0
 
 # ECO
-# The grade's first pass holds sign-off's own bars, zero slack, with the
+# The grade's first pass held sign-off's own bars, zero slack, with the
 # 2.1 ps and 0.9 ps that the stage read above sign-off in release 1.3.
+# On release 1.5's tile the command inputs kept +3.3 ps of setup behind
+# hold cells that their hold did not need, so the setup floor is the +10 ps
+# aim with that offset; the ECO took six such cells out and sign-off read
+# +11.9 ps.
 set eco_hold_floor 3
-set eco_setup_floor 1
+set eco_setup_floor 12
 
 # PLACEMENT
 # The second slew repair after legalization left the synchronized reset's
