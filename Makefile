@@ -53,7 +53,8 @@ CI_THREADS_layout = 6
 CI_STEPS_grade = tile-ci-1g2 ci-early-tile-1g2 leakage-check-fault timer-compare-fault ci-bench-mxu_top \
     ci-mutants-1g2-pipe sim sim-start
 CI_THREADS_grade = 4
-CI_STEPS_bench = ci-model ci-bench-mxu_tile bench-faults ci-mutants-cmd ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
+CI_STEPS_bench = ci-model lef-check-fault power-check-fault ci-bench-mxu_tile bench-faults ci-mutants-cmd \
+    ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
 CI_THREADS_bench = 5
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
@@ -138,7 +139,7 @@ FLAT ?= build/flat
 FINAL_CHECKS ?= tile-checks top-plan-check vt-check-tile vt-check-top leakage-check flat-timing final-netlist-checks \
     spare-checks
 GRADE_STEPS = tile-handoff tile-signoff top-handoff top-signoff $(FINAL_CHECKS) timer-compare base-views-check \
-    check-views
+    check-views lef-check power-check
 ifeq ($(GRADE),)
 SIGNOFF_STEPS = $(GRADE_STEPS) \
     $(addsuffix -1g2,$(filter-out leakage-check,$(GRADE_STEPS)) top-bumps-check leakage)

@@ -74,11 +74,10 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py
 	@cat $@
 
 # RELEASED VIEWS
-# Each grade builds its released views byte for byte: the 1.0 GHz grade
-# those of release 1.3 (commit dd4a46e), the 1.2 GHz grade those of
-# release 1.4. Each manifest is that of a clean build, written by
-# flow/manifest.py.
-VIEWS_MANIFEST ?= $(if $(GRADE),runs/release_1_4_$(GRADE).manifest,runs/release_1_3.manifest)
+# Each grade builds its release 1.5 views byte for byte. Each manifest is
+# that of a clean build, written by flow/manifest.py. Releases 1.3 (dd4a46e)
+# and 1.4 (b0395ff) build their own views from their commits.
+VIEWS_MANIFEST ?= runs/release_1_5$(if $(GRADE),_$(GRADE)).manifest
 
 .PHONY: base-views-check
 base-views-check: $(HANDOFF)/MANIFEST $(VIEWS_MANIFEST)
