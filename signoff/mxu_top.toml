@@ -186,3 +186,22 @@ sources.VSS = [
     ["M9", 89.232, 328.445], ["M9", 89.232, 332.445], ["M9", 89.232, 336.445], ["M9", 89.232, 370.445],
     ["M9", 89.232, 374.445], ["M9", 89.232, 378.445], ["M9", 89.232, 382.445], ["M9", 89.232, 386.445]
 ]
+
+# RELEASE 1.5 TARGETS
+# The power recovery's targets (specification, "Power recovery"): the block
+# at the workload, the workload's energy with own logic at 94% of release
+# 1.4's and the SRAM macros' estimate unchanged, and the run's length
+# unchanged. Own logic at the second activity, the SRAM estimate and the
+# leakage at SS are held by make power-check.
+[[goal]]
+figure = "power_mw"
+max = 104.65
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 679.09
+
+[[goal]]
+figure = "bench_cycles"
+min = 6443
+max = 6443

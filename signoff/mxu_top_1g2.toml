@@ -115,3 +115,22 @@ max = 0x4D584010
 figure = "bench_error_after_empty_drain"
 min = 2
 max = 2
+
+# RELEASE 1.5 TARGETS
+# The power recovery's targets (specification, "Power recovery"): the block
+# at the workload, the workload's energy with own logic at 94% of release
+# 1.4's and the SRAM macros' estimate unchanged, and the run's length
+# unchanged. Own logic at the second activity, the SRAM estimate and the
+# leakage at SS are held by make power-check.
+[[goal]]
+figure = "power_mw"
+max = 136.04
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 736.98
+
+[[goal]]
+figure = "bench_cycles"
+min = 6446
+max = 6446
