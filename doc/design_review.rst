@@ -994,3 +994,82 @@ reports and notes ahead of the release. Four findings came out of it.
        place in the README now stand there, and the README's ``ID`` row
        keeps the nibble rule.
      - Reading of both files against the old README.
+
+Power recovery (release 1.5)
+----------------------------
+
+The power recovery plan was reviewed against the requirements, the
+specification, release 1.4's records and the locked testbench. Five
+findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Sign-off's power is zero-delay activity on the bench's uniform
+       random operands, so it cannot see glitches or zero bytes. Operand
+       isolation would read no saving, and registers removed ahead of deep
+       logic would be credited while the glitches they add stay unseen.
+     - high
+     - Only clock, register and functional switching counts. Every kept
+       change saves clocks or registers: the upper halves' gate, the
+       shared A registers and the leaf clusters. No register was removed
+       ahead of deep logic and no glitch or zero-operand idea was tried, so
+       no timed estimate was needed (specification, "Power recovery").
+     - Each trial row of ``runs/power_2_trials.rst`` gives sign-off's power
+       by group.
+   * - N2
+     - The top's power run counts each tile copy at the tile report's
+       power, which is the workload's, so a second-activity top run is
+       blind to the tiles; and mW hides the run's length.
+     - high
+     - Each second-activity trial runs the tile and the top with ``--only
+       power`` in folders of their own (``make power-act2``). Sign-off's
+       top counts a tile report only from a whole run, so
+       ``flow/power_table.py`` adds eight tiles of the same activity
+       itself. Energy and ``bench_cycles`` are in the table and in
+       ``make power-check``.
+     - ``runs/power_1_baseline.rst`` (release 1.4 at both activities and
+       both grades) and each trial's second-activity figure.
+   * - N3
+     - A new clock gate's enable stuck open, or its reset term lost,
+       changes power and no port, and the locked bench cannot kill it.
+     - high
+     - The default and aimed draws of all four levels ran on the candidate
+       RTL (seeds unchanged): each passes, with five survivors on the new
+       gate, none elsewhere new. ``make survivor-proofs-tile`` proves all
+       five equal to the unpatched tile at its ports at both grades, and
+       finds a planted fault.
+     - The draws of ``runs/power_2_trials.rst``, ``tools/survivors.rst``.
+       CI runs the draws on every commit.
+   * - N4
+     - The grade top's shift setup and flat hold move with the tile's
+       insertion delay through the top's tree balance and the port
+       budgets' reference.
+     - medium
+     - Each tile candidate's insertion delay per corner is in the trial
+       table, and the tops and flat checks of both grades ran on the kept
+       tile. The grade top's fill and command inputs lost their setup to
+       hold cells on the new tree; the fill inputs' hold aim moved from
+       16.0 to 14.0 ps and the grade's ECO floor from 1 to 12 ps.
+     - The top and flat trials of ``runs/power_2_trials.rst``; the release
+       run.
+   * - N5
+     - The flow derived every outline from the netlist's area, so any RTL
+       change moved the outline, the pins and the LEF.
+     - medium
+     - Each level's rows and width are fixed in its settings at release
+       1.4's values, and the top's floorplan gives release 1.4's bands
+       byte for byte from release 1.4's netlists. ``make lef-check`` holds
+       each LEF's outline and pin shapes to tables written from release
+       1.4's clean build, and fails on a moved pin (``make
+       lef-check-fault``). The shared pairs are limited by the plan
+       check's utilization window.
+     - ``make lef-check`` in ``make signoff``, the plan checks, and
+       ``lef-check-fault`` in CI.

@@ -1557,7 +1557,7 @@ counted from the north. Rows are numbered from 0 at the north edge.
    * - Accumulator
      - 80%
      - 87 to 102
-     - ``acc_q[31:16]`` at 25%, ``acc_q[15:0]`` at 75%
+     - ``acc_high_q`` at 25%, ``acc_low_q`` at 75%
 
 The multipliers take rows 23 to 51, between the operand and product bands.
 
@@ -1851,6 +1851,71 @@ values (tile 109 rows of 107 and 121 sites a slice; top cores 119.718 x
 outline and pin shapes to the table written from release 1.4's
 (``runs/release_1_4*.pins``, by ``flow/lef_pins.py``). Utilization stays
 inside each plan check's window (58% and 52%, plus or minus one point).
+
+Changes
+~~~~~~~
+
+Each change starts from a line of release 1.4's power reports
+(``runs/power_1_baseline.rst``) and was judged on routed trials at both
+activities (``runs/power_2_trials.rst``). Three are kept, both grades
+sharing the RTL:
+
+* **Upper half of the accumulator on its own gate.** A register bit draws
+  about 1.2 uW of clock-pin power at 1 GHz whatever its data, and the
+  accumulators' upper halves were clocked in every group while they change
+  only when the low sum's carry is not one (9.7% of the workload's
+  accumulations, by the bench's operand distribution). ``mxu_column`` keeps
+  the accumulator as ``acc_low_q`` and ``acc_high_q``. The sign extensions
+  enter as a constant (a signed word x is x with its sign bit inverted,
+  read unsigned, less half its range), so the upper half adds the low sum's
+  carry less one. Its clock gate, on the tile's clock beside the group's
+  gates, opens when the group's gate does and the carry is not one, or for
+  a shift or the reset, and keeps its test enable on ``scan_en``. A gate
+  behind the group's gate put the upper halves' registers a level deeper
+  in the tree and cost the grade tile 7 ps of setup (+14.3 ps against
+  +21.4 ps).
+* **A operands shared in pairs of columns.** The two columns of a pair
+  multiply the same two A values, which each column registered. In the
+  first ``SHARED_PAIRS`` pairs from the west the even column's registers
+  serve both (``mxu_tile``), and synthesis then shares the A side of the two
+  multipliers too. All eight pairs take the tile 3.4 points under its 58%
+  window, so the 1.0 GHz tile shares two pairs (57.30%) and the grade six
+  (57.27%). The pair's registers stand at 75% and 125% of the even slice
+  (``pair_share``).
+* **Leaf clusters of 32 in the 1.0 GHz tile**, as in the grade since
+  release 1.4.
+
+The grade's leakage recovery keeps +18 ps instead of +25 ps, since its tile
+closes at about +21 ps and the upper-half gates' enables came out in SLVT.
+
+Tried and not kept, each with the trial that judged it:
+
+* The sign extensions as a constant in a single 32-bit sum, without the
+  split, which saved no power: 1.0 GHz tile +0.018 mW, grade +0.058 mW.
+* An enable read from the top four bits of each word (a sum of nibbles
+  from 16 to 29, 30 in the grade, keeps the carry at one), which opens the
+  gate in 17.7% of accumulations: +0.05 mW at 1.0 GHz and +0.29 mW in the
+  grade against the exact carry, and more leakage.
+* Clock gates inferred by synthesis for the top's enable registers (14
+  gates over 183 bits): 0.07 to 0.08 mW less at the workload, but slew
+  limits missed at 1.0 GHz and the fill inputs' setup and hold in the grade.
+* More shared pairs than the window allows. Three at 1.0 GHz read 0.13 mW
+  lower in their trial, whose plan check failed its window at a reading of
+  57.00% (the bound, 57%, rounded).
+
+Tile survivors
+~~~~~~~~~~~~~~
+
+The tile's mutant draws of release 1.5 (default seeds, both grades) leave
+five survivors on the new gate, all of which open the upper half's gate in
+more cycles without changing a port: ``reset``, ``high_changes`` (where it
+is assigned and in the enable) and ``high_changes | shift`` stuck at 1, and
+``low_sum[16]`` stuck at 0 in ``high_sum``, which matters only when the
+carry is one and the gate is then shut. ``make survivor-proofs-tile``
+proves each, planted in its one column, equal to the unpatched tile at the
+tile's ports from a reset of 32 cycles, at both grades, and finds a planted
+fault that takes the group's enable out of one column's gate
+(``tools/survivors.rst``).
 
 Verification
 ------------
