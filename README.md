@@ -69,6 +69,23 @@ run 10 (`runs/grade_6_signoff_10.rst`). The 1.0 GHz levels are release
 1.3's, signed off in sign-off runs 7 and 8
 (`runs/signoff_7_release_1_3.rst`, `runs/signoff_8_release_1_3.rst`).
 
+Release 1.5, a power recovery of both grades as their next base layers
+(`ID` 0x4D58_3010 and 0x4D58_4010), is in work on main and is not released.
+Its RTL and flow are in, with the outlines and pins of release 1.4 held by
+`make lef-check`, and its routed trials (`runs/power_2_trials.rst`) give:
+
+| | 1.0 GHz | 1.2 GHz |
+|---|---|---|
+| tile at the workload, TT | 6.874 -> 6.569 mW | 9.616 -> 8.895 mW |
+| own logic at the workload (target) | 65.51 -> 63.14 mW (61.58) | 90.02 -> about 84.3 mW (84.63) |
+| own logic at the second activity | 38.90 -> 37.9 mW | 53.09 -> about 50.9 mW |
+| tile leakage at SS (release 1.4) | 0.0630 mW (0.0641) | 0.1315 mW (0.1196) |
+
+The 1.0 GHz power and energy targets are missed and the grade tile's
+leakage at SS is over release 1.4's, each in `signoff/pending` with its cause
+and best trial. Release 1.4's baseline at both activities is
+`runs/power_1_baseline.rst`.
+
 Open, none of them a sign-off item (`doc/releases.rst` gives the causes):
 
 - The grade top's shift setup is +3.2 ps on `rst_n` to `u_regs.rdata_q`,
