@@ -77,8 +77,8 @@ Its RTL and flow are in, with the outlines and pins of release 1.4 held by
 | | 1.0 GHz | 1.2 GHz |
 |---|---|---|
 | tile at the workload, TT | 6.874 -> 6.569 mW | 9.616 -> 8.895 mW |
-| own logic at the workload (target) | 65.51 -> 63.14 mW (61.58) | 90.02 -> about 84.3 mW (84.63) |
-| own logic at the second activity | 38.90 -> 37.9 mW | 53.09 -> about 50.9 mW |
+| own logic at the workload (target) | 65.51 -> 63.14 mW (61.58) | 90.02 -> 84.40 mW (84.63) |
+| own logic at the second activity | 38.90 -> 37.93 mW | 53.09 -> 50.86 mW |
 | tile leakage at SS (release 1.4) | 0.0630 mW (0.0641) | 0.1315 mW (0.1196) |
 
 The 1.0 GHz power and energy targets are missed and the grade tile's
