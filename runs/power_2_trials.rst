@@ -415,12 +415,12 @@ each tile's power given as ``power.macro_mw`` in a trial configuration.
      - +11.9
      - +11.6
      - +13.8
-     - see below
+     - in sign-off run 11
      - 84.40
      - 135.79
-     - see below
+     - 735.65
      - -
-     - see below
+     - 2.20 / 2.34
 
 On the new tiles the top's tree reaches the fill stage 1 flops later
 against the port reference, so the grade's fill aim of 16.0 ps padded the
@@ -434,7 +434,8 @@ the trial before the ECO, where release 1.4 read +7.4 and +5.3 ps. Both
 settings are committed (322871f).
 
 Against the targets, on these trials: the grade's own logic (84.40 mW, at
-most 84.63) and block (135.79 mW, at most 136.04), both second activities
+most 84.63), block (135.79 mW, at most 136.04) and energy (735.65 nJ, at
+most 736.98), both second activities
 (37.93 and 50.86 mW, against 38.90 and 53.09) and the SRAM estimates
 (43.06 and 51.39 mW) are met. The 1.0 GHz own logic (63.14 mW against
 61.58) and energy (689.14 nJ against 679.09) are missed, and so is the
@@ -462,4 +463,4 @@ Not run
 
 The tops' leakage at SS, the plan and LEF checks of the tops, and a whole
 sign-off run of any level on the trials. The flat check of the grade top
-after its ECO and its drop with the tiles counted are in sign-off run 11.
+after its ECO is in sign-off run 11.
