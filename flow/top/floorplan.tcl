@@ -418,21 +418,49 @@ for {set bit 0} {$bit < $fill_bits} {incr bit} {
 # them: command, register and load handshakes beside the north band, load
 # data beside the macro row, and the drain port beside the drain unit.
 # Clocks, resets and scan pins may take any place on the west edge.
-set pin_range(north) [list $north_y0 $core_y1]
-set pin_range(macro) [list $macro_y0 [expr {$macro_y0 + $macro_height}]]
-set pin_range(drain) [list $drain_y0 $feeder_y0]
-foreach {group patterns} $pin_groups {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
+# A level whose pins are fixed (pin_table) takes every core pin from the
+# table of a released LEF instead, since the pin placer moves pins with the
+# netlist.
+if {[info exists pin_table]} {
+    set table [open $pin_table]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[lindex $line 0] ne "PIN"} continue
+        lassign $line - name - use layer x0 y0 x1 y1
+        if {$use ne "SIGNAL" || [string match fill_* $name]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $pin_table is no port of the block"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no pin in $pin_table"
         }
     }
-    lassign $pin_range($group) y0 y1
-    set_io_pin_constraint -pin_names $names -region left:$y0-$y1
+} else {
+    set pin_range(north) [list $north_y0 $core_y1]
+    set pin_range(macro) [list $macro_y0 [expr {$macro_y0 + $macro_height}]]
+    set pin_range(drain) [list $drain_y0 $feeder_y0]
+    foreach {group patterns} $pin_groups {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] {
+                lappend names [get_name $port]
+            }
+        }
+        lassign $pin_range($group) y0 y1
+        set_io_pin_constraint -pin_names $names -region left:$y0-$y1
+    }
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
+        -exclude top:* -exclude bottom:* -exclude right:*
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
-    -exclude top:* -exclude bottom:* -exclude right:*
 
 # REPORT
 set report [open $build/reports/2_floorplan.rpt w]

@@ -18,6 +18,9 @@ set core_utilization 52
 # before, and the plan check holds the utilization to its window.
 set core_width_fixed 119.718
 set core_height_fixed 404.730
+# The pin placer moves the core's pins with the netlist, so release 1.5
+# takes them from release 1.4's LEF (flow/lef_pins.py wrote the table).
+set pin_table runs/release_1_4_mxu_top.pins
 set core_margin 1.08
 set tile_channel 5.0
 set block_halo 0.54

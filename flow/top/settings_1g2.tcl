@@ -12,6 +12,7 @@ set east_column_min 20.0
 # Release 1.5 keeps release 1.4's core, 131.706 x 395.820 um.
 set core_width_fixed 131.706
 set core_height_fixed 395.820
+set pin_table runs/release_1_4_1g2_mxu_top.pins
 
 # The wider core leaves the south strip 13 rows tall, and the first M8 supply
 # pair, which straddles the strip's middle, then reaches 0.15 um over the

@@ -73,7 +73,7 @@ $(TOP)/1_synth/mxu_top.v: $(TOP)/1_synth.inputs
 
 # FLOORPLAN
 $(TOP)/2_floorplan.inputs: $(TOP)/1_synth/mxu_top.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl \
-        flow/scan_twin.tcl $(TOP_COMMON) FORCE
+        flow/scan_twin.tcl $(TOP_COMMON) $(wildcard runs/release_1_4*_mxu_top.pins) FORCE
 	$(hash_inputs)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
