@@ -12,12 +12,14 @@ POWER_ACT2_TOP = $(POWER_ACT2)/$(TOP_LEVEL)/report.json
 power-act2: $(POWER_ACT2_TOP)
 
 $(POWER_ACT2_TILE): $(TILE)/8_final.def $(TILE)/8_final.gds signoff/$(TILE_LEVEL)_act2.toml signoff/$(TILE_LEVEL).toml
+	@mkdir -p $(POWER_ACT2)
 	signoff run signoff/$(TILE_LEVEL)_act2.toml --only power -j $(THREADS) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -20 $(@D).log; exit 1; }
 	@tail -3 $(@D).log
 
 $(POWER_ACT2_TOP): $(TOP)/8_final.def $(TOP)/8_final.gds $(POWER_ACT2_TILE) signoff/$(TOP_LEVEL)_act2.toml \
         signoff/$(TOP_LEVEL).toml
+	@mkdir -p $(POWER_ACT2)
 	signoff run signoff/$(TOP_LEVEL)_act2.toml --only power -D tile_report=$(POWER_ACT2_TILE) -j $(THREADS) \
 	    --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	@tail -3 $(@D).log
