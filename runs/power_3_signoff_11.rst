@@ -1,0 +1,49 @@
+Power recovery 3: sign-off run 11 (1.0 GHz part)
+================================================
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on a clean clone of
+99a7b62 with an empty build folder and HOME, started beside CI (which
+passed on the same commit, 23 steps, 29 min 41 s at lowest priority). The
+1.0 GHz steps took about 85 minutes; the grade's steps were still running
+when this record was written, and are not given here.
+
+The 1.0 GHz layouts are those of the trials: the tile's power, slacks and
+drop equal trial tO's, and the top's equal the top trial on it
+(``runs/power_2_trials.rst``). ``ID`` reads 0x4D583010 in the bench, and the
+die areas are 2,988.67 and 49,590.94 um2 against the goals of 2,989 and
+49,591 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``tile-signoff``
+     - SIGNOFF FAIL: 25 passed, ``goals`` failed on ``hold_slack_ns``
+       0.011016 ns against release 1.3's goal of at least 0.0113 ns
+   * - ``top-signoff``
+     - SIGNOFF FAIL: 26 passed, ``levels`` failed because the tile's
+       report says FAIL; ``goals`` open on ``power_mw`` 106.2 mW (at most
+       104.65) and ``workload_energy_nj`` 689.14 nJ (at most 679.09)
+   * - tile and top checks, VT, leakage, flat timing, netlist and spare
+       checks, timer compare
+     - passed; flat timing func +21.2 / shift +68.6 ps of setup, +11.0 ps
+       of hold
+   * - ``base-views-check``
+     - failed: there is no release 1.5 manifest until a clean build has
+       written one
+   * - ``check-views``
+     - failed: ``reg_req`` max, 3,129.70 ps through the top's views
+       against 3,145.05 ps in the block, 0.35 ps outside the -15 ps window
+   * - ``lef-check``
+     - failed on the top: the pin placer moved 752 pin shapes with the new
+       netlist; the tile's LEF equals release 1.4's
+   * - ``power-check``
+     - failed to run: the second-activity folder did not exist in a clean
+       build
+
+Since then: the tops take their core pins from release 1.4's LEF tables
+(ee72709, the floorplan's pins equal release 1.4's on this run's netlist),
+and the second-activity rules make their folder (3a836c1). The tile's hold
+goal and the view check on ``reg_req`` are open; a trial with the 1.0 GHz
+tile's hold repair aimed at 14 ps instead of 13 ps runs for the first.
