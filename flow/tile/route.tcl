@@ -33,7 +33,7 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # picosecond that these wires read above the extracted ones on the B inputs
 # to the operand registers. At 8 ps those paths came out near 10 ps at
 # sign-off, and no later stage repairs a hold slack that is positive.
-repair_timing -hold -hold_margin 13
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

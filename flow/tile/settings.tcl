@@ -42,6 +42,13 @@ set spare_offset 3.0
 # 0.73 mW of clock power in release 1.4.
 set_cts_config -sink_clustering_size 32
 
+# ROUTING
+# Hold repair's aim at global route. The 1.0 GHz tile's scan path from the
+# low half's top bit to the upper half, whose clock gate stands apart from
+# the group's, read 11.0 ps at FF in sign-off after an aim of 13 ps, under
+# the 11.3 ps that the tile's goal holds.
+set route_hold_margin 14
+
 # POWER GRID
 set tap_distance 25
 set strap_pitch_m6 5.4

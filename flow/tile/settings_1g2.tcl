@@ -49,6 +49,9 @@ set feedthrough_rows 4
 # 1.4's 0.120 mW.
 set leakage_setup_margin 18.0
 
+# ROUTING
+set route_hold_margin 13
+
 # LAYOUT TOOL
 # Settings of the layout tool beyond OpenROAD's commands
 source [file join tools tile settings_1g2.tcl]
