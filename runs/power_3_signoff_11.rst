@@ -45,5 +45,8 @@ die areas are 2,988.67 and 49,590.94 um2 against the goals of 2,989 and
 Since then: the tops take their core pins from release 1.4's LEF tables
 (ee72709, the floorplan's pins equal release 1.4's on this run's netlist),
 and the second-activity rules make their folder (3a836c1). The tile's hold
-goal and the view check on ``reg_req`` are open; a trial with the 1.0 GHz
-tile's hold repair aimed at 14 ps instead of 13 ps runs for the first.
+goal is mended by aiming the 1.0 GHz tile's hold repair at 14 ps instead of
+13 ps: its routed trial read +14.0 ps of hold, +22.0 ps of setup and
+6.571 mW (run 11's tile: +11.0 ps, +21.3 ps, 6.569 mW). The view check on
+``reg_req`` is open. CI passed on 3a836c1, which holds the pin and folder
+fixes (23 steps, 30 min 12 s beside run 11's grade steps).
