@@ -84,8 +84,9 @@ Its RTL and flow are in, with the outlines and pins of release 1.4 held by
 The 1.0 GHz power and energy targets are missed and the grade tile's
 leakage at SS is over release 1.4's, each in `signoff/pending` with its cause
 and best trial. Release 1.4's baseline at both activities is
-`runs/power_1_baseline.rst`. Sign-off run 11's 1.0 GHz part
-(`runs/power_3_signoff_11.rst`) also left open the view check of the
+`runs/power_1_baseline.rst`. Sign-off run 11 on 99a7b62
+(`runs/power_3_signoff_11.rst`) gave SIGNOFF PASS at `mxu_tile_1g2` and
+`mxu_top_1g2` with the grade's targets met, and also left open the view check of the
 top's `reg_req` (0.35 ps outside its window); the tile's hold goal, the
 moved top pins and the missing second-activity folder that it found are
 mended, the first in a routed trial only.
