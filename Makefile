@@ -54,7 +54,7 @@ CI_STEPS_grade = tile-ci-1g2 ci-early-tile-1g2 leakage-check-fault timer-compare
     ci-mutants-1g2-pipe sim sim-start
 CI_THREADS_grade = 4
 CI_STEPS_bench = ci-model lef-check-fault power-check-fault ci-bench-mxu_tile bench-faults ci-mutants-cmd \
-    ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
+    ci-mutants-early ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
 CI_THREADS_bench = 5
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
@@ -114,6 +114,23 @@ ci-mutants-cmd:
 	  echo "draw check: a draw without the new logic NOT DETECTED"; exit 1; \
 	else \
 	  echo "draw check: a draw without the new logic detected"; \
+	fi
+
+# A mutant draw aimed at the early start of a COMPUTE behind a LOAD_B, in
+# either grade, which must put mutants on its lines and catch them, and the
+# draw check on a table without them
+EARLY_DRAW = $(CI)/ci-mutants-early-$(TOP_LEVEL)
+EARLY_LINES = rtl/mxu_seq.sv:names=confirmed,near_active,near_next,load_b_next,load_a_last \
+    rtl/mxu_load.sv:names=load_b_near,load_b_next,load_a_last
+EARLY_CHECK = python3 tests/mutants/check_draw.py --logic "the early start"
+ci-mutants-early:
+	signoff run signoff/$(TOP_LEVEL)_early.toml --only mutants -j $(THREADS) --out $(EARLY_DRAW)
+	$(EARLY_CHECK) $(EARLY_DRAW)/mutants/mutants.csv $(EARLY_LINES)
+	@grep -v 'rtl/mxu_\(seq\|load\)\.sv:' $(EARLY_DRAW)/mutants/mutants.csv > $(EARLY_DRAW)/mutants_without_new.csv
+	@if $(EARLY_CHECK) $(EARLY_DRAW)/mutants_without_new.csv $(EARLY_LINES); then \
+	  echo "draw check: a draw without the early start NOT DETECTED"; exit 1; \
+	else \
+	  echo "draw check: a draw without the early start detected"; \
 	fi
 
 # Constraints and taps of each placed level

@@ -51,6 +51,7 @@
       "+test=slots",
       "+test=drain_load",
       "+test=drain_stall",
+      "+test=early_start",
       "+test=backpressure",
       "+test=commands",
       "+test=reset_compute",

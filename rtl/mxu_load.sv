@@ -17,7 +17,9 @@ module mxu_load (
   input  logic         b_release,    // a COMPUTE reads its last B rows next cycle
   output logic         load_done,    // last beat of a load is written this cycle
   output logic         load_b_near,  // the active LOAD_B may take its last beat next cycle
+  output logic         load_b_next,  // a one-beat LOAD_B, taken now, may take its beat next cycle
   output logic         load_b_last,  // the active LOAD_B takes its last beat this cycle
+  output logic [1:0]   load_a_last,  // the active LOAD_A takes its last beat this cycle, for bank p
   output logic [1:0]   a_write,
   output logic         b_write,
   output logic [7:0]   write_addr,
@@ -102,8 +104,12 @@ module mxu_load (
     end
   end
 
-  assign load_b_near = active_q && b_q && ready_q && (left_q <= 9'd2);
-  assign load_b_last = beat && on_last && b_q;
+  // A waiting LOAD_B with one beat left may be ready and take it next cycle.
+  assign load_b_near    = active_q && b_q && (ready_q ? (left_q <= 9'd2) : (on_last && (ahead_now == '0)));
+  assign load_b_next    = beat && take_move && next_b && (next_last == '0) && (next_ahead == '0);
+  assign load_b_last    = beat && on_last && b_q;
+  assign load_a_last[0] = beat && on_last && !b_q && !bank_q;
+  assign load_a_last[1] = beat && on_last && !b_q && bank_q;
 
   // BANK WRITE STAGE
   logic [1:0] a_write_q;

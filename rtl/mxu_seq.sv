@@ -14,7 +14,9 @@ module mxu_seq #(
   output logic       take,
   input  logic       load_done,      // last beat of a load is written this cycle
   input  logic       load_b_near,    // the active LOAD_B may take its last beat next cycle
+  input  logic       load_b_next,    // a one-beat LOAD_B, taken now, may take its beat next cycle
   input  logic       load_b_last,    // the active LOAD_B takes its last beat this cycle
+  input  logic [1:0] load_a_last,    // the active LOAD_A takes its last beat this cycle, for bank p
   output logic       a_release,      // a COMPUTE reads its last group next cycle
   output logic       b_release,      // a COMPUTE reads its last B rows next cycle
   input  logic       shift_room,     // the drain buffer has room for one more beat
@@ -58,12 +60,20 @@ module mxu_seq #(
   // its last beat, because B is read two cycles later. That beat is not known
   // a cycle ahead, so group 0 is issued early and cancelled here when the
   // beat does not come. A cancelled slot reads A only, which no load can be
-  // writing at that time.
+  // writing at that time. The beat may come from the active LOAD_B, or from a
+  // one-beat LOAD_B taken behind another load's last beat, as long as that
+  // beat writes no A bank that group 0 reads.
   logic [3:0] ahead_now;
   logic       cancel;
+  logic       confirmed;
+  logic       near_active;
+  logic       near_next;
 
-  assign ahead_now = (load_done && (ahead_q != '0)) ? ahead_q - 1'b1 : ahead_q;
-  assign cancel    = early_q && (ahead_now != '0) && !((ahead_now == 4'd1) && load_b_last);
+  assign ahead_now   = (load_done && (ahead_q != '0)) ? ahead_q - 1'b1 : ahead_q;
+  assign confirmed   = (ahead_now == 4'd1) && load_b_last;
+  assign cancel      = early_q && (ahead_now != '0) && !confirmed;
+  assign near_active = (ahead_now == 4'd1) && load_b_near;
+  assign near_next   = (ahead_now == 4'd2) && load_b_next && !load_a_last[bank_q];
 
   // SLOT DECISION
   // Both outcomes of a pending early slot are prepared, and cancel picks one
@@ -83,21 +93,22 @@ module mxu_seq #(
   assign start       = active_q && !drain_q && !fresh_q && (index_q == '0);
   assign decided     = (index_q == ({1'b0, last_q} + 9'd1));
   assign last_next   = (index_q[7:0] == last_q);
-  assign run_early   = start && (ahead_now == 4'd1) && load_b_near;
+  assign run_early   = start && (near_active || near_next);
   assign run_issue   = active_q && !drain_q && !fresh_q && (start ? ((ahead_now == '0) || run_early) : !decided);
   assign run_last    = start ? (last_q == '0) : last_next;
-  assign retry_early = (ahead_now == 4'd1) && load_b_near;
+  assign retry_early = near_active;
   assign issue_group = cancel ? retry_early : run_issue;
   assign group_last  = cancel ? (last_q == '0) : run_last;
   assign shift_issue = active_q && drain_q && !fresh_q && shift_room;
 
-  // Completion waits for a cycle without a pending early slot, so that it
-  // never depends on the load port.
+  // An early group 0 is decided in the cycle of the LOAD_B's last beat, so a
+  // command completes there at the earliest, and its next one is taken in
+  // the same cycle.
   always_comb begin
     if (drain_q) begin
       complete = shift_issue && (index_q == LAST_SHIFT);
     end else begin
-      complete = active_q && !fresh_q && !early_q && (decided || (last_next && ((index_q != '0) || (ahead_now == '0))));
+      complete = active_q && !fresh_q && !cancel && (decided || (last_next && ((index_q != '0) || (ahead_now == '0) || confirmed)));
     end
   end
 
@@ -155,7 +166,7 @@ module mxu_seq #(
     end else begin
       read_q[0]  <= issue_group && !bank_q;
       read_q[1]  <= issue_group && bank_q;
-      early_q    <= cancel ? retry_early : run_early;
+      early_q    <= cancel ? retry_early : (run_early && !confirmed);
       last_s0_q  <= issue_group && group_last;
       shift_s0_q <= shift_issue;
     end

@@ -119,7 +119,9 @@ module mxu_top #(
 
   // LOAD ENGINE
   logic         load_b_near;
+  logic         load_b_next;
   logic         load_b_last;
+  logic [1:0]   load_a_last;
   logic [1:0]   a_write;
   logic         b_write;
   logic [7:0]   write_addr;
@@ -143,7 +145,9 @@ module mxu_top #(
     .b_release   (b_release),
     .load_done   (load_done),
     .load_b_near (load_b_near),
+    .load_b_next (load_b_next),
     .load_b_last (load_b_last),
+    .load_a_last (load_a_last),
     .a_write     (a_write),
     .b_write     (b_write),
     .write_addr  (write_addr),
@@ -178,7 +182,9 @@ module mxu_top #(
     .take        (compute_take),
     .load_done   (load_done),
     .load_b_near (load_b_near),
+    .load_b_next (load_b_next),
     .load_b_last (load_b_last),
+    .load_a_last (load_a_last),
     .a_release   (a_release),
     .b_release   (b_release),
     .shift_room  (shift_room),

@@ -20,6 +20,20 @@ module mxu_tb;
   localparam int RACE_OFFSETS = 16;          // DRAIN offsets swept against one ERROR access
   localparam int DRAIN_DUE_CYCLES = 32;      // longest wait for a due drain beat, beyond the groups ahead of it
 
+  // Slot timing in cycles, from a slot's A read, a command's transfer to an idle engine or its take
+  // by a busy engine
+`ifdef MXU_GRADE_1G2
+  localparam int UPDATE_EDGE = 7;            // accumulator update and dr_word sample
+`else
+  localparam int UPDATE_EDGE = 6;
+`endif
+  localparam int SHIFT_TO_BEAT = UPDATE_EDGE + 3;  // shift slot's A read to its beat on dr_data, drain buffer empty
+  localparam int B_READ_LAG = 2;             // B read behind the A read of a group
+  localparam int LOAD_START = 2;             // transfer to ld_ready, load engine free
+  localparam int COMPUTE_START = 4;          // transfer to the first A read, compute engine idle
+  localparam int ISSUE_LEAD = 1;             // slot issued, address registered, to its A read
+  localparam int FOLLOW_READ = 2;            // take by a busy compute engine to its first slot's A read
+
   localparam bit [3:0] OP_LOAD_A = 4'd1;
   localparam bit [3:0] OP_LOAD_B = 4'd2;
   localparam bit [3:0] OP_COMPUTE = 4'd3;
@@ -37,6 +51,12 @@ module mxu_tb;
   localparam int RESET_REGISTER = 1;
   localparam int RESET_BOTH = 2;
   localparam int RESET_STAGGERED = 3;
+
+  localparam int FOLLOW_LOAD_A = 0;
+  localparam int FOLLOW_LOAD_B = 1;
+  localparam int FOLLOW_DRAIN = 2;
+  localparam int FOLLOW_COMPUTE = 3;
+  localparam int FOLLOW_GROUPS = 4;          // groups of a COMPUTE that follows an early group
 
   // PORTS
   logic         clk;
@@ -175,6 +195,8 @@ module mxu_tb;
   bit          offer_in_reset;               // offer junk transfers while in reset
   longint      dr_low_from;
   longint      dr_low_to;
+  longint      ld_low_from;
+  longint      ld_low_to;
 
   bit          pre_cmd_ready;
   bit          pre_ld_ready;
@@ -187,6 +209,8 @@ module mxu_tb;
   int          groups_since_drain;
   int          drain_ahead [int];             // groups taken between each DRAIN and the one before it
   int          race_lead;                     // whole clk cycles from an access's start to the edge taking it
+  int          early_misses;                  // early_start checks that missed their cycle
+  bit          early_missed [string];         // early_start cases with a miss
 
   bit [287:0]  fill_history [FILL_DEPTH];
   bit          fill_match [FILL_DEPTH];
@@ -627,7 +651,7 @@ module mxu_tb;
       ld_valid = offer_in_reset;
       ld_data = random512();
     end else if (compute_checked && ld_queue.size() != 0) begin
-      ld_valid = !ld_hold && !chance(ld_gap_pct);
+      ld_valid = !ld_hold && !chance(ld_gap_pct) && !(cycle >= ld_low_from && cycle < ld_low_to);
       ld_data = ld_valid ? ld_queue[0] : random512();
     end else begin
       ld_valid = compute_checked && ld_idle_valid && !ld_hold;
@@ -2202,6 +2226,311 @@ module mxu_tb;
     check_registers();
   endtask
 
+  // EARLY START
+  // Transfer records hold the edge that ends each transfer, except a DRAIN's first beat, which is kept
+  // as the cycle in which it is offered. These return the cycle of the transfer itself.
+  function automatic longint taken_in(int id);
+    if (!accept_cycle.exists(id)) fail($sformatf("bench error: command #%0d was never taken", id));
+    return accept_cycle[id] - 1;
+  endfunction
+
+  function automatic longint first_load_beat(int id);
+    if (!first_beat_cycle.exists(id)) fail($sformatf("bench error: load #%0d took no beat", id));
+    return first_beat_cycle[id] - 1;
+  endfunction
+
+  function automatic longint last_beat(int id);
+    if (!last_beat_cycle.exists(id)) fail($sformatf("bench error: command #%0d moved no beat", id));
+    return last_beat_cycle[id] - 1;
+  endfunction
+
+  function automatic longint latest(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  // The busy compute engine takes the next command in the cycle in which the last slot is decided. A
+  // slot is decided when it issues, a cycle before its A read, but an early group 0 only in the cycle
+  // of the LOAD_B's last beat, which can be the cycle of its A read.
+  function automatic longint follow_take(longint last_read, longint loaded);
+    return latest(last_read - ISSUE_LEAD, loaded);
+  endfunction
+
+  // A missed cycle is counted and the run goes on, so that one run names every case that misses.
+  function automatic void early_expect(string name, string event_name, longint seen, longint expected,
+                                       longint origin, string origin_name);
+    if (seen == expected) return;
+    early_misses++;
+    early_missed[name] = 1'b1;
+    $display("early_start %s: %s %0d cycles after %s, expected %0d", name, event_name, seen - origin,
+             origin_name, expected - origin);
+  endfunction
+
+  // The 32 beats of a DRAIN whose first shift is at the A read stage in cycle `shift`, with dr_ready at 1
+  function automatic void early_drain(string name, int drain_id, longint shift, longint origin, string origin_name);
+    longint first;
+    if (!first_beat_cycle.exists(drain_id)) fail($sformatf("bench error: DRAIN #%0d gave no beat", drain_id));
+    first = first_beat_cycle[drain_id];
+    early_expect(name, "the first drain beat", first, shift + SHIFT_TO_BEAT, origin, origin_name);
+    early_expect(name, "the last drain beat", last_beat(drain_id), first + DRAIN_BEATS - 1, first,
+                 "the first drain beat");
+  endfunction
+
+  task automatic early_sent_in_order(string name, int first_id, int last_id);
+    for (int id = first_id + 1; id <= last_id; id++)
+      if (taken_in(id) != taken_in(id - 1) + 1)
+        fail($sformatf("bench error: the commands of case %s did not transfer in consecutive cycles", name));
+  endtask
+
+  // A COMPUTE, a B reload of one or two LOAD_B commands, a COMPUTE behind it and a DRAIN. The second
+  // COMPUTE reads A for its first group in the cycle of the reload's last beat.
+  task automatic early_reload(string name, int lead_beats);
+    int groups = 6;
+    int first_id = next_id;
+    int lead_id = -1;
+    int load_id;
+    int drain_id;
+    longint loaded;
+    void'(send(compute_command(1, 0, 0, groups)));
+    if (lead_beats > 0) lead_id = send(load_b_command(1, lead_beats));
+    load_id = send(load_b_command(0, 1));
+    void'(send(compute_command(0, 0, 0, groups)));
+    drain_id = send(drain_command());
+    wait_idle();
+    early_sent_in_order(name, first_id, drain_id);
+
+    loaded = last_beat(load_id);
+    if (lead_id >= 0)
+      early_expect(name, "the beat of the one-beat LOAD_B", loaded, last_beat(lead_id) + 1, last_beat(lead_id),
+                   "the last beat of the LOAD_B before it");
+    early_drain(name, drain_id, follow_take(loaded + groups - 1, loaded) + FOLLOW_READ, loaded,
+                "the reload's last beat");
+    $display("early_start %s: first drain beat %0d cycles after the reload's last beat", name,
+             first_beat_cycle[drain_id] - loaded);
+  endtask
+
+  // A LOAD_B, a COMPUTE of bank 0 behind it, a follower and a DRAIN, sent in consecutive cycles. The
+  // COMPUTE can read A at the earliest `lead` cycles after the LOAD_B's last beat, and ld_valid is
+  // dropped for `drop` cycles from `drop_at` cycles after the LOAD_B's transfer. The last beat's
+  // offset from that transfer is returned to plan the drops.
+  task automatic early_group(string name, int beats, int groups, int follower, int lead, longint drop_at,
+                             int drop, output longint beat_offset);
+    longint start = cycle + 1;
+    int load_id;
+    int compute_id;
+    int follower_id = -1;
+    int drain_id;
+    longint loaded;
+    longint read;
+    longint last_read;
+    longint take;
+    longint shift;
+    longint ready = -1;
+    string origin_name = "the LOAD_B's last beat";
+
+    load_id = send(load_b_command(0, beats));
+    compute_id = send(compute_command(0, 0, 0, groups));
+    case (follower)
+      FOLLOW_LOAD_A: follower_id = send(load_a_command(0, 0, 2));
+      FOLLOW_LOAD_B: follower_id = send(load_b_command(0, 2));
+      FOLLOW_COMPUTE: follower_id = send(compute_command(1, 0, 0, FOLLOW_GROUPS));
+      default: ;
+    endcase
+    drain_id = send(drain_command());
+    if (drop > 0) begin
+      ld_low_from = start + drop_at;
+      ld_low_to = start + drop_at + drop;
+    end
+    wait_idle();
+    ld_low_from = -1;
+    ld_low_to = -1;
+    if (taken_in(load_id) != start) fail($sformatf("bench error: the LOAD_B of case %s did not transfer when planned", name));
+    early_sent_in_order(name, load_id, drain_id);
+
+    // The group is decided in the cycle of the last beat, and read then or in the next cycle
+    loaded = last_beat(load_id);
+    beat_offset = loaded - start;
+    read = latest(loaded, taken_in(compute_id) + COMPUTE_START);
+    if ((drop == 0 && read - loaded != lead) || read - loaded > 1)
+      fail($sformatf("bench error: in case %s the COMPUTE can start %0d cycles after the LOAD_B's last beat, planned %0d",
+                     name, read - loaded, lead));
+    last_read = read + groups - 1;
+    take = follow_take(last_read, loaded);
+    shift = take + FOLLOW_READ;
+    case (follower)
+      FOLLOW_LOAD_A: begin
+        ready = first_load_beat(follower_id);
+        early_expect(name, "ld_ready for the LOAD_A", ready, latest(loaded + 1, last_read), loaded, origin_name);
+      end
+      FOLLOW_LOAD_B: begin
+        ready = first_load_beat(follower_id);
+        early_expect(name, "ld_ready for the second LOAD_B", ready, latest(loaded + 1, last_read + B_READ_LAG),
+                     loaded, origin_name);
+      end
+      FOLLOW_COMPUTE: shift = follow_take(take + FOLLOW_READ + FOLLOW_GROUPS - 1, loaded) + FOLLOW_READ;
+      default: ;
+    endcase
+    early_drain(name, drain_id, shift, loaded, origin_name);
+    if (ready >= 0)
+      $display("early_start %s: ld_ready %0d and first drain beat %0d cycles after the LOAD_B's last beat", name,
+               ready - loaded, first_beat_cycle[drain_id] - loaded);
+    else
+      $display("early_start %s: first drain beat %0d cycles after the LOAD_B's last beat", name,
+               first_beat_cycle[drain_id] - loaded);
+    expect_reg(ADDR_GROUPS, model_groups);
+  endtask
+
+  // Whether a group reading A row `new_row` instead of `old_row` against B row `b` changes the accumulators
+  function automatic bit a_row_differs(bit [159:0] old_row, bit [159:0] new_row, bit [511:0] b);
+    bit [159:0] a;
+    int sum [2];
+    byte v0;
+    byte v1;
+    byte b0;
+    byte b1;
+    for (int m = 0; m < ROWS; m++)
+      for (int n = 0; n < COLUMNS; n++) begin
+        for (int k = 0; k < 2; k++) begin
+          a = k == 0 ? old_row : new_row;
+          v0 = a[16*m +: 8];
+          v1 = a[16*m+8 +: 8];
+          b0 = b[128*int'(a[128+4*m +: 2]) + 8*n +: 8];
+          b1 = b[128*int'(a[130+4*m +: 2]) + 8*n +: 8];
+          sum[k] = int'(v0) * int'(b0) + int'(v1) * int'(b1);
+        end
+        if (sum[0] != sum[1]) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // A LOAD_A, a one-beat LOAD_B that the load engine takes on the LOAD_A's last beat, a COMPUTE of bank
+  // `compute_bank` and a DRAIN. A LOAD_A of the other bank goes first, so that the beats come after the
+  // cycle in which the COMPUTE could first read A. On the COMPUTE's bank the LOAD_A's last beat writes
+  // the group 0 row, so a read before that write drains the old row's products.
+  task automatic early_behind_load_a(string name, int load_bank, int compute_bank, int load_beats, int groups,
+                                     int drop);
+    int load_cycles = 6;                     // beats of both LOAD_As
+    int row = 64;
+    int b_group = 72;
+    int last_row = row + load_beats - 1;
+    longint start = cycle + 1;
+    longint planned = start + LOAD_START + load_cycles;
+    bit [159:0] old_row = a_store[load_bank][last_row];
+    int lead_id;
+    int load_id;
+    int reload_id;
+    int compute_id;
+    int drain_id;
+    longint written;
+    longint loaded;
+    longint earliest;
+    longint read;
+    longint take;
+
+    lead_id = send(load_a_command(1 - compute_bank, row + 32, load_cycles - load_beats));
+    load_id = send(load_a_command(load_bank, row, load_beats));
+    reload_id = send(load_b_command(b_group, 1));
+    compute_id = send(compute_command(compute_bank, last_row, b_group, groups));
+    drain_id = send(drain_command());
+    if (drop > 0) begin
+      ld_low_from = planned;
+      ld_low_to = planned + drop;
+    end
+    wait_idle();
+    ld_low_from = -1;
+    ld_low_to = -1;
+    if (taken_in(lead_id) != start)
+      fail($sformatf("bench error: the first LOAD_A of case %s did not transfer when planned", name));
+    early_sent_in_order(name, lead_id, drain_id);
+    if (last_beat(load_id) + 1 != planned)
+      fail($sformatf("bench error: in case %s the LOAD_A's last beat came %0d cycles after its plan", name,
+                     last_beat(load_id) + 1 - planned));
+    if (load_bank == compute_bank && !a_row_differs(old_row, a_store[load_bank][last_row], b_store[b_group]))
+      fail($sformatf("bench error: the LOAD_A of case %s left row %0d's products as they were", name, last_row));
+
+    // The load engine takes each load on the last beat of the one before it
+    written = last_beat(load_id) + 1;
+    loaded = last_beat(reload_id);
+    early_expect(name, "the first beat of the LOAD_A", first_load_beat(load_id), last_beat(lead_id) + 1,
+                 last_beat(lead_id), "the last beat of the LOAD_A before it");
+    early_expect(name, "the beat of the one-beat LOAD_B", loaded, written + drop, written - 1,
+                 "the LOAD_A's last beat");
+
+    // Group 0 reads A with the LOAD_B's beat, and not before the cycle after the LOAD_A's last write
+    read = load_bank == compute_bank ? latest(loaded, written + 1) : loaded;
+    earliest = taken_in(compute_id) + COMPUTE_START;
+    if (earliest >= loaded)
+      fail($sformatf("bench error: in case %s the COMPUTE can start %0d cycles after the LOAD_B's beat",
+                     name, earliest - loaded));
+    take = follow_take(read + groups - 1, loaded);
+    early_drain(name, drain_id, take + FOLLOW_READ, loaded, "the LOAD_B's beat");
+    $display("early_start %s: LOAD_B's beat %0d after the LOAD_A's last, group 0 read %0d after the beat, first drain beat %0d after it (expected %0d)",
+             name, loaded - (written - 1), read - loaded, first_beat_cycle[drain_id] - loaded,
+             take + FOLLOW_READ + SHIFT_TO_BEAT - loaded);
+    expect_reg(ADDR_GROUPS, model_groups);
+  endtask
+
+  task automatic run_early_start();
+    string follower_name [4] = '{"LOAD_A", "LOAD_B", "DRAIN", "COMPUTE"};
+    string missed = "";
+    longint start;
+    longint read_offset;
+    longint before_offset;
+    longint unused;
+    int id;
+    load_all();
+
+    // Reference timing from an idle unit
+    start = cycle + 1;
+    id = send(load_b_command(8, 2));
+    wait_idle();
+    early_expect("reference", "the first beat of a LOAD_B", first_load_beat(id), start + LOAD_START, start,
+                 "its transfer");
+    start = cycle + 1;
+    void'(send(compute_command(1, 8, 8, 3)));
+    id = send(drain_command());
+    wait_idle();
+    early_drain("reference", id, follow_take(start + COMPUTE_START + 2, start) + FOLLOW_READ, start,
+                "the transfer of a COMPUTE of 3 groups");
+
+    // B reloads of one beat between computes
+    early_reload("A", 0);
+    early_reload("B", 4);
+
+    // The LOAD_B's last beat in the early read's cycle and in the cycle before
+    early_group("C", 4, 1, FOLLOW_LOAD_A, 0, 0, 0, read_offset);
+    early_group("D", 3, 1, FOLLOW_LOAD_A, 1, 0, 0, before_offset);
+
+    for (int groups = 2; groups <= 4; groups++)
+      early_group($sformatf("E %0d groups", groups), 4, groups, FOLLOW_LOAD_A, 0, 0, 0, unused);
+
+    // The other followers of a one-group COMPUTE, beside the LOAD_A of C and D
+    for (int follower = FOLLOW_LOAD_B; follower <= FOLLOW_COMPUTE; follower++) begin
+      early_group({"F read cycle ", follower_name[follower]}, 4, 1, follower, 0, 0, 0, unused);
+      early_group({"F cycle before ", follower_name[follower]}, 3, 1, follower, 1, 0, 0, unused);
+    end
+
+    // The last beat late, so the early slot is cancelled and issued again
+    early_group("cancel 1 cycle", 4, 1, FOLLOW_LOAD_A, 0, read_offset, 1, unused);
+    early_group("cancel 3 cycles", 4, 1, FOLLOW_LOAD_B, 0, read_offset, 3, unused);
+    early_group("cancel third beat", 4, 1, FOLLOW_DRAIN, 0, read_offset - 1, 1, unused);
+    early_group("cancel cycle before", 3, 1, FOLLOW_COMPUTE, 1, before_offset, 2, unused);
+
+    // A LOAD_A ahead of the one-beat LOAD_B, of the COMPUTE's bank and of the other one
+    for (int groups = 1; groups <= 2; groups++) begin
+      string count = groups == 1 ? "1 group" : $sformatf("%0d groups", groups);
+      for (int beats = 1; beats <= 2; beats++)
+        early_behind_load_a($sformatf("G1 %0d-beat LOAD_A %s", beats, count), 0, 0, beats, groups, 0);
+      early_behind_load_a({"G2 ", count}, 1, 0, 2, groups, 0);
+      early_behind_load_a({"G3 ", count}, 1, 0, 2, groups, 1);
+      early_behind_load_a({"G4 ", count}, 0, 1, 2, groups, 0);
+    end
+    expect_reg(ADDR_GROUPS, model_groups);
+    expect_reg(ADDR_COMMANDS, model_commands);
+
+    foreach (early_missed[name]) missed = {missed, missed == "" ? "" : ", ", name};
+    if (early_misses != 0) fail($sformatf("%0d early-start timing checks missed, in cases %s", early_misses, missed));
+  endtask
+
   // MAIN
   function automatic void init_state();
     cycle = 0;
@@ -2230,12 +2559,16 @@ module mxu_tb;
     offer_in_reset = 1'b1;
     dr_low_from = -1;
     dr_low_to = -1;
+    ld_low_from = -1;
+    ld_low_to = -1;
     pre_cmd_ready = 1'b0;
     pre_ld_ready = 1'b0;
     pre_dr_valid = 1'b0;
     drain_wait = 0;
     groups_since_drain = 0;
     race_lead = -1;
+    early_misses = 0;
+    early_missed.delete();
     clk_rise = 0.0;
     clk_rise_before = 0.0;
     reg_clk_start = -1.0;
@@ -2375,6 +2708,7 @@ module mxu_tb;
       "slots": run_slots();
       "drain_load": run_drain_load();
       "drain_stall": run_drain_stall();
+      "early_start": run_early_start();
       "backpressure": run_backpressure();
       "commands": run_commands();
       "registers": run_registers();
