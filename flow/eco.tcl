@@ -474,6 +474,14 @@ if {$worst < $hold_margin} {
     lappend repairs [format "hold after setup repair (worst %.1f ps)" $worst]
 }
 
+# A hold cell can come out too weak for its net: one in front of the address
+# pins of two A macros read 342 ps of slew against the 320 ps limit.
+set violations [limit_violations [eco_figures]]
+if {$violations > 0} {
+    repair_design
+    lappend repairs "slew, capacitance and fanout after the timing repairs ($violations violations)"
+}
+
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and
 # resized cells move.
