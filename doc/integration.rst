@@ -348,9 +348,9 @@ netlist, parasitics and timing views, which the fix's own run writes
 again.
 
 Bits 15:8 of ``ID`` hold the layout revision: the base-layer revision in
-bits 15:12 and the metal revision in bits 11:8. ``ID`` reads 0x4D58_0010 in
-releases 1.0 and 1.1, 0x4D58_0110 in release 1.2 (a metal fix of release
-1.1) and 0x4D58_1010 in release 1.3 (base-layer revision 1). Its 16 tie
+bits 15:12 and the metal revision in bits 11:8. ``ID`` reads 0x4D58_3010
+(base-layer revision 3), and 0x4D58_4010 in the 1.2 GHz grade (base-layer
+revision 4). The table below also gives the earlier layouts. Its 16 tie
 cells stand in one row of the north band, from x 16.092 um at y 400.14 um,
 beside the register port.
 
@@ -364,16 +364,22 @@ metal revision of 1 or more. The interface note gives its rule.
    * - Register
      - Releases 1.0 and 1.1
      - Release 1.2
-     - Release 1.3
-     - 1.2 GHz grade
+     - Releases 1.3 and 1.4
+     - 1.2 GHz grade, release 1.4
+     - Release 1.5
+     - 1.2 GHz grade, release 1.5
    * - ``ID``
      - 0x4D58_0010
      - 0x4D58_0110
      - 0x4D58_1010
      - 0x4D58_2010
+     - 0x4D58_3010
+     - 0x4D58_4010
    * - ``ERROR`` bit 1
      - reads 0, writes ignored
      - ``empty_drain``
+     - ``empty_drain``, as in 1.2
+     - ``empty_drain``, as in 1.2
      - ``empty_drain``, as in 1.2
      - ``empty_drain``, as in 1.2
 
@@ -440,7 +446,7 @@ What differs for the parent
 * The minimum of ``rst_n`` is still 32 ``clk`` cycles, which is 26.7 ns at
   0.833 ns. That of ``reg_rst_n`` is 8 ``reg_clk`` cycles (32 ns). The reset
   pins and the register bridge keep their 1.0 ns bound.
-* ``ID`` reads 0x4D58_2010.
+* ``ID`` reads 0x4D58_4010.
 * The pipeline has one stage more (7 cycles from bank read to accumulator
   update), so each drain beat leaves one cycle later after its shift. The
   interface note (1.2 GHz grade) gives these figures.

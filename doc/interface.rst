@@ -55,6 +55,10 @@ its clock (1,600 ps for ``scan_in[4]`` and ``scan_out[4]`` against
 ``reg_clk``), and ``rst_n`` and ``reg_rst_n`` have 400 ps against ``clk``
 and ``reg_clk``.
 
+Outside reset ``clk`` may stop while the unit is idle. Accesses to ``ID``,
+``SCRATCH`` and unused addresses do not need it, and an access to a
+compute-domain register waits until ``clk`` runs again.
+
 Both resets are sampled by two-stage synchronizers on their own clock. A
 domain enters reset at the second rising edge of its clock at which the
 reset pin is low, and leaves it at the second rising edge at which the pin
@@ -172,8 +176,10 @@ depends only on the queue and the reset, never on ``cmd_valid``.
      - none
 
 Bits that no field uses are ignored. A command of a reserved opcode is taken
-from the port like any other, then dropped: it does nothing, waits for
-nothing and sets ``ERROR.reserved``.
+from the port like any other and then dropped. It never enters the queue,
+so it never counts in ``STATUS`` bits 6:4 and never lowers ``cmd_ready``,
+and it does nothing and waits for nothing. It sets ``ERROR.reserved`` at
+the ``clk`` edge that ends the cycle in which it transfers.
 
 A count field holds the count minus one, so every command moves 1 to 256
 groups. Group addresses wrap: group k of a command with base b is at bank
@@ -300,12 +306,13 @@ cycle in which ``reg_ack`` is 1. If ``reg_req`` is still 1 in the next
 cycle, that is a new access. Accesses to ``ID`` and ``SCRATCH`` are
 acknowledged in the cycle after the request is first seen. Accesses to the
 other registers cross to the compute domain and take up to 14 ``reg_clk``
-cycles with ``clk`` running. The bridge takes such an access at the first
-``reg_clk`` edge that samples ``reg_req`` high. An access still
-waiting when the bridge's register end leaves reset is taken again at the
-second edge after that, or at the first if ``reg_req`` was first sampled
-high after the register end entered reset or the register domain was reset
-as well.
+cycles with ``clk`` running, a bound that holds at the rated periods only
+(``clk`` at 1.0 or 0.833 ns, ``reg_clk`` at 4.0 ns). The bridge takes such
+an access at the first ``reg_clk`` edge that samples ``reg_req`` high. An
+access still waiting when the bridge's register end leaves reset is taken
+again at the second edge after that, or at the first if ``reg_req`` was
+first sampled high after the register end entered reset or the register
+domain was reset as well.
 
 The earliest acknowledge follows from the two clock periods. The compute
 end samples the request through two synchronizer stages on ``clk`` and
@@ -345,8 +352,11 @@ With ``T_reg`` at 4.0 ns, E is 4 for ``T_clk`` at 1.0 ns and at 0.833 ns.
      - read
      - clk
      - bit 0: the command queue holds a command; bit 1: the load engine
-       is busy; bit 2: the compute engine is busy; bit 3: the drain buffer
-       holds a beat; bits 6:4: commands in the queue
+       holds a command with beats still to take, or has a beat to write;
+       bit 2: the compute engine holds a command, or a group or shift is
+       in the pipeline before the accumulators; bit 3: a beat is in the
+       drain buffer's entries or on ``dr_data``; bits 6:4: commands in the
+       queue
    * - 0x03
      - ``ERROR``
      - read, write 1 to clear
@@ -372,6 +382,7 @@ With ``T_reg`` at 4.0 ns, E is 4 for ``T_clk`` at 1.0 ns and at 0.833 ns.
      - reg_clk
      - reads give 0 and writes are ignored; acknowledged like ``SCRATCH``
 
+Bits that a row does not name read 0 (``STATUS`` 31:7, ``ERROR`` 31:2).
 Writes to read-only registers are acknowledged and ignored. Each ``ERROR``
 bit is cleared by a write with a 1 in that bit, and a 0 leaves it as it is,
 so a write of 0x1 clears ``reserved`` alone and a write of 0x2 clears
@@ -388,10 +399,13 @@ no group has updated since they were last cleared. A group of a
 ``COMPUTE`` counts as issued when it enters the pipeline stage after the A
 bank read without being cancelled, which is also what ``GROUPS`` counts. A
 group 0 issued early reads the A banks in the cycle in which it may be
-cancelled, and a cancelled one is issued again. The compute engine takes a
-command from the queue once the command before it has decided its last
-slot, and every ``COMPUTE`` issues at least one group, so the rule comes
-down to the order in which the engine takes commands:
+cancelled, and a cancelled one is issued again. An early group 0 is decided
+in the cycle in which the ``LOAD_B`` takes its last beat, and it cannot be
+cancelled after that. The compute engine takes a command from the queue
+once the command before it has decided its last slot, so the command behind
+a one-group ``COMPUTE`` with an early group 0 is taken in the cycle of that
+beat. Every ``COMPUTE`` issues at least one group, so the rule comes down
+to the order in which the engine takes commands:
 
 * The bit is set at the ``clk`` edge that ends the cycle in which the
   compute engine takes a ``DRAIN`` from the queue, if the engine has taken
@@ -406,16 +420,18 @@ down to the order in which the engine takes commands:
 * Loads, dropped commands and register accesses neither set the bit nor
   count as a ``COMPUTE``.
 
-A busy engine takes the next command at the earliest in the cycle in which
-the command before it decides its last slot, and an idle engine takes it in
-the cycle after it transfers on the command port. The first shift of a
-``DRAIN`` that a busy engine takes is issued in the cycle after the take,
-and that of a ``DRAIN`` that finds the engine idle two cycles after it, or
-later if the drain buffer is full. ``rst_n`` clears ``empty_drain`` and the record of a ``COMPUTE`` taken,
-so a ``DRAIN`` that is the first compute-engine command after a reset sets
-it. In releases 1.0 and 1.1 (layout revision 0x00) bit 1 reads 0 and
-writes to it are ignored. Release 1.2 added the bit by a metal fix, and
-release 1.3 has it in the RTL, with the same behaviour.
+A busy compute engine takes the next command at the earliest in the cycle in
+which the command before it decides its last slot. The load engine takes its
+next command in the cycle in which the active load takes its last beat. An
+idle engine takes a command in the cycle after it transfers on the command
+port. The first shift of a ``DRAIN`` that a busy engine takes is issued in
+the cycle after the take, and that of a ``DRAIN`` that finds the engine idle
+two cycles after it, or later if the drain buffer is full. ``rst_n`` clears
+``empty_drain`` and the record of a ``COMPUTE`` taken, so a ``DRAIN`` that
+is the first compute-engine command after a reset sets it. In releases 1.0
+and 1.1 (layout revision 0x00) bit 1 reads 0 and writes to it are ignored.
+Release 1.2 added the bit by a metal fix, and release 1.3 has it in the RTL,
+with the same behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +444,11 @@ release 1.3 has it in the RTL, with the same behaviour.
      - 0x4D58
    * - 15:12
      - base-layer revision
-     - ``METAL_REVISION[7:4]`` of ``mxu_release_pkg``, 1 in release 1.3
-       and 2 in the 1.2 GHz grade
+     - ``METAL_REVISION[7:4]`` of ``mxu_release_pkg``, 3 at 1.0 GHz and 4
+       in the 1.2 GHz grade
    * - 11:8
      - metal revision
-     - ``METAL_REVISION[3:0]`` of ``mxu_release_pkg``, 0 in release 1.3
+     - ``METAL_REVISION[3:0]`` of ``mxu_release_pkg``, 0 in both grades
    * - 7:0
      - columns
      - ``COLUMNS`` (0x10)
@@ -646,8 +662,8 @@ differs in these points:
      - 1.0 GHz
      - 1.2 GHz (0.833 ns)
    * - ``ID``
-     - 0x4D58_1010 in releases 1.3 and 1.4, 0x4D58_3010 in release 1.5
-     - 0x4D58_2010 in release 1.4, 0x4D58_4010 in release 1.5
+     - 0x4D58_3010
+     - 0x4D58_4010
    * - Bank read to accumulator update
      - 6 cycles
      - 7 cycles

@@ -165,12 +165,12 @@ with this look-ahead:
 * ``ld_ready`` for a ``LOAD_A`` to bank p rises in the cycle of the last
   read of bank p by an earlier ``COMPUTE``. The beat taken in that cycle is
   written in the next one.
-* A ``COMPUTE`` on bank p issues its first group in the cycle after the
-  write of the last beat of an earlier ``LOAD_A`` to bank p.
+* A ``COMPUTE`` on bank p reads A for its first group in the cycle after
+  the write of the last beat of an earlier ``LOAD_A`` to bank p.
 * B reads trail A reads by two cycles. ``ld_ready`` for a ``LOAD_B`` rises
   in the cycle of the last B read of an earlier ``COMPUTE``, and a later
-  ``COMPUTE`` issues its first group two cycles before the cycle after the
-  last B write.
+  ``COMPUTE`` reads A for its first group two cycles before the cycle after
+  the last B write.
 
 A ``DRAIN`` issues a shift only when the drain buffer has room for the beat
 of every shift in flight, so a shift, once issued, is never stopped by
@@ -181,12 +181,18 @@ engine it must wait for, and counts them down on release signals that are
 judged at the bank ports. The queue holds four commands besides the one
 that each engine runs.
 
-A ``COMPUTE`` behind a ``LOAD_B`` must issue its first group in the cycle in
-which the load takes its last beat, which cannot be known a cycle ahead
-because ``ld_valid`` can stall the load. The first group is therefore issued
-speculatively and cancelled if that beat does not arrive. A cancelled slot
-reads the A banks only. It reads no B row, launches no ``op_valid`` and is
-not counted in ``GROUPS``.
+A ``COMPUTE`` behind a ``LOAD_B`` must read A for its first group in the
+cycle in which the load takes its last beat, which cannot be known a cycle
+ahead because ``ld_valid`` can stall the load. The first group is therefore
+issued speculatively in the cycle before and cancelled if that beat does
+not arrive. A cancelled slot reads the A banks only. It reads no B row,
+launches no ``op_valid`` and is not counted in ``GROUPS``. The beat can
+come from a ``LOAD_B`` that is already running or waiting for an earlier
+``COMPUTE``, or from a one-beat ``LOAD_B`` that the load engine takes on
+the last beat of the load before it, unless that load writes the A bank
+that the group reads. An early group 0 is decided in the cycle in which the
+``LOAD_B`` takes its last beat and cannot be cancelled after it, so the
+command behind such a ``COMPUTE`` of one group is taken in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +200,9 @@ not counted in ``GROUPS``.
    * - Event
      - Timing
    * - ``COMPUTE`` taken in cycle c with the compute engine idle
-     - first A read at the end of cycle c+4, or c+3 behind a finishing
-       command
+     - first A read at the end of cycle c+3 if the command before it
+       decides its last slot in cycle c+1, and at the end of cycle c+4 if
+       it decided in cycle c or earlier
    * - Load command taken in cycle c with the load engine free
      - ``ld_ready`` high in cycle c+2
    * - Load beat taken in cycle t
@@ -1191,11 +1198,11 @@ Layout revision
 Bits 15:8 of ``ID`` hold the layout revision: the base-layer revision in
 bits 15:12 and the metal revision in bits 11:8. A metal-only fix raises the
 metal nibble. A new layout of the base layers raises the base nibble and
-clears the metal one. Releases 1.0 and 1.1 read 0x00, release 1.2 (a metal
-fix of release 1.1) 0x01 and release 1.3 (base-layer revision 1) 0x10, so
-``ID`` reads 0x4D58_1010 in release 1.3. Base-layer revisions are
-numbered across both speed grades (Layout revision of the grade). The RTL's
-``METAL_REVISION`` (in ``mxu_release_pkg``) carries the whole byte, and the
+clears the metal one. The 1.0 GHz layout is base-layer revision 3 with
+metal revision 0, so ``ID`` reads 0x4D58_3010. Base-layer revisions are
+numbered across both speed grades (Layout revision of the grade), and the
+interface note lists every layout's ``ID``. The RTL's ``METAL_REVISION``
+(in ``mxu_release_pkg``) carries the whole byte, 0x30 at 1.0 GHz, and the
 testbench and the model take the expected ``ID`` from it.
 
 Each bit comes from a ``mxu_revision_bit`` wrapper with a ``TIEHIx1`` and a
@@ -1252,8 +1259,8 @@ without it elaborates to release 1.3's design.
      - 11 credits, 11 beats
      - 12 credits, 13 beats
    * - ``ID``
-     - 0x4D58_1010
-     - 0x4D58_2010
+     - 0x4D58_3010
+     - 0x4D58_4010
    * - Power assumed for each 256x128 and 256x32 macro
      - 3 mW and 1 mW
      - 3.6 mW and 1.2 mW
@@ -1669,17 +1676,15 @@ grade's, and the tile's leakage recovery stage runs on the grade as well.
 Layout revision of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x4D58_2010 in the grade. ``ID[15:8]`` is 0x20: base-layer
-revision 2 in bits 7:4 of that byte and metal revision 0 in bits 3:0.
+``ID`` reads 0x4D58_4010 in the grade. ``ID[15:8]`` is 0x40, base-layer
+revision 4 in bits 7:4 of that byte and metal revision 0 in bits 3:0.
 Base-layer revisions are numbered across both grades, so that one number
-names one set of base layers. Revision 0 is the layout of releases 1.0 and
-1.1 (with release 1.2's metal fix as 0x01), revision 1 is release 1.3 at
-1.0 GHz, and revision 2 is the grade's first layout. A new base layout of
-either grade takes the next free number, and a metal fix raises the metal
-nibble of the layout it changes. The interface note (Register port) lists
-each layout's ``ID`` with its grade. With
-``MXU_GRADE_1G2`` defined, ``METAL_REVISION`` in ``mxu_release_pkg`` is
-0x20, and the testbench and the model take the expected ``ID`` from it.
+names one set of base layers. A new base layout of either grade takes the
+next free number, and a metal fix raises the metal nibble of the layout it
+changes. The interface note (Register port) lists each layout's ``ID``
+with its grade. With ``MXU_GRADE_1G2`` defined, ``METAL_REVISION`` in
+``mxu_release_pkg`` is 0x40, and the testbench and the model take the
+expected ``ID`` from it.
 
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1944,6 +1949,12 @@ team's simulator, four-state and from random two-state starts.
    * - ``drain_stall``
      - a DRAIN between computes costs 32 slots; ``dr_ready`` dropped in
        every cycle of the overlap
+   * - ``early_start``
+     - a COMPUTE behind a LOAD_B reads A in the cycle of the load's last
+       beat: one-beat reloads between computes, one to four groups followed
+       by each kind of command, the beat in the cycle before the read, the
+       beat late so that the early group is cancelled, and a LOAD_A before
+       the LOAD_B on the same bank and on the other
    * - ``backpressure``
      - random gaps on every port
    * - ``commands``
@@ -2129,6 +2140,26 @@ survivors, and an undecided proof is no proof. A testbench check for each,
 and for ``ready_q`` a check that a reset of the minimum length leaves
 ``cmd_ready`` as the model says, waits for the next change of the locked
 testbench. The log lines are in ``tools/survivors.rst``.
+
+``make ci-mutants-early`` (in CI) runs a draw aimed at the early start of
+a ``COMPUTE`` behind a ``LOAD_B`` (``signoff/mxu_top_early.toml``, every
+module under the top but ``mxu_seq`` and ``mxu_load`` kept, default seed),
+and ``check_draw.py`` requires mutants on the lines that name ``confirmed``,
+``near_active``, ``near_next``, ``load_b_next``, ``load_a_last`` or
+``load_b_near``, each caught, and fails on the table without them. At both
+grades (``make ci-mutants-early-1g2`` for the grade, outside CI) 10 of its
+50 mutants landed on those lines and ``early_start`` caught all 10. Its
+other survivors change no port:
+
+* ``u_load.ahead_q[3]`` stuck at 0, ``a_enable[0]`` stuck at 1 and an
+  inverted ``scan_en`` at a clock gate, as above.
+* ``rst_n`` stuck at 1 in the reset of the load engine's ``ready_q``. In
+  reset the engine is idle and the queue empty, so from the second reset
+  edge ``ready_q`` takes 0, its reset value.
+* ``a_write_q != '0`` stuck at 0 in the load engine's busy flag, which
+  clears ``STATUS`` bit 1 in the cycle in which the last A beat is written.
+  The bench reads ``STATUS`` through the bridge and cannot place a read in
+  that one cycle.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``

@@ -12,7 +12,7 @@ collection, the register block and a 288-bit pass-through fill bus.
 A second speed grade at 1.2 GHz (`mxu_tile_1g2`, `mxu_top_1g2`) builds from
 the same RTL with `MXU_GRADE_1G2` defined and the same stage scripts, with
 its own settings (`flow/grade_1g2.mk`) and constraints. Its pipeline has one
-stage more, and `ID` reads 0x4D58_2010 (specification, 1.2 GHz grade).
+stage more, and `ID` reads 0x4D58_4010 (specification, 1.2 GHz grade).
 
 <img src="runs/mxu_top.png" alt="mxu_top after routing" height="420">
 
