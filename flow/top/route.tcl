@@ -41,14 +41,12 @@ set_global_routing_layer_adjustment $max_routing_layer 0
 global_route -verbose -congestion_report_file $build/reports/7_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Hold aims at 20 ps. At 10 ps, inputs of the load port and scan paths, most
-# of them in the drain unit, kept 9.6 to 12.5 ps at FF in sign-off, about 2 ps
-# below the flow's own reading after routing.
+# Hold aims at route_hold_margin, whose derivation is with the settings.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $route_hold_margin
 # Hold repair's delay cells are weak, and one far from its load breaks the
 # slew limit, so the limits are repaired once more.
 repair_design

@@ -132,6 +132,12 @@ set tile_cut_pitch {0.34 0.08}
 # 20 ps better, and the margin was 40 ps.
 set fill_hold_margin 30
 
+# Hold repair on the global routes aims at 20 ps. At 10 ps, inputs of the
+# load port and scan paths, most of them in the drain unit, kept 9.6 to
+# 12.5 ps at FF in sign-off, about 2 ps below the flow's own reading after
+# routing.
+set route_hold_margin 20
+
 # ECO
 # Release 1.3 keeps hold at FF at +12.6 ps and setup in shift mode at
 # +65.6 ps at sign-off. In sign-off runs 7 and 8 the ECO stage read cell ends

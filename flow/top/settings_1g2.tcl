@@ -41,10 +41,21 @@ set pin_groups {
 #   aim 15.0 ps   func setup at SS 14.4 ps   hold at FF  8.0 ps
 #   aim 12.0 ps   func setup at SS  2.9 ps   hold at FF  5.8 ps (the ECO added cells back)
 # Release 1.5's tile reaches its registers up to 3.4 ps later at SS and
-# 3 ps later at FF, and the top's tree moved with it: at 16.0 ps the fill
-# inputs kept 11.5 ps of hold and -8.2 ps of setup. At 14.0 ps (and at
-# 14.5 ps, which gave the same cells) the fill inputs meet both aims.
-set fill_hold_margin 14.0
+# 3 ps later at FF, and the top's tree moved with it. With the pins placed
+# by the pin placer, 16.0 ps left the fill inputs 11.5 ps of hold and
+# -8.2 ps of setup and 14.0 ps met both aims. With release 1.4's pins, as
+# now, 14.0 ps left 6.6 ps of hold at FF in sign-off, and 15.0 and 16.0 ps
+# left 10.3 and 11.1 ps with the fill inputs' setup at 13.7 ps in the flat
+# check.
+set fill_hold_margin 16.0
+
+# Hold repair on the global routes aims at 14 ps. At 20 ps, as at 1.0 GHz,
+# delay cells of 26 to 56 ps stood on the command and load inputs' shared
+# branches, before the compute engine's take (ld_valid) and the queue's
+# counts (cmd_data), and the flat check read +5.7 ps of setup there. At
+# 14 ps it read +12.4 ps, and sign-off +16.0 ps of setup and +9.8 ps of hold
+# at FF, on a fill input. At 12 ps the flat check read +11.2 ps.
+set route_hold_margin 14
 
 # ECO
 # The grade's first pass held sign-off's own bars, zero slack, with the
