@@ -255,6 +255,21 @@ $(FLAT)/%.rpt: $(TOP)/8_final.v $(FLAT)/mxu_top.spef $(TILE)/8_final.v $(FLAT)/m
 	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(FLAT)/mxu_tile.spef \
 	    $(call layout,flow/flat_timing.tcl,$(FLAT)/$*.log)
 
+# The stack at SS in functional mode with the inputs of a gate that carry one
+# signal timed as switching together: a reading of an effect that neither
+# sign-off nor the flat check models, listed in signoff/pending for the grade
+.PHONY: flat-timing-joint
+flat-timing-joint: $(FLAT)/joint_func_SS.rpt
+	@cat $<
+
+$(FLAT)/joint_func_SS.rpt: $(TOP)/8_final.v $(FLAT)/mxu_top.spef $(TILE)/8_final.v $(FLAT)/mxu_tile.spef \
+        flow/flat_timing.tcl tools/flat_timing.tcl $(TOP_SDC)
+	@mkdir -p $(FLAT)
+	MODE=func CORNER=SS JOINT_INPUTS=1 REPORT=$@ TOP_SDC_func=$(word 1,$(TOP_SDC)) \
+	TOP_NETLIST=$(TOP)/8_final.v TOP_SPEF=$(FLAT)/mxu_top.spef \
+	TILE_NETLIST=$(TILE)/8_final.v TILE_SPEF=$(FLAT)/mxu_tile.spef \
+	    $(call layout,flow/flat_timing.tcl,$(FLAT)/joint_func_SS.log)
+
 # DROP MAP
 # Each rail's static drop at the top as the sign-off run solved it, with each
 # tile and macro filled with its own node's drop, on one scale to 4%.

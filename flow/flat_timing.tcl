@@ -46,10 +46,12 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $report.min
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
-set summary [open $report w]
-puts $summary [format "%s  flat timing %s %s  setup %.1f ps  hold %.1f ps  TNS %.1f ps" \
+set line [format "%s  flat timing %s %s  setup %.1f ps  hold %.1f ps  TNS %.1f ps" \
     $verdict $mode $corner $setup $hold [total_negative_slack -max]]
+set summary [open $report w]
+puts $summary $line
 close $summary
+puts $line
 if {$verdict ne "PASS"} {
     puts "flat timing misses in $mode at $corner"
     exit 1
