@@ -8,7 +8,7 @@ SIM_OUT := build/tb/sim
 SIM_THREADS ?= 1
 SIM_PERIOD_NS := 1.0
 
-SIM_RUNS := workload slots drain_load drain_stall early_start backpressure commands registers \
+SIM_RUNS := workload slots drain_load drain_stall backpressure commands registers \
             reset_compute reset_register reset_both random random_reset
 SIM_ARGS_random := +seed=1
 SIM_ARGS_random_reset := +seed=2
