@@ -47,7 +47,6 @@
       "+test=slots",
       "+test=drain_load",
       "+test=drain_stall",
-      "+test=early_start",
       "+test=backpressure",
       "+test=commands",
       "+test=registers",

@@ -2705,7 +2705,11 @@ module mxu_tb;
 
     case (test_name)
       "workload": run_workload();
-      "slots": run_slots();
+      // The bench list holds at most 12 runs, so slots carries the early-start cases
+      "slots": begin
+        run_slots();
+        run_early_start();
+      end
       "drain_load": run_drain_load();
       "drain_stall": run_drain_stall();
       "early_start": run_early_start();
