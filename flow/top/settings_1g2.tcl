@@ -67,6 +67,12 @@ set route_hold_margin 14
 set eco_hold_floor 3
 set eco_setup_floor 12
 
+# The tree left one leaf buffer of drain entry 3 at 43.6 um from the middle
+# of its 50 flops, whose clock pins read 67.3 ps of slew at TT and 71.0 ps at
+# SS against sign-off's 60 ps at TT. The next worst leaf read 51.9 ps at TT.
+# The ECO moves a clock buffer to its loads where they read over 60 ps at SS.
+set eco_clock_slew 60
+
 # PLACEMENT
 # The second slew repair after legalization left the synchronized reset's
 # net to the drain unit with eight weak buffers in a row, 57.5 ps short at
