@@ -407,8 +407,8 @@ proc move_hold_cells {setup_margin hold_margin} {
     return $lines
 }
 
-# Clock buffers whose loads see more slew than the limit (ps), each with the
-# middle of its loads' locations
+# Clock buffers that drive flops alone and whose flops see more slew than the
+# limit (ps), each with the middle of its flops' locations
 proc slow_clock_drivers {limit} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -422,7 +422,8 @@ proc slow_clock_drivers {limit} {
                 lappend loads [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![llength $loads]
+        set flops [lmap inst $loads {expr {[string match *DF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+        if {$driver eq "" || ![llength $loads] || [llength $flops] != [llength $loads]
             || ![get_property [get_lib_cells -of_objects [get_cells [$driver getName]]] is_buffer]} continue
         set worst 0
         foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
@@ -472,10 +473,11 @@ set repairs {}
 set snapshot [placement_snapshot]
 set pins [net_pins]
 set unwired [unwired_nets]
-# A level may set eco_clock_slew (ps). A clock buffer whose loads see more
-# slew than that at the slow corner moves to the middle of its loads, because
-# the tree can leave a leaf buffer up to 55 um from its flops: one in the
-# grade's drain entries read 67 ps at TT against sign-off's 60 ps.
+# A level may set eco_clock_slew (ps). A clock buffer that drives flops alone
+# and whose flops see more slew than that at the slow corner moves to the
+# middle of its flops, because the tree can leave a leaf buffer up to 55 um
+# from them: one in the grade's drain entries read 67 ps at TT against
+# sign-off's 60 ps.
 set clock_moves {}
 if {[info exists eco_clock_slew]} {
     set clock_moves [slow_clock_drivers $eco_clock_slew]
