@@ -407,43 +407,6 @@ proc move_hold_cells {setup_margin hold_margin} {
     return $lines
 }
 
-# Clock buffers that drive flops alone and whose flops see more slew than the
-# limit (ps), each with the middle of its flops' locations
-proc slow_clock_drivers {limit} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal]} {
-                lappend loads [$iterm getInst]
-            }
-        }
-        set flops [lmap inst $loads {expr {[string match *DF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-        if {$driver eq "" || ![llength $loads] || [llength $flops] != [llength $loads]
-            || ![get_property [get_lib_cells -of_objects [get_cells [$driver getName]]] is_buffer]} continue
-        set worst 0
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-            if {[get_property $pin direction] eq "input"} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$worst <= $limit} continue
-        set x 0
-        set y 0
-        foreach inst $loads {
-            lassign [$inst getLocation] load_x load_y
-            set x [expr {$x + $load_x}]
-            set y [expr {$y + $load_y}]
-        }
-        lappend found [list $driver [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}] $worst]
-    }
-    return $found
-}
-
 source [file join [file dirname [info script]] end_slacks.tcl]
 
 # TIMING ON THE ROUTED DATABASE
@@ -473,30 +436,10 @@ set repairs {}
 set snapshot [placement_snapshot]
 set pins [net_pins]
 set unwired [unwired_nets]
-# A level may set eco_clock_slew (ps). A clock buffer that drives flops alone
-# and whose flops see more slew than that at the slow corner moves to the
-# middle of its flops, because the tree can leave a leaf buffer up to 55 um
-# from them: one in the grade's drain entries read 67 ps at TT against
-# sign-off's 60 ps.
-set clock_moves {}
-if {[info exists eco_clock_slew]} {
-    set clock_moves [slow_clock_drivers $eco_clock_slew]
-}
 set routing [expr {[limit_violations $before] > 0 || [worst_of $before setup] < $setup_margin
-    || [worst_of $before hold] < $hold_margin || [llength $clock_moves]}]
+    || [worst_of $before hold] < $hold_margin}]
 if {$routing} {
     global_route -start_incremental
-}
-
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach move $clock_moves {
-    lassign $move driver x y worst
-    lassign [$driver getLocation] from_x from_y
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    lappend repairs [format "clock buffer %s, %.1f ps of slew at its loads, moved from (%.3f, %.3f) to (%.3f, %.3f)" \
-        [$driver getName] $worst [expr {double($from_x) / $dbu}] [expr {double($from_y) / $dbu}] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 if {[limit_violations $before] > 0} {
