@@ -51,53 +51,6 @@ repair_timing -hold -hold_margin $route_hold_margin
 # slew limit, so the limits are repaired once more.
 repair_design
 
-# CLOCK LEAF BUFFERS
-# The tree can leave a leaf buffer up to 55 um from its flops. Where a level
-# sets clock_leaf_slew (ps), a buffer that drives flops alone and whose flops
-# read more slew than that at SS moves to the middle of its flops, before
-# legalization and detailed routing.
-if {[info exists clock_leaf_slew]} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set flops {}
-        set others 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend flops [$iterm getInst]
-            } else {
-                incr others
-            }
-        }
-        if {$driver eq "" || ![llength $flops] || $others
-            || ![get_property [get_lib_cells -of_objects [get_cells [$driver getName]]] is_buffer]} continue
-        set worst 0
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-            if {[get_property $pin direction] eq "input"} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$worst <= $clock_leaf_slew} continue
-        set x 0
-        set y 0
-        foreach inst $flops {
-            lassign [$inst getLocation] flop_x flop_y
-            set x [expr {$x + $flop_x}]
-            set y [expr {$y + $flop_y}]
-        }
-        set x [expr {round($x / [llength $flops])}]
-        set y [expr {round($y / [llength $flops])}]
-        lassign [$driver getLocation] from_x from_y
-        $driver setLocation $x $y
-        puts [format "clock buffer %s, %.1f ps of slew at its flops, moved from (%.3f, %.3f) to (%.3f, %.3f)" \
-            [$driver getName] $worst [expr {double($from_x) / $dbu}] [expr {double($from_y) / $dbu}] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-}
-
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

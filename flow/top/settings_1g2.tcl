@@ -67,15 +67,6 @@ set route_hold_margin 14
 set eco_hold_floor 3
 set eco_setup_floor 12
 
-# The tree left one leaf buffer of drain entry 3 at 43.6 um from the middle
-# of its 50 flops, whose clock pins read 67.3 ps of slew at TT and 71.0 ps at
-# SS in sign-off against its 60 ps at TT. The next worst leaf read 51.9 ps at
-# TT. Moved in the ECO, the buffer's new wires were only estimated while the
-# ECO repaired timing, which then read -46 ps of hold and put back delay
-# cells that left the fill inputs +6.5 ps of setup, so the routing stage
-# moves it, before detailed routing.
-set clock_leaf_slew 60
-
 # PLACEMENT
 # The second slew repair after legalization left the synchronized reset's
 # net to the drain unit with eight weak buffers in a row, 57.5 ps short at
