@@ -1943,18 +1943,18 @@ team's simulator, four-state and from random two-state starts.
        reload and drains; prints the multiply rate from the difference of
        the two streams, the column count and the measured fill latency
    * - ``slots``
-     - idle slots at a bank exchange (0) and for a B reload (256)
+     - idle slots at a bank exchange (0) and for a B reload (256), then
+       the early-start cases: a COMPUTE behind a LOAD_B reads A in the
+       cycle of the load's last beat, with one-beat reloads between
+       computes, one to four groups followed by each kind of command, the
+       beat in the cycle before the read, the beat late so that the early
+       group is cancelled, and a LOAD_A before the LOAD_B on the same bank
+       and on the other (``+test=early_start`` runs these alone)
    * - ``drain_load``
      - a LOAD_A behind a DRAIN overlapping the drain
    * - ``drain_stall``
      - a DRAIN between computes costs 32 slots; ``dr_ready`` dropped in
        every cycle of the overlap
-   * - ``early_start``
-     - a COMPUTE behind a LOAD_B reads A in the cycle of the load's last
-       beat: one-beat reloads between computes, one to four groups followed
-       by each kind of command, the beat in the cycle before the read, the
-       beat late so that the early group is cancelled, and a LOAD_A before
-       the LOAD_B on the same bank and on the other
    * - ``backpressure``
      - random gaps on every port
    * - ``commands``
@@ -2141,15 +2141,15 @@ and for ``ready_q`` a check that a reset of the minimum length leaves
 ``cmd_ready`` as the model says, waits for the next change of the locked
 testbench. The log lines are in ``tools/survivors.rst``.
 
-``make ci-mutants-early`` (in CI) runs a draw aimed at the early start of
-a ``COMPUTE`` behind a ``LOAD_B`` (``signoff/mxu_top_early.toml``, every
+``make ci-mutants-early`` (in CI) runs a draw aimed at the early start of a
+``COMPUTE`` behind a ``LOAD_B`` (``signoff/mxu_top_early.toml``, every
 module under the top but ``mxu_seq`` and ``mxu_load`` kept, default seed),
 and ``check_draw.py`` requires mutants on the lines that name ``confirmed``,
 ``near_active``, ``near_next``, ``load_b_next``, ``load_a_last`` or
 ``load_b_near``, each caught, and fails on the table without them. At both
 grades (``make ci-mutants-early-1g2`` for the grade, outside CI) 10 of its
-50 mutants landed on those lines and ``early_start`` caught all 10. Its
-other survivors change no port:
+50 mutants landed on those lines and the early-start cases caught all 10.
+Its other survivors change no port:
 
 * ``u_load.ahead_q[3]`` stuck at 0, ``a_enable[0]`` stuck at 1 and an
   inverted ``scan_en`` at a clock gate, as above.

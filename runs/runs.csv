@@ -78,3 +78,17 @@ grade_top_h16,mxu_top_1g2,b7a4b07+,signoff-partial,3.2,0.0,8.9,,,,fill hold aim 
 grade_top_h12,mxu_top_1g2,8b5b207+,signoff-partial,2.9,0.0,5.8,,,,fill hold aim 12.0 ps; the ECO put delay cells back
 grade_top_p1,mxu_top_1g2,1e04962+,signoff,4.8,0.0,12.6,,,53276.0,reset buffers fixed at their pins (runs/grade_7_pinned_reset.patch); shift +30.5; func +4.8 on fill_in[131]; drop 2.39%; not kept
 release_1_4,mxu_top_1g2,b0395ff,signoff,3.2,0.0,8.9,,,53276.0,release run; SIGNOFF PASS under --release at all four levels; layouts equal to sign-off run 10
+early_top_a,mxu_top,cb710ff+,signoff-partial,69.6,0.0,16.2,,,,mended compute engine; ECO hold cell hold9971 read 341.75 ps of slew against 320; electrical failed (setup +69.6 and hold +16.2 as after the fix)
+early_top_b,mxu_top,f3cc6aa,signoff-partial,69.6,0.0,16.2,,,,limits repaired again after the ECO's timing repairs; electrical clean; flat +21.9 setup and +11.0 hold
+early_grade_a,mxu_top_1g2,cb710ff+,signoff-partial,10.4,0.0,6.6,,,,fill hold aim 14.0 ps with release 1.4's pins; hold under the +8 aim on fill_in[95]; flat setup +5.7 on ld_valid to u_cmd.count_q[2]
+early_grade_f15,mxu_top_1g2,cb710ff+,signoff-partial,10.4,0.0,10.3,,,,fill hold aim 15.0 ps; flat setup +5.7 hold +10.7; fill setup +13.7 in the flat check
+early_grade_f16,mxu_top_1g2,cb710ff+,signoff-partial,10.4,0.0,11.1,,,,fill hold aim 16.0 ps; flat setup +5.7 hold +10.7
+early_grade_hs20,mxu_top_1g2,cb710ff+,route,-570.8,-101920.3,5.1,,,,fill aim 16.0 ps and hold repair told to keep 20 ps of setup; the synchronized reset's net broke at placement; not kept
+early_grade_r14,mxu_top_1g2,d39b24d,signoff-partial,16.0,0.0,9.8,,,,fill aim 16.0 ps and route hold aim 14 ps; flat +12.4 / +18.1 / +10.7; joint-input flat reading -53.2 ps; kept
+early_grade_r12,mxu_top_1g2,cb710ff+,signoff-partial,16.4,0.0,9.8,,,,fill aim 16.0 ps and route hold aim 12 ps; flat +11.2 / +14.2 / +11.7; not kept
+signoff_12,mxu_tile,bedaa96,signoff,22.0,0.0,14.0,,0,2988.7,sign-off run 12; SIGNOFF PASS; hold goal met with the route hold aim of 14 ps (5a1d312)
+signoff_12,mxu_top,bedaa96,signoff,69.6,0.0,16.2,,0,49590.9,sign-off run 12; OPEN on the pending power (106.55 mW) and energy (691.40 nJ) goals; flat +21.9 / +82.2 / +11.0
+signoff_12,mxu_tile_1g2,bedaa96,signoff,18.1,0.0,9.2,,0,3370.8,sign-off run 12; SIGNOFF PASS
+signoff_12,mxu_top_1g2,bedaa96,signoff,16.0,0.0,9.8,,0,53276.0,sign-off run 12; FAIL on clock slew at TT (67.3 ps against 60 on one leaf of drain entry 3); goals met; flat +12.4 / +18.1 / +10.7; joint-input flat -53.2
+early_grade_m60,mxu_top_1g2,34180cb+,eco,2.1,0.0,5.7,,,,four leaf clock buffers moved at routing (60 ps on the global routes); fill inputs +2.1 ps of setup in the ECO; not kept
+early_grade_m70,mxu_top_1g2,34180cb+,signoff-partial,16.2,0.0,6.9,,,,one leaf clock buffer moved at routing (70 ps); legalized 37.8 um away; clock slew 61.5 ps at TT on 14 flops; hold +6.9 on drain entry 3's scan inputs; not kept

@@ -18,96 +18,92 @@ stage more, and `ID` reads 0x4D58_4010 (specification, 1.2 GHz grade).
 
 ## Targets
 
-The 1.0 GHz figures are those of sign-off run 7 (commit d07eedd, release
-1.3), whose layouts and views run 8 (cf2359c), release 1.3's release run
-(dd4a46e) and release 1.4's release run (b0395ff) rebuilt byte for byte.
-The 1.2 GHz figures are those of sign-off run 10 (commit 0ad6710), which
-release 1.4's release run repeated with the same layouts. A cell that names
-another run says so, and "passed" marks a check that run 10 passed without
-a figure in its record. The SRAM macros have a typical view
-only, so every timing, power and leakage figure that includes them is an
-estimate.
+The figures are those of sign-off run 12 on main (commit bedaa96, whose
+layouts b2b5970 builds unchanged; `runs/early_start_signoff_12.rst`). Both
+grades carry release 1.5's power recovery and the mended compute engine, and
+are not released: release 1.4's signed-off figures are in
+`runs/release_1_4.rst`. A cell that names another run says so. The SRAM
+macros have a typical view only, so every timing, power and leakage figure
+that includes them is an estimate.
 
-| Target | Requirement | 1.0 GHz, run 7 | 1.2 GHz, run 10 | Where |
+| Target | Requirement | 1.0 GHz, run 12 | 1.2 GHz, run 12 | Where |
 |---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.2 GHz (0.833 ns) | setup +25.0 ps tile, +135.5 ps top; flat +16.4 ps | +21.4 ps tile, +12.9 ps top; flat +16.8 ps | sign-off `slack`, `make flat-timing` |
-| Scan shift | 100 MHz; release 1.3: top setup at least +65.6 ps (release 1.2's) | +78.8 ps top, flat +71.3 ps; all seven chains shift (17,466 flops) | +21.4 ps tile, **+3.2 ps** top, flat +7.4 ps | sign-off `slack`, `make check-scan-top` |
-| Hold at FF | no violation; release 1.3: top at least +12.6 ps | +13.0 ps tile, +15.6 ps top; flat +14.0 ps | +12.0 ps tile, +8.9 ps top; flat +5.3 ps | sign-off `slack`, `make flat-timing` |
-| Register clock | 250 MHz, asynchronous | met in every mode and corner | passed | sign-off `slack`, `crossings` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.2 GHz (0.833 ns); setup aim +10 ps at every level | setup +22.0 ps tile, +69.6 ps top; flat +21.9 ps | +18.1 ps tile, +16.0 ps top; flat +12.4 ps | sign-off `slack`, `make flat-timing` |
+| Scan shift | 100 MHz; release 1.3: top setup at least +65.6 ps | +75.2 ps top, flat +82.2 ps | +20.7 ps top, flat +18.1 ps | sign-off `slack`, `make flat-timing` |
+| Hold at FF | no violation; aim +8 ps at every level | +14.0 ps tile, +16.2 ps top; flat +11.0 ps | +9.2 ps tile, +9.8 ps top; flat +10.7 ps | sign-off `slack`, `make flat-timing` |
+| Joint switching of a gate's inputs | not modelled by sign-off | not read (the tile's stages keep the default) | **flat -53.2 ps at SS** (open, `signoff/pending`) | `make flat-timing-joint-1g2` |
+| Register clock | 250 MHz, asynchronous | met in every mode and corner | met | sign-off `slack`, `crossings` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | 2.0 | bench `test=workload` |
-| Fill bus latency | exactly 2 cycles | 2 | passed | bench `test=workload`, goal `bench_fill_latency_cycles` |
+| Fill bus latency | exactly 2 cycles | 2 | 2 | goal `bench_fill_latency_cycles` |
 | Bank read to accumulator update | at most 8 cycles | 6 | 7 | specification, Pipeline and 1.2 GHz grade |
-| Starting utilization, tile | 58% | 58.73% without spares, spares 1.74% beside it | passed | `make tile-plan-check` |
-| Starting utilization, top | 52% | 51.88% (scan netlist), spares 1.76% beside it | passed | `make top-plan-check` |
-| Channels between tiles | at most 10 um | 5.08 um | passed | `make top-plan-check` |
-| Fill stage 1 at its pins | within 5.4 um (specification, Top) | worst 3.9 um, 0 of 288 beyond | passed | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 4.4%, top 7.9% | tile 8.3%, top 14.5% | `make vt-check-tile vt-check-top` |
-| Leakage at SS | tile at most 0.102 mW (release 1.0); grade beside release 1.3's | tile 0.0641 mW | tile 119.6 uW, top's own cells 1,287.8 uW | `make leakage-check`, `make leakage-1g2` |
-| Power at the workload, TT | release 1.3: at most 109.69 mW (release 1.0); grade at most 143 mW (0.466 pJ a multiply) | top 108.58 mW with the tiles, tile 6.874 mW | top 141.43 mW (0.460 pJ), tile 9.616 mW | sign-off `power`, goal `power_mw` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.359%, top 2.01% (worst rail) | tile 0.308%, top 2.45% VSS, 2.23% VDD | sign-off `ir` |
-| Die area | at most 2,989 and 49,591 um2; 3,371 and 53,276 um2 | 2,988.7 and 49,590.9 um2 (run 10) | 3,370.8 and 53,276.0 um2 | goal `die_area_um2` |
-| Slew, capacitance, fanout | library limits | clean at both levels | passed | sign-off `electrical` |
-| DRC | no error beyond a stock block's | none at either level (the top's deck on a draw of its windows) | passed | sign-off `drc` |
-| Equivalence, final netlist to RTL | proved | both levels | passed | sign-off `equiv`, `rtl` |
-| Spare cells | about 1.5% of the standard-cell area | tile 1.62% of 1,711.4 um2, top 1.51% of 2,526.6 um2, as placed after routing | passed | `make spare-checks` |
-| Layout revision in `ID` | base layers in bits 15:12, metal in 11:8 | 0x4D58_1010 | 0x4D58_2010 | bench `test=registers`, goal `bench_id_register` |
-| `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2 on) | `ERROR` reads 0x2 | passed | goal `bench_error_after_empty_drain` |
-| Slice registers on their sites after routing | all | 1,536 of 1,536 | passed | `make tile-slice-check` |
-| North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | passed | `make tile-pin-check` |
-| Sign-off | SIGNOFF PASS at every level | PASS at both, `signoff/pending` empty (runs 7 and 8) | PASS at all four levels, `signoff/pending` empty | `signoff/`, run records |
+| Starting utilization, tile | inside the plan check's window (57% to 59%) | 57.30% (CI on bedaa96) | 57.27% | `make tile-plan-check` |
+| Starting utilization, top | 52% | 51.92% | 51.99% | `make top-plan-check` |
+| Channels between tiles | at most 10 um | 5.08 um | 5.08 um | `make top-plan-check` |
+| Fill stage 1 at its pins | within 5.4 um (specification, Top) | worst 3.91 um, 0 of 288 beyond | worst 3.91 um | `make top-plan-check` |
+| SLVT cells | at most 28% per level | tile 3.6%, top 7.4% | tile 10.6%, top 12.0% | `make vt-check-tile vt-check-top` |
+| Leakage at SS | not above release 1.4's (0.0641 and 1.2233 mW; 0.1196 and 1.2878 mW) | tile 0.0623 mW, top's own cells 1.2091 mW | **tile 0.1315 mW** (open), top's own 1.2596 mW | `make power-check` |
+| Power at the workload, TT | release 1.5: at most 104.65 and 136.04 mW | **top 106.55 mW** (open), tile 6.571 mW, own logic 63.44 mW | top 135.85 mW, tile 8.895 mW, own logic 84.45 mW | sign-off `power`, `make power-check` |
+| Energy of the workload | release 1.5: at most 679.09 and 736.98 nJ | **691.40 nJ** (open), 6,443 cycles | 736.00 nJ, 6,446 cycles | goal `workload_energy_nj` |
+| SRAM macros' estimate | not above 43.07 and 51.41 mW | **43.106 mW** (open) | 51.407 mW | `make power-check` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.263%, top 1.99% (VSS) | tile 0.283%, top 2.33% (VSS) | sign-off `ir` |
+| Die area | at most 2,989 and 49,591 um2; 3,371 and 53,276 um2 | 2,988.7 and 49,590.9 um2 | 3,370.8 and 53,276.0 um2 | goal `die_area_um2` |
+| Slew, capacitance, fanout | library limits | clean at both levels | clean at both levels | sign-off `electrical` |
+| Clock slew | sign-off's 60 ps at TT | met | **67.3 ps on 37 flops of drain entry 3** (open) | sign-off `clocks` |
+| DRC | no error beyond a stock block's | none at either level (the top's deck on a draw of its windows) | none | sign-off `drc` |
+| Equivalence, final netlist to RTL | proved | both levels | both levels | sign-off `equiv`, `rtl` |
+| Spare cells | about 1.5% of the standard-cell area | top 1.69% in its plan check; 240 and 346 spare and revision cells as placed | top 1.66%; as placed | `make spare-checks` |
+| Layout revision in `ID` | base layers in bits 15:12, metal in 11:8 | 0x4D58_3010 | 0x4D58_4010 | goal `bench_id_register` |
+| `ERROR.empty_drain` after a `DRAIN` that follows reset | set (release 1.2 on) | `ERROR` reads 0x2 | 0x2 | goal `bench_error_after_empty_drain` |
+| Slice registers on their sites after routing | all | 1,504 of 1,504 | 1,712 of 1,712 | `make tile-slice-check` |
+| North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | the same | `make tile-pin-check` |
+| Outline and pins | release 1.4's | tile and top LEFs equal release 1.4's tables | equal | `make lef-check` |
+| Sign-off | SIGNOFF PASS at every level | tile PASS; top OPEN on its power and energy goals | tile PASS; **top OPEN on clock slew at TT** (FAIL in run 12, OPEN with 28 passed once b2b5970 listed it) | `signoff/`, run record |
 
 ## Status
 
 Both grades are **signed off** and released as release 1.4 (commit
-b0395ff). Its release run, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout, gave SIGNOFF PASS under the release bars at `mxu_tile`,
-`mxu_top`, `mxu_tile_1g2` and `mxu_top_1g2`, with `signoff/pending` empty,
-every project check passing, the 1.0 GHz views equal to release 1.3's
-manifest and the grade's to `runs/release_1_4_1g2.manifest`
-(`runs/release_1_4.rst`). Its layouts and figures are those of sign-off
-run 10 (`runs/grade_6_signoff_10.rst`). The 1.0 GHz levels are release
-1.3's, signed off in sign-off runs 7 and 8
-(`runs/signoff_7_release_1_3.rst`, `runs/signoff_8_release_1_3.rst`).
+b0395ff, `runs/release_1_4.rst`). Release 1.5, a power recovery of both
+grades as their next base layers (`ID` 0x4D58_3010 and 0x4D58_4010), is in
+work on main and is not released (`runs/power_1_baseline.rst`,
+`runs/power_2_trials.rst`, `runs/power_3_signoff_11.rst`).
 
-Release 1.5, a power recovery of both grades as their next base layers
-(`ID` 0x4D58_3010 and 0x4D58_4010), is in work on main and is not released.
-Its RTL and flow are in, with the outlines and pins of release 1.4 held by
-`make lef-check`, and its routed trials (`runs/power_2_trials.rst`) give:
+Main also mends two faults of the compute engine behind a `LOAD_B` (commit
+cb710ff): a `COMPUTE` behind a one-beat `LOAD_B` read A for its first group
+a cycle late, and a `COMPUTE` of one or two groups whose group 0 issued early
+completed late. The bench's `slots` run holds both to the cycle
+(`+test=early_start` runs its cases alone), and an aimed mutant draw
+(`make ci-mutants-early`) puts 10 of 50 mutants on the new logic at each
+grade and catches them. Both tops were laid out again with it. Sign-off run
+12 (`runs/early_start_signoff_12.rst`) gave SIGNOFF PASS at `mxu_tile` and
+`mxu_tile_1g2`, OPEN at `mxu_top` on its listed power and energy goals, and
+FAIL at `mxu_top_1g2` on clock slew at TT, which now stands open in
+`signoff/pending` (the level's sign-off, run again on the same layout,
+reads OPEN with 28 passed). Every project check passed but
+the base-view check, which has no release 1.5 manifest yet, and the power
+check, whose misses are listed.
 
-| | 1.0 GHz | 1.2 GHz |
-|---|---|---|
-| tile at the workload, TT | 6.874 -> 6.569 mW | 9.616 -> 8.895 mW |
-| own logic at the workload (target) | 65.51 -> 63.14 mW (61.58) | 90.02 -> 84.40 mW (84.63) |
-| own logic at the second activity | 38.90 -> 37.93 mW | 53.09 -> 50.86 mW |
-| tile leakage at SS (release 1.4) | 0.0630 mW (0.0641) | 0.1315 mW (0.1196) |
+Open (`signoff/pending` and `doc/releases.rst` give the causes):
 
-The 1.0 GHz power and energy targets are missed and the grade tile's
-leakage at SS is over release 1.4's, each in `signoff/pending` with its cause
-and best trial. Release 1.4's baseline at both activities is
-`runs/power_1_baseline.rst`. Sign-off run 11 on 99a7b62
-(`runs/power_3_signoff_11.rst`) gave SIGNOFF PASS at `mxu_tile_1g2` and
-`mxu_top_1g2` with the grade's targets met, and also left open the view check of the
-top's `reg_req` (0.35 ps outside its window); the tile's hold goal, the
-moved top pins and the missing second-activity folder that it found are
-mended, the first in a routed trial only.
-
-Open, none of them a sign-off item (`doc/releases.rst` gives the causes):
-
-- The grade top's shift setup is +3.2 ps on `rst_n` to `u_regs.rdata_q`,
-  under the +10 ps aim. Fixing the reset buffers at their pins gave
-  +30.5 ps but took the fill inputs' setup to +4.8 ps, so run 10's layout
-  was kept (`runs/grade_7_shift_reset.rst`).
-- The grade's flat hold at FF is +5.3 ps on the fill inputs, under the
-  +8 ps aim, where the top's sign-off reads +8.9 ps.
-- The grade top's drop misses its 2.3% aim on VSS (2.45%).
+- The grade top's clock check: one leaf buffer of drain entry 3 stands
+  43.6 um from its flops and their clock pins read 67.3 ps of slew at TT
+  against 60 ps. The drain entries leave no free site for it nearby.
+- The 1.0 GHz power, energy and SRAM estimate targets of release 1.5
+  (106.55 mW, 691.40 nJ, 43.106 mW) and the grade tile's leakage at SS
+  (0.1315 mW).
+- The grade's stack timed with a gate's joint inputs switching together,
+  the router's default that sign-off does not model, reads -53.2 ps at SS on
+  the tiles' accumulators (`make flat-timing-joint-1g2`).
+- `make base-views-check` has no release 1.5 manifests until a release run
+  writes them.
 - Five mutant survivors of the command engine have no proof
   (`make survivor-proofs`: four undecided, one that differs only after a
-  reset below the minimum) and no testbench check yet.
-- No check models the joint switching of a gate's inputs, and the
-  testbench cannot see one request-side synchronizer stage fewer.
-- The grade top's 4,902 hold cells draw about 0.6 mW.
-- The top's DRC deck runs on 107 of the die's 533 windows.
-- CI took 27.7 minutes on the release commit, against the 20-minute aim.
+  reset below the minimum) and no testbench check yet. The aimed draw of
+  the early start adds one that changes `STATUS` bit 1 in a single cycle,
+  which the bench cannot sample through the bridge.
+- The testbench cannot see one request-side synchronizer stage fewer.
+- The top's DRC deck runs on a draw of about a fifth of the die's windows.
+- CI took 63.4 minutes on bedaa96 at the lowest priority beside sign-off run
+  12, against the 20-minute aim (27.7 minutes on release 1.4's commit).
 
 ## Build and check
 
@@ -127,9 +123,10 @@ which of them runs each step are given in `tools/README.rst`.
 
 `make ci` runs the model's tests and, under the sign-off command, the
 bench, coverage (100% of lines, 99% of branches) and mutants of all four
-levels. Two mutant draws aimed at the command block (`make ci-mutants-cmd`)
-and at the grade's pipeline (`make ci-mutants-1g2-pipe`) must land on that
-logic and catch every mutant there. CI also runs the testbench's failure
+levels. Three mutant draws aimed at the command block (`make ci-mutants-cmd`),
+at the compute engine's early start (`make ci-mutants-early`) and at the
+grade's pipeline (`make ci-mutants-1g2-pipe`) must land on that logic and
+catch every mutant there. CI also runs the testbench's failure
 cases (`make bench-faults`), the flows through placement of both 1.0 GHz
 levels and of the grade's tile with their floorplan and scan checks, the
 spare check, the placed tile's equivalence proof at each grade, the early
@@ -138,17 +135,20 @@ reset checks, the failure cases of these checks, of the leakage check and
 of the timer comparison, and every bench run in the simulator. The
 steps run in three lanes side by side at 6, 4 and 5 threads (`CI_LANES`
 and `CI_STEPS_*` in the Makefile), and each step's log is kept in
-`build/ci/logs`. CI took 27.7 minutes from a clean checkout of b0395ff,
-beside the release run.
+`build/ci/logs`. CI took 63.4 minutes from a clean checkout of bedaa96 at
+the lowest priority beside sign-off run 12 (27.7 minutes on b0395ff beside
+release 1.4's release run).
 
 `make signoff` builds and judges all four levels in sequence, the 1.0 GHz
 levels first, with the project's own checks of each. It holds each grade's
-rebuilt views to its release's manifest (`make base-views-check`,
-`runs/release_1_3.manifest` and `runs/release_1_4_1g2.manifest`) and runs
+rebuilt views to release 1.5's manifests (`make base-views-check`,
+`runs/release_1_5.manifest` and `runs/release_1_5_1g2.manifest`, which a
+release run writes and which do not exist yet, so the step fails) and runs
 the view check of each top. `make timer-compare`
 sets the slack of every end as the layout stages read it beside sign-off's,
-a report for the run records and not a check. The run took 114.4 minutes on
-eleven threads (release 1.4's release run). Make `build/` a link to a
+a report for the run records and not a check. Sign-off run 12 took about
+70 minutes for each grade, the two side by side on seven threads each, after
+their tiles' layouts (about 15 minutes). Make `build/` a link to a
 roomy disk before a long run.
 
     make spare-checks                     # each level's spare and revision cells as placed
