@@ -82,7 +82,7 @@ reads OPEN with 28 passed). Every project check passed but
 the base-view check, which has no release 1.5 manifest yet, and the power
 check, whose misses are listed.
 
-Open (`signoff/pending` and `doc/releases.rst` give the causes):
+Open (`signoff/pending` and the run records give the causes):
 
 - The grade top's clock check: one leaf buffer of drain entry 3 stands
   43.6 um from its flops and their clock pins read 67.3 ps of slew at TT
