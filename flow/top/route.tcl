@@ -51,7 +51,75 @@ repair_timing -hold -hold_margin $route_hold_margin
 # slew limit, so the limits are repaired once more.
 repair_design
 
+# FAR LEAF BUFFERS
+# The tree builder put the leaf buffers of the drain entries' gated clocks on
+# the rows just outside the east band, up to 43.6 um from their flops, whose
+# clock pins then read up to 67.3 ps of slew at TT in sign-off against its
+# 60 ps. Where a level sets clock_leaf_slew (ps), a buffer that drives flops
+# alone and whose flops read more slew than that at SS on the global routes
+# moves to the middle of its flops, and joins their band's group, since the
+# legalizer keeps a cell of no group out of a band. It moves after the
+# repairs, so that they run as without it, and before legalization and
+# detailed routing, so that the router, the fill inputs' delay cells and the
+# ECO see it where it stands.
+set leaf_lines {}
+if {[info exists clock_leaf_slew]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set flops {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend flops [$iterm getInst]
+            } else {
+                incr others
+            }
+        }
+        if {$driver eq "" || ![llength $flops] || $others
+            || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        set worst 0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst <= $clock_leaf_slew} continue
+        set x 0
+        set y 0
+        foreach flop $flops {
+            lassign [$flop getLocation] flop_x flop_y
+            set x [expr {$x + $flop_x}]
+            set y [expr {$y + $flop_y}]
+        }
+        set x [expr {round($x / [llength $flops])}]
+        set y [expr {round($y / [llength $flops])}]
+        set groups [lsort -unique [lmap flop $flops {$flop getGroup}]]
+        if {[llength $groups] == 1 && $groups ne "NULL" && [$driver getGroup] eq "NULL"} {
+            $groups addInst $driver
+        }
+        lassign [$driver getLocation] from_x from_y
+        $driver setLocation $x $y
+        lappend leaf_lines [list $driver $worst $from_x $from_y [llength $flops]]
+    }
+}
+
 detailed_placement
+set report [open $build/reports/7_leaves.rpt w]
+foreach move $leaf_lines {
+    lassign $move driver worst from_x from_y flops
+    lassign [$driver getLocation] x y
+    puts $report [format "%s: %d flops, %.1f ps of slew at SS on the global routes; moved from (%.3f, %.3f) to (%.3f, %.3f)" \
+        [$driver getName] $flops $worst [expr {double($from_x) / $dbu}] [expr {double($from_y) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+if {![llength $leaf_lines]} {
+    puts $report "no leaf buffer moved"
+}
+close $report
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_stage_report 7_global_route

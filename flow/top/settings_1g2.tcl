@@ -93,3 +93,11 @@ set m9_first_net POWER
 # faces the middle, and the V6 arrays have 21 cuts instead of 6.
 set tile_power_inward 1
 set tile_cut_pitch {0.08 0.08}
+
+# CLOCK TREE
+# A leaf buffer whose flops read more than this slew (ps) at SS on the global
+# routes moves to the middle of its flops. Only the leaf of drain entry 3
+# that sign-off read at 67.3 ps at TT in sign-off run 12 reads over 70 ps
+# there (75.1 ps); at 60 ps four leaves moved, and the mean clock arrival
+# that the port budgets count from moved with them.
+set clock_leaf_slew 70
