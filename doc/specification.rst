@@ -1618,6 +1618,18 @@ north edge, so the scan inputs stand on the west edge beside the north
 band. At the south end of that edge the input of chain 6 missed by 366 ps
 at placement.
 
+The tree builder puts the leaf buffers of the drain entries' gated clocks
+on the rows just outside the east column's band, since its buffers belong
+to no band and the legalizer keeps such cells out of one. In the grade one
+of them stood 43.6 um from its 50 flops, whose clock pins read 67.3 ps of
+slew at TT against sign-off's 60 ps. The grade's routing stage therefore
+moves a leaf buffer whose flops read more than 70 ps of slew at SS on the
+global routes (``clock_leaf_slew``) to the middle of its flops and into
+their band, after the repairs on the global routes and before
+legalization and detailed routing. Only that buffer reads over 70 ps; at
+60 ps four leaves moved, and the mean clock arrival that the port budgets
+count from moved with them.
+
 The grade's die sizes follow from its first synthesis by these rules. They
 are frozen with the grade's RTL after its first full pass and then held as
 die-area goals in the limits.

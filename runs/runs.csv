@@ -92,3 +92,5 @@ signoff_12,mxu_tile_1g2,bedaa96,signoff,18.1,0.0,9.2,,0,3370.8,sign-off run 12; 
 signoff_12,mxu_top_1g2,bedaa96,signoff,16.0,0.0,9.8,,0,53276.0,sign-off run 12; FAIL on clock slew at TT (67.3 ps against 60 on one leaf of drain entry 3); goals met; flat +12.4 / +18.1 / +10.7; joint-input flat -53.2
 early_grade_m60,mxu_top_1g2,34180cb+,eco,2.1,0.0,5.7,,,,four leaf clock buffers moved at routing (60 ps on the global routes); fill inputs +2.1 ps of setup in the ECO; not kept
 early_grade_m70,mxu_top_1g2,34180cb+,signoff-partial,16.2,0.0,6.9,,,,one leaf clock buffer moved at routing (70 ps); legalized 37.8 um away; clock slew 61.5 ps at TT on 14 flops; hold +6.9 on drain entry 3's scan inputs; not kept
+leaf_cts100,mxu_top_1g2,1cc3569+,route,-570.1,-101243.5,11.2,,,,four leaf clock buffers over 100 ps on the placement's estimates moved at the tree stage into their band; the routing stage's setup repair on the global routes was taken back for its hold cost and the synchronized reset's net missed by 570 ps; not kept
+leaf_route70,mxu_top_1g2,f2779b9,signoff-partial,15.4,0.0,11.4,,,,one leaf clock buffer moved at routing (75.1 ps on the global routes over 70) into the east band's group: placed at the middle of its 50 flops; ECO +13.6 / +11.4 with nothing open; clock slew 51.5 ps at TT worst (entry 2)

@@ -81,17 +81,17 @@ mxu_top_1g2,bench_error_after_empty_drain,2
 mxu_top_1g2,bench_fill_latency_cycles,2
 mxu_top_1g2,bench_id_register,1.29763e+09
 mxu_top_1g2,bench_mults_per_cycle,256
-mxu_top_1g2,cell_area_um2,2738.69
+mxu_top_1g2,cell_area_um2,2738.97
 mxu_top_1g2,core_area_um2,52131.9
 mxu_top_1g2,die_area_um2,53276
 mxu_top_1g2,excepted_endpoints,296
 mxu_top_1g2,exceptions,10
-mxu_top_1g2,hold_slack_ns,0.00975
+mxu_top_1g2,hold_slack_ns,0.01141
 mxu_top_1g2,max_delays_ns,1
 mxu_top_1g2,mults_per_column_cycle,2
 mxu_top_1g2,period_ns,0.833
-mxu_top_1g2,power_mw,135.852
-mxu_top_1g2,setup_slack_ns,0.016041
+mxu_top_1g2,power_mw,135.831
+mxu_top_1g2,setup_slack_ns,0.015381
 mxu_top_1g2,synth_cells,9476
 mxu_top_1g2,timed_endpoints,28466
-mxu_top_1g2,wire_length_um,383251
+mxu_top_1g2,wire_length_um,383290

@@ -18,37 +18,38 @@ stage more, and `ID` reads 0x4D58_4010 (specification, 1.2 GHz grade).
 
 ## Targets
 
-The figures are those of sign-off run 12 on main (commit bedaa96, whose
-layouts b2b5970 builds unchanged; `runs/early_start_signoff_12.rst`). Both
-grades carry release 1.5's power recovery and the mended compute engine, and
-are not released: release 1.4's signed-off figures are in
+The figures are those of sign-off run 13 on main (commit f2779b9;
+`runs/leaf_clock_signoff_13.rst`), whose tiles and 1.0 GHz top are run 12's
+layouts byte for byte (`runs/early_start_signoff_12.rst`). Both grades carry
+release 1.5's power recovery and the mended compute engine, and are not
+released: release 1.4's signed-off figures are in
 `runs/release_1_4.rst`. A cell that names another run says so. The SRAM
 macros have a typical view only, so every timing, power and leakage figure
 that includes them is an estimate.
 
-| Target | Requirement | 1.0 GHz, run 12 | 1.2 GHz, run 12 | Where |
+| Target | Requirement | 1.0 GHz, run 13 | 1.2 GHz, run 13 | Where |
 |---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.2 GHz (0.833 ns); setup aim +10 ps at every level | setup +22.0 ps tile, +69.6 ps top; flat +21.9 ps | +18.1 ps tile, +16.0 ps top; flat +12.4 ps | sign-off `slack`, `make flat-timing` |
-| Scan shift | 100 MHz; release 1.3: top setup at least +65.6 ps | +75.2 ps top, flat +82.2 ps | +20.7 ps top, flat +18.1 ps | sign-off `slack`, `make flat-timing` |
-| Hold at FF | no violation; aim +8 ps at every level | +14.0 ps tile, +16.2 ps top; flat +11.0 ps | +9.2 ps tile, +9.8 ps top; flat +10.7 ps | sign-off `slack`, `make flat-timing` |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.2 GHz (0.833 ns); setup aim +10 ps at every level | setup +22.0 ps tile, +69.6 ps top; flat +21.9 ps | +18.1 ps tile, +15.4 ps top; flat +11.6 ps | sign-off `slack`, `make flat-timing` |
+| Scan shift | 100 MHz; release 1.3: top setup at least +65.6 ps | +75.2 ps top, flat +82.2 ps | +18.5 ps top, flat +15.7 ps | sign-off `slack`, `make flat-timing` |
+| Hold at FF | no violation; aim +8 ps at every level | +14.0 ps tile, +16.2 ps top; flat +11.0 ps | +9.2 ps tile, +11.4 ps top; flat +11.4 ps | sign-off `slack`, `make flat-timing` |
 | Joint switching of a gate's inputs | not modelled by sign-off | not read (the tile's stages keep the default) | **flat -53.2 ps at SS** (open, `signoff/pending`) | `make flat-timing-joint-1g2` |
 | Register clock | 250 MHz, asynchronous | met in every mode and corner | met | sign-off `slack`, `crossings` |
 | Multiplies per column per cycle | 2 | 2.0 (256 a cycle at 16 columns) | 2.0 | bench `test=workload` |
 | Fill bus latency | exactly 2 cycles | 2 | 2 | goal `bench_fill_latency_cycles` |
 | Bank read to accumulator update | at most 8 cycles | 6 | 7 | specification, Pipeline and 1.2 GHz grade |
-| Starting utilization, tile | inside the plan check's window (57% to 59%) | 57.30% (CI on bedaa96) | 57.27% | `make tile-plan-check` |
+| Starting utilization, tile | inside the plan check's window (57% to 59%) | 57.30% (CI on f2779b9) | 57.27% (CI on f2779b9) | `make tile-plan-check` |
 | Starting utilization, top | 52% | 51.92% | 51.99% | `make top-plan-check` |
 | Channels between tiles | at most 10 um | 5.08 um | 5.08 um | `make top-plan-check` |
 | Fill stage 1 at its pins | within 5.4 um (specification, Top) | worst 3.91 um, 0 of 288 beyond | worst 3.91 um | `make top-plan-check` |
-| SLVT cells | at most 28% per level | tile 3.6%, top 7.4% | tile 10.6%, top 12.0% | `make vt-check-tile vt-check-top` |
-| Leakage at SS | not above release 1.4's (0.0641 and 1.2233 mW; 0.1196 and 1.2878 mW) | tile 0.0623 mW, top's own cells 1.2091 mW | **tile 0.1315 mW** (open), top's own 1.2596 mW | `make power-check` |
-| Power at the workload, TT | release 1.5: at most 104.65 and 136.04 mW | **top 106.55 mW** (open), tile 6.571 mW, own logic 63.44 mW | top 135.85 mW, tile 8.895 mW, own logic 84.45 mW | sign-off `power`, `make power-check` |
-| Energy of the workload | release 1.5: at most 679.09 and 736.98 nJ | **691.40 nJ** (open), 6,443 cycles | 736.00 nJ, 6,446 cycles | goal `workload_energy_nj` |
-| SRAM macros' estimate | not above 43.07 and 51.41 mW | **43.106 mW** (open) | 51.407 mW | `make power-check` |
+| SLVT cells | at most 28% per level | tile 3.6%, top 7.4% | tile 10.6%, top 11.9% | `make vt-check-tile vt-check-top` |
+| Leakage at SS | not above release 1.4's (0.0641 and 1.2233 mW; 0.1196 and 1.2878 mW) | tile 0.0623 mW, top's own cells 1.2091 mW | **tile 0.1315 mW** (open), top's own 1.2593 mW | `make power-check` |
+| Power at the workload, TT | release 1.5: at most 104.65 and 136.04 mW | **top 106.55 mW** (open), tile 6.571 mW, own logic 63.44 mW | top 135.83 mW, tile 8.895 mW, own logic 84.43 mW | sign-off `power`, `make power-check` |
+| Energy of the workload | release 1.5: at most 679.09 and 736.98 nJ | **691.40 nJ** (open), 6,443 cycles | 735.89 nJ, 6,446 cycles | goal `workload_energy_nj` |
+| SRAM macros' estimate | not above 43.07 and 51.41 mW | **43.106 mW** (open) | 51.399 mW | `make power-check` |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.263%, top 1.99% (VSS) | tile 0.283%, top 2.33% (VSS) | sign-off `ir` |
 | Die area | at most 2,989 and 49,591 um2; 3,371 and 53,276 um2 | 2,988.7 and 49,590.9 um2 | 3,370.8 and 53,276.0 um2 | goal `die_area_um2` |
 | Slew, capacitance, fanout | library limits | clean at both levels | clean at both levels | sign-off `electrical` |
-| Clock slew | sign-off's 60 ps at TT | met | **67.3 ps on 37 flops of drain entry 3** (open) | sign-off `clocks` |
+| Clock slew | sign-off's 60 ps at TT | met | met (51.5 ps at worst) | sign-off `clocks` |
 | DRC | no error beyond a stock block's | none at either level (the top's deck on a draw of its windows) | none | sign-off `drc` |
 | Equivalence, final netlist to RTL | proved | both levels | both levels | sign-off `equiv`, `rtl` |
 | Spare cells | about 1.5% of the standard-cell area | top 1.69% in its plan check; 240 and 346 spare and revision cells as placed | top 1.66%; as placed | `make spare-checks` |
@@ -57,7 +58,7 @@ that includes them is an estimate.
 | Slice registers on their sites after routing | all | 1,504 of 1,504 | 1,712 of 1,712 | `make tile-slice-check` |
 | North and south tile pins | within one track | 516 pairs 0.000 um apart in the DEF and the LEF | the same | `make tile-pin-check` |
 | Outline and pins | release 1.4's | tile and top LEFs equal release 1.4's tables | equal | `make lef-check` |
-| Sign-off | SIGNOFF PASS at every level | tile PASS; top OPEN on its power and energy goals | tile PASS; **top OPEN on clock slew at TT** (FAIL in run 12, OPEN with 28 passed once b2b5970 listed it) | `signoff/`, run record |
+| Sign-off | SIGNOFF PASS at every level | tile PASS; top OPEN on its power and energy goals | tile PASS; top PASS | `signoff/`, run record |
 
 ## Status
 
@@ -73,23 +74,23 @@ a cycle late, and a `COMPUTE` of one or two groups whose group 0 issued early
 completed late. The bench's `slots` run holds both to the cycle
 (`+test=early_start` runs its cases alone), and an aimed mutant draw
 (`make ci-mutants-early`) puts 10 of 50 mutants on the new logic at each
-grade and catches them. Both tops were laid out again with it. Sign-off run
-12 (`runs/early_start_signoff_12.rst`) gave SIGNOFF PASS at `mxu_tile` and
-`mxu_tile_1g2`, OPEN at `mxu_top` on its listed power and energy goals, and
-FAIL at `mxu_top_1g2` on clock slew at TT, which now stands open in
-`signoff/pending` (the level's sign-off, run again on the same layout,
-reads OPEN with 28 passed). Every project check passed but
-the base-view check, which has no release 1.5 manifest yet, and the power
+grade and catches them. Both tops were laid out again with it (sign-off
+run 12, `runs/early_start_signoff_12.rst`), and the grade top's routing
+stage then moved one far leaf clock buffer of the drain entries to its
+flops (commit f2779b9), which run 12 had failed on clock slew at TT.
+Sign-off run 13 (`runs/leaf_clock_signoff_13.rst`) gave SIGNOFF PASS at
+`mxu_tile`, `mxu_tile_1g2` and `mxu_top_1g2`, and OPEN at `mxu_top` on its
+listed power and energy goals. Every project check passed but the
+base-view check, which has no release 1.5 manifest yet, and the power
 check, whose misses are listed.
 
 Open (`signoff/pending` and the run records give the causes):
 
-- The grade top's clock check: one leaf buffer of drain entry 3 stands
-  43.6 um from its flops and their clock pins read 67.3 ps of slew at TT
-  against 60 ps. The drain entries leave no free site for it nearby.
 - The 1.0 GHz power, energy and SRAM estimate targets of release 1.5
   (106.55 mW, 691.40 nJ, 43.106 mW) and the grade tile's leakage at SS
-  (0.1315 mW).
+  (0.1315 mW). The macros' accesses in the workload are the same before
+  and after the compute engine's mend, so the SRAM estimate's rise comes
+  from the layout; which part of it was not measured.
 - The grade's stack timed with a gate's joint inputs switching together,
   the router's default that sign-off does not model, reads -53.2 ps at SS on
   the tiles' accumulators (`make flat-timing-joint-1g2`).
@@ -102,8 +103,8 @@ Open (`signoff/pending` and the run records give the causes):
   which the bench cannot sample through the bridge.
 - The testbench cannot see one request-side synchronizer stage fewer.
 - The top's DRC deck runs on a draw of about a fifth of the die's windows.
-- CI took 63.4 minutes on bedaa96 at the lowest priority beside sign-off run
-  12, against the 20-minute aim (27.7 minutes on release 1.4's commit).
+- CI took 48.2 minutes on f2779b9 at the lowest priority beside sign-off
+  run 13, against the 20-minute aim (27.7 minutes on release 1.4's commit).
 
 ## Build and check
 
@@ -135,8 +136,8 @@ reset checks, the failure cases of these checks, of the leakage check and
 of the timer comparison, and every bench run in the simulator. The
 steps run in three lanes side by side at 6, 4 and 5 threads (`CI_LANES`
 and `CI_STEPS_*` in the Makefile), and each step's log is kept in
-`build/ci/logs`. CI took 63.4 minutes from a clean checkout of bedaa96 at
-the lowest priority beside sign-off run 12 (27.7 minutes on b0395ff beside
+`build/ci/logs`. CI took 48.2 minutes from a clean checkout of f2779b9 at
+the lowest priority beside sign-off run 13 (27.7 minutes on b0395ff beside
 release 1.4's release run).
 
 `make signoff` builds and judges all four levels in sequence, the 1.0 GHz
@@ -146,9 +147,11 @@ rebuilt views to release 1.5's manifests (`make base-views-check`,
 release run writes and which do not exist yet, so the step fails) and runs
 the view check of each top. `make timer-compare`
 sets the slack of every end as the layout stages read it beside sign-off's,
-a report for the run records and not a check. Sign-off run 12 took about
-70 minutes for each grade, the two side by side on seven threads each, after
-their tiles' layouts (about 15 minutes). Make `build/` a link to a
+a report for the run records and not a check. Sign-off run 13 took about
+85 minutes for each grade from empty build folders, the two side by side on
+seven threads each and beside CI: at 1.0 GHz 18 minutes for the tile's
+layout, 20 for its sign-off, 3 for the top's layout, 28 for its sign-off
+and 15 for the own checks. Make `build/` a link to a
 roomy disk before a long run.
 
     make spare-checks                     # each level's spare and revision cells as placed
