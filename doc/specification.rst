@@ -2161,17 +2161,19 @@ and ``check_draw.py`` requires mutants on the lines that name ``confirmed``,
 ``load_b_near``, each caught, and fails on the table without them. At both
 grades (``make ci-mutants-early-1g2`` for the grade, outside CI) 10 of its
 50 mutants landed on those lines and the early-start cases caught all 10.
-Its other survivors change no port:
+Of its other survivors, these change no port:
 
 * ``u_load.ahead_q[3]`` stuck at 0, ``a_enable[0]`` stuck at 1 and an
   inverted ``scan_en`` at a clock gate, as above.
 * ``rst_n`` stuck at 1 in the reset of the load engine's ``ready_q``. In
   reset the engine is idle and the queue empty, so from the second reset
   edge ``ready_q`` takes 0, its reset value.
-* ``a_write_q != '0`` stuck at 0 in the load engine's busy flag, which
-  clears ``STATUS`` bit 1 in the cycle in which the last A beat is written.
-  The bench reads ``STATUS`` through the bridge and cannot place a read in
-  that one cycle.
+
+One changes a port: ``a_write_q != '0`` stuck at 0 in the load engine's
+busy flag clears ``STATUS`` bit 1 in the cycle in which a load's last A
+beat is written, where the interface note has it at 1. A ``STATUS`` read
+that samples that cycle shows it: the bridge's timing fixes the ``clk``
+cycle that a read samples. The testbench has no such read yet.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``

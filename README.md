@@ -99,8 +99,9 @@ Open (`signoff/pending` and the run records give the causes):
 - Five mutant survivors of the command engine have no proof
   (`make survivor-proofs`: four undecided, one that differs only after a
   reset below the minimum) and no testbench check yet. The aimed draw of
-  the early start adds one that changes `STATUS` bit 1 in a single cycle,
-  which the bench cannot sample through the bridge.
+  the early start adds one that changes `STATUS` bit 1 in the cycle in
+  which a load's last A beat is written. A `STATUS` read that samples that
+  cycle shows it; the testbench has no such read yet.
 - The testbench cannot see one request-side synchronizer stage fewer.
 - The top's DRC deck runs on a draw of about a fifth of the die's windows.
 - CI took 48.2 minutes on f2779b9 at the lowest priority beside sign-off
