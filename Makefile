@@ -25,6 +25,7 @@ include flow/handoff.mk
 include flow/power.mk
 include tools/checks.mk
 include tests/bench_faults/bench_faults.mk
+include tests/slots/slots.mk
 include tools/survivors.mk
 
 # A stage's inputs file holds a hash of its inputs' contents and is rewritten
@@ -53,8 +54,8 @@ CI_THREADS_layout = 6
 CI_STEPS_grade = tile-ci-1g2 ci-early-tile-1g2 leakage-check-fault timer-compare-fault ci-bench-mxu_top \
     ci-mutants-1g2-pipe sim sim-start
 CI_THREADS_grade = 4
-CI_STEPS_bench = ci-model lef-check-fault power-check-fault ci-bench-mxu_tile bench-faults ci-mutants-cmd \
-    ci-mutants-early ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
+CI_STEPS_bench = ci-model lef-check-fault power-check-fault ci-bench-mxu_tile bench-faults one-group-check \
+    one-group-fault ci-mutants-cmd ci-mutants-early ci-bench-mxu_tile_1g2 ci-bench-mxu_top_1g2
 CI_THREADS_bench = 5
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 

@@ -2175,6 +2175,30 @@ beat is written, where the interface note has it at 1. A ``STATUS`` read
 that samples that cycle shows it: the bridge's timing fixes the ``clk``
 cycle that a read samples. The testbench has no such read yet.
 
+``make one-group-check`` (in CI) runs a directed testbench beside the
+locked one, ``tests/slots/one_group_tb.sv``, at both grades. It applies the
+table's row ``COMPUTE``, ``DRAIN``, ``COMPUTE`` (Ordering and conflicts in
+the interface note) to COMPUTEs of one group. With ``cmd_valid``,
+``ld_valid`` and ``dr_ready`` held at 1 and no load ahead, the first beats
+of two ``DRAIN`` commands around a ``COMPUTE`` of n groups must be
+2 x ``COLUMNS`` + n cycles apart. Two streams place one-group COMPUTEs on
+each bank between 16-group ones, and every drain beat is also compared
+with the bench's own model of C. On the RTL each gap read 33 cycles after a
+one-group ``COMPUTE`` and 48 after a 16-group one, at both grades.
+
+``make one-group-fault`` runs the same bench on a copy of the RTL with
+``(ahead_now == '0)`` changed to ``(ahead_now == '1)`` in the compute
+engine's completion (``tests/slots/late_complete.patch``). With this
+one-line fault all twelve runs of the locked testbench passed in the
+simulator at 1.0 GHz, run once outside CI. A one-group
+``COMPUTE`` with no load ahead then completes in the cycle after its group
+instead of with it, so the command behind it is taken a cycle late. The
+bench read 34 cycles after each one-group ``COMPUTE`` and failed at both
+grades. The fault's other case, ``ahead_now`` at 15, never occurs, because
+the count of loads ahead never passes 7, as above. The sign-off command's
+mutant draws run only the locked testbench, so a draw that lands this
+mutant still counts it as a survivor.
+
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``
 edge (or an eighth of a cycle after it, off a ``reg_clk`` edge), resets

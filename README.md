@@ -129,7 +129,9 @@ levels. Three mutant draws aimed at the command block (`make ci-mutants-cmd`),
 at the compute engine's early start (`make ci-mutants-early`) and at the
 grade's pipeline (`make ci-mutants-1g2-pipe`) must land on that logic and
 catch every mutant there. CI also runs the testbench's failure
-cases (`make bench-faults`), the flows through placement of both 1.0 GHz
+cases (`make bench-faults`), a directed bench of one-group `COMPUTE`
+commands with its failure case (`make one-group-check one-group-fault`),
+the flows through placement of both 1.0 GHz
 levels and of the grade's tile with their floorplan and scan checks, the
 spare check, the placed tile's equivalence proof at each grade, the early
 sign-off run of each placed level, the placed netlists' scan shift and
@@ -175,7 +177,7 @@ neither.
 | `constraints/` | SDC of each level and grade, for functional and scan shift modes |
 | `flow/` | one script per layout stage for each level, driven by make |
 | `tools/` | everything that names a tool, and the note on which tool runs each step |
-| `tests/` | the gate-level scan and reset benches, the view check and the failure cases of each check |
+| `tests/` | the gate-level scan and reset benches, the directed bench of one-group computes, the view check and the failure cases of each check |
 | `signoff/` | the sign-off configuration and limits of each level, the aimed mutant draws and the list of open items |
 | `doc/` | the specification, the interface note, the integration note, the design review and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
