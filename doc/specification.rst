@@ -1955,7 +1955,8 @@ team's simulator, four-state and from random two-state starts.
        reload and drains; prints the multiply rate from the difference of
        the two streams, the column count and the measured fill latency
    * - ``slots``
-     - idle slots at a bank exchange (0) and for a B reload (256), then
+     - idle slots at a bank exchange (0), for a B reload (256) and
+       between the DRAIN commands around a one-group COMPUTE (32), then
        the early-start cases: a COMPUTE behind a LOAD_B reads A in the
        cycle of the load's last beat, with one-beat reloads between
        computes, one to four groups followed by each kind of command, the
@@ -1999,7 +2000,8 @@ those checks depend on the grade or came with it:
   0 for 100 cycles or more while beats are due.
 
 ``make bench-faults`` (``tests/bench_faults/bench_faults.mk``) shows each
-of these checks failing once on a broken copy of the RTL, at both grades. A
+of these checks, and the ``slots`` run's one-group check (below), failing
+once on a broken copy of the RTL, at both grades. A
 target passes only if its run fails with the check's own message.
 
 .. list-table::
@@ -2021,6 +2023,10 @@ target passes only if its run fails with the check's own message.
      - ``!valid_q`` stuck at 0 in the drain's ``load_out``
      - ``backpressure``
      - a due drain beat not offered
+   * - ``bench-fault-late-complete``
+     - a one-group ``COMPUTE`` with no load ahead completes a cycle late
+     - ``slots``
+     - idle slots of a one-group ``COMPUTE`` between ``DRAIN`` commands
 
 Each has a ``-1g2`` twin, which builds the copy as the 1.2 GHz grade.
 
@@ -2175,29 +2181,32 @@ beat is written, where the interface note has it at 1. A ``STATUS`` read
 that samples that cycle shows it: the bridge's timing fixes the ``clk``
 cycle that a read samples. The testbench has no such read yet.
 
-``make one-group-check`` (in CI) runs a directed testbench beside the
-locked one, ``tests/slots/one_group_tb.sv``, at both grades. It applies the
-table's row ``COMPUTE``, ``DRAIN``, ``COMPUTE`` (Ordering and conflicts in
-the interface note) to COMPUTEs of one group. With ``cmd_valid``,
-``ld_valid`` and ``dr_ready`` held at 1 and no load ahead, the first beats
-of two ``DRAIN`` commands around a ``COMPUTE`` of n groups must be
+The ``slots`` run applies the table's row ``COMPUTE``, ``DRAIN``,
+``COMPUTE`` (Ordering and conflicts in the interface note) to a ``COMPUTE``
+of one group on each bank. With ``cmd_valid``, ``ld_valid`` and
+``dr_ready`` held at 1 and no load ahead, the stream ``COMPUTE`` of 16
+groups, ``DRAIN``, ``COMPUTE`` of one group, ``DRAIN`` must be taken in
+four consecutive cycles, and the first beats of its two ``DRAIN`` commands
+must be 2 x ``COLUMNS`` + 1 cycles apart. On the RTL both gaps read 33
+cycles at both grades. ``make bench-fault-late-complete`` runs it on a copy
+of the RTL with ``(ahead_now == '0)`` changed to ``(ahead_now == '1)`` in
+the compute engine's completion (``tests/slots/late_complete.patch``). A
+one-group ``COMPUTE`` with no load ahead then completes in the cycle after
+its group instead of with it, so the command behind it is taken a cycle
+late, and the run fails with 33 idle slots against 32 at both grades. The
+fault's other case, ``ahead_now`` at 15, never occurs, because the count of
+loads ahead never passes 7, as above.
+
+``make one-group-check`` (in CI) runs a directed testbench of the same rule,
+``tests/slots/one_group_tb.sv``, at both grades, for COMPUTEs of n groups:
+the first beats of the ``DRAIN`` commands around one must be
 2 x ``COLUMNS`` + n cycles apart. Two streams place one-group COMPUTEs on
 each bank between 16-group ones, and every drain beat is also compared
 with the bench's own model of C. On the RTL each gap read 33 cycles after a
 one-group ``COMPUTE`` and 48 after a 16-group one, at both grades.
-
-``make one-group-fault`` runs the same bench on a copy of the RTL with
-``(ahead_now == '0)`` changed to ``(ahead_now == '1)`` in the compute
-engine's completion (``tests/slots/late_complete.patch``). With this
-one-line fault all twelve runs of the locked testbench passed in the
-simulator at 1.0 GHz, run once outside CI. A one-group
-``COMPUTE`` with no load ahead then completes in the cycle after its group
-instead of with it, so the command behind it is taken a cycle late. The
-bench read 34 cycles after each one-group ``COMPUTE`` and failed at both
-grades. The fault's other case, ``ahead_now`` at 15, never occurs, because
-the count of loads ahead never passes 7, as above. The sign-off command's
-mutant draws run only the locked testbench, so a draw that lands this
-mutant still counts it as a survivor.
+``make one-group-fault`` runs it on the copy with the late completion, where
+it read 34 cycles after each one-group ``COMPUTE`` and failed at both
+grades.
 
 The bench does not cover scan capture or the ``test_mode`` reset bypass,
 reset pins that change at other points of a cycle than the falling ``clk``

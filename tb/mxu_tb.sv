@@ -1446,6 +1446,9 @@ module mxu_tb;
     longint long_span;
     longint plain_span;
     longint reload_span;
+    longint one_group_span;
+    longint one_group_gaps [2];
+    int first;
     load_all();
 
     // Two COMPUTEs on one bank follow each other without a gap
@@ -1481,8 +1484,30 @@ module mxu_tb;
     measure(commands, reload_span);
     if (reload_span - plain_span != 256)
       fail($sformatf("a LOAD_B of 256 beats between computes cost %0d idle slots, expected 256", reload_span - plain_span));
-    $display("idle slots: back-to-back %0d, ping-pong %0d, B reload %0d", two_span - one_span,
-             long_span - short_span - 512, reload_span - plain_span);
+
+    // One-group COMPUTE between DRAINs: the DRAIN_BEATS shift slots and one group slot
+    if (cmd_gap_pct != 0 || cmd_queue.size() != 0 || ld_queue.size() != 0 || expected_beats.size() != 0)
+      fail("bench error: the one-group streams need an idle unit and commands with no gaps");
+    for (int bank = 0; bank < 2; bank++) begin
+      first = next_id;
+      commands = {};
+      commands.push_back(compute_command(bank, 0, 0, 16));
+      commands.push_back(drain_command());
+      commands.push_back(compute_command(bank, 16, 16, 1));
+      commands.push_back(drain_command());
+      measure(commands, one_group_span);
+      if (!first_beat_cycle.exists(first + 1) || !first_beat_cycle.exists(first + 3))
+        fail($sformatf("a DRAIN around the one-group COMPUTE on bank %0d has no first beat", bank));
+      if (!accept_cycle.exists(first + 3) || accept_cycle[first + 3] - accept_cycle[first] != 3)
+        fail($sformatf("the one-group stream on bank %0d was not taken back to back", bank));
+      one_group_gaps[bank] = first_beat_cycle[first + 3] - first_beat_cycle[first + 1];
+      if (one_group_gaps[bank] != DRAIN_BEATS + 1)
+        fail($sformatf("a one-group COMPUTE between DRAINs cost %0d idle slots, expected %0d", one_group_gaps[bank] - 1,
+                       DRAIN_BEATS));
+    end
+    $display("idle slots: back-to-back %0d, ping-pong %0d, B reload %0d; one-group DRAIN gaps %0d and %0d cycles",
+             two_span - one_span, long_span - short_span - 512, reload_span - plain_span, one_group_gaps[0],
+             one_group_gaps[1]);
   endtask
 
   task automatic run_drain_load();
